@@ -1,0 +1,123 @@
+NAME ?= rgm_carrier
+THREADS ?= 4
+LANES ?=
+PYTHON ?= python3
+
+LEVELS = rgm_carrier llobregat_rgm
+
+include tools/tools.mk
+include flow/$(NAME).mk
+
+# A LANES trial builds beside the real level, never over it.
+BUILD = build/$(NAME)$(if $(LANES),.lanes$(LANES))
+LOGS = $(BUILD)/logs
+
+.DELETE_ON_ERROR:
+.PHONY: all synth equiv signoff-design ci FORCE $(foreach level,$(LEVELS),synth-$(level) equiv-$(level))
+
+all: $(foreach level,$(LEVELS),synth-$(level))
+
+# LEVELS
+$(foreach level,$(LEVELS),synth-$(level)): synth-%:
+	@$(MAKE) --no-print-directory NAME=$* synth
+
+$(foreach level,$(LEVELS),equiv-$(level)): equiv-%:
+	@$(MAKE) --no-print-directory NAME=$* equiv
+
+# PLATFORM
+# LVT comes first. It sets the units (ps, fF) and gives every flop, latch and clock gate, since
+# the sequential cells are read in LVT alone. The SRAMs have a typical view only, in ns and pF,
+# and come last.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+VTS = LVT RVT SLVT
+cell_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib \
+	$(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+		$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+		$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+		$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+SRAM_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x128.lib
+LIBS_SLOW = $(call cell_libs,SS) $(SRAM_LIBS)
+LIBS_FAST = $(call cell_libs,FF) $(SRAM_LIBS)
+
+# The platform's exclusions, and the two flops that have no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+SLVT_MAX_PCT = 32
+
+# DESIGN
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(NAME).json"))["files"]))')
+SDC_FUNC = constraints/$(NAME).func.sdc
+SDC_SHIFT = constraints/$(NAME).shift.sdc
+
+# CONTENT STAMPS
+# A stage is redone only when the content of its inputs or its settings changes. The stamp is
+# written again only when its hashes differ, so its date follows the content, not the checkout.
+FORCE:
+
+define content_stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# 1 SYNTHESIS
+SYNTH_INPUTS = $(RTL_FILES) $(SDC_FUNC) designs/$(NAME).json flow/$(NAME).mk tools/synth.tcl
+SYNTH_SETTINGS = top=$(TOP) lanes=$(LANES) blackbox=$(BLACKBOXES) "dont_use=$(DONT_USE)" \
+	"libs=$(LIBS_SLOW)" "tool=$(SYNTHESIS_VERSION)"
+
+$(BUILD)/1_synth.stamp: FORCE
+	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
+	@mkdir -p $(LOGS)
+	@echo "synthesis of $(NAME)$(if $(LANES), with LANES=$(LANES)) into $(BUILD)"
+	@TOP=$(TOP) OUT_DIR=$(BUILD) THREADS=$(THREADS) LANES=$(LANES) BLACKBOX="$(BLACKBOXES)" \
+		LIBERTY="$(LIBS_SLOW)" DONT_USE="$(DONT_USE)" RTL_FILES="$(RTL_FILES)" SDC=$(SDC_FUNC) \
+		$(synthesize) > $(LOGS)/1_synth.log 2>&1 || { tail -30 $(LOGS)/1_synth.log; exit 1; }
+	@$(check_synthesis_log) $(LOGS)/1_synth.log || { rm $@; exit 1; }
+
+$(BUILD)/1_synth.cells: $(BUILD)/1_synth.v scripts/cell_count.py
+	@$(PYTHON) scripts/cell_count.py $< > $@ || { cat $@; exit 1; }
+
+synth: $(BUILD)/1_synth.v $(BUILD)/1_synth.cells
+	@cat $(BUILD)/1_synth.cells
+	@$(PYTHON) scripts/cell_count.py $(BUILD)/1_synth.v --max-slvt-pct $(SLVT_MAX_PCT) > /dev/null \
+		|| { echo "SLVT share of $(NAME) is over $(SLVT_MAX_PCT)%"; exit 1; }
+
+# 2 FLOORPLAN
+
+# 3 PDN
+
+# 4 SCAN
+
+# 5 PLACEMENT
+
+# 6 CLOCK TREE
+
+# 7 ROUTING
+
+# 8 FINAL VIEWS
+
+# EQUIVALENCE
+# The synthesized netlist against the RTL. Later stages pass their own netlist as NETLIST.
+NETLIST ?= $(BUILD)/1_synth.v
+EQUIV_DIR = $(BUILD)/equiv
+
+$(EQUIV_DIR)/verdict: $(NETLIST) $(BUILD)/1_synth.v
+	@mkdir -p $(LOGS)
+	@echo "equivalence of $(NETLIST) with the RTL of $(NAME)"
+	@TOP=$(TOP) WORK_DIR=$(EQUIV_DIR) NETLIST=$(NETLIST) STAGES=$(BUILD)/synth_stages \
+		THREADS=$(THREADS) LANES=$(LANES) BLACKBOX="$(BLACKBOXES)" LIBERTY="$(LIBS_SLOW)" \
+		RTL_FILES="$(RTL_FILES)" CLOCKS="$(CLOCKS)" \
+		$(check_equivalence) > $(LOGS)/equiv.log 2>&1 || { tail -30 $(LOGS)/equiv.log; exit 1; }
+	@tail -1 $@
+
+equiv: $(EQUIV_DIR)/verdict
+
+# SIGN-OFF
+signoff-design:
+	signoff run signoff/$(NAME).toml --only lock,design --out build/signoff/$(NAME).design
+
+# CI
+ci:
+	scripts/ci.sh
