@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete
+cases through it step by step, recomputed its budgets, and reported only
+faults that they could show with a failing case. R1 to R12 come from the
+first review, and S1 to S6 from a second review of the corrected plan. The
+plan was fixed for each finding.
+
+Tests are runs of the top testbench ``llobregat_rgm_tb``, named by their
+``+test`` value. Run records are under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A reset of one domain alone splits the configuration. With a toggle
+       crossing, an APB reset after an odd number of writes makes the core
+       load defaults in mid-symbol, and a core reset alone leaves the core
+       on defaults while APB reads back the written values.
+     - Serious
+     - Request and acknowledge handshake with held data. Nothing is loaded
+       while the APB side is in reset. After a core reset the core asks for
+       the configuration again and holds ``lm<c>_ready`` low until it lands.
+     - ``core_reset``, ``apb_reset``
+   * - R2
+     - A symbol start that disagrees with the beat count deadlocks the grid,
+       for example after a core reset in mid-symbol, a truncated symbol or
+       ``N_PRB`` written in mid-symbol.
+     - Serious
+     - Beats are dropped until a symbol start, ``n_prb`` is latched at each
+       symbol start, an early start closes the open bundle and a long symbol
+       is cut, both with ``FRAMING_ERROR``. Each region carries its pair
+       count and a last-of-symbol flag.
+     - ``framing``, ``core_reset``
+   * - R3
+     - With one carrier disabled, a release that waits for all four never
+       comes and the others stall. A late carrier has no release rule.
+     - Serious
+     - Enables are sampled at each strobe, each enabled carrier is released
+       on its own, a late one sets ``LATE`` and a disabled one is flushed.
+     - ``carriers``
+   * - R4
+     - One current slot parity serves the front end and the lanes, which are
+       a symbol apart. The last bundles of a slot get the next slot's
+       weights, or a table is overwritten while still read.
+     - Serious
+     - The parity is written into each region's tag, and the lanes and the
+       drop check use the tag, checked in the cycle of the table access.
+     - ``slot_switch``
+   * - R5
+     - A partial bundle of 6 or 7 PRBs (36 or 42 pairs, such as
+       ``n_prb`` = 78) overruns the 32-word region and corrupts an unread
+       bundle.
+     - Serious
+     - Such a bundle takes the next of the two full regions. ``N_PRB`` is
+       limited to 1 to 273.
+     - ``nprb_sweep``
+   * - R6
+     - All 1,024 read bits cross the westmost bank column on M6, 88% of its
+       free tracks, and a half-exchanging rotator stage needs about 1,536
+       wires between the column pairs.
+     - Serious
+     - Each half rotates by ``pair mod 8`` in its own channel, and a
+       pass-or-swap stage between the pairs feeds the operand register.
+       Each half sends 512 bits over one column (about 45%).
+     - ``scripts/check_floorplan`` (M6 per column), partition global route
+       without overflow
+   * - R7
+     - The top's 2% IR share fails with one feed point per bump on the thin
+       M9, which gives 2.5 to 5% at the planned power density.
+     - Serious
+     - Each rail is fed along its M9 strap segments under the pads, at a
+       pitch derived from the measured density, with M7 straps down to the
+       partitions' M6 pins.
+     - Sign-off IR check at both levels, IR sum script (3% per rail)
+   * - R8
+     - The partition cell ceiling (140,000) is above what sign-off fits
+       here (about 110,000), and a rule that sets ``LANES`` by cell count
+       can miss the throughput goal (6 lanes give 24 cycles per
+       subcarrier).
+     - Serious
+     - The capacity is stated in the plan, and the ceiling stays. The
+       sizing rule was replaced under S4.
+     - ``runs/2026-12-21-sizing.rst``
+   * - R9
+     - The 62% starting utilization left out the scan swap and taps, so
+       placement would start near 65%.
+     - Minor
+     - The 62% counts cells after the scan swap, taps and macros. The
+       outline grows to about 146 x 190 um.
+     - ``scripts/check_floorplan`` (utilization at placement start)
+   * - R10
+     - Stacked weight tables need a core at least 172 um tall, which the
+       4-lane outline does not have.
+     - Minor
+     - The tables stand side by side at the west edge, about 40 x 84 um.
+     - ``scripts/check_floorplan`` (macros inside the core with halos)
+   * - R11
+     - Beats that wait in the merger FIFO for the next strobe (up to 960
+       cycles) break the 7-cycle output latency, and by a different amount
+       per carrier.
+     - Serious
+     - The partition holds each symbol until its release, and the merger
+       FIFO holds only beats in flight.
+     - ``latency``
+   * - R12
+     - Nothing tells the weight source when a table may be written, so a
+       source that loads early has almost all entries dropped.
+     - Minor
+     - The interface specification states the write window in port events,
+       and ``TABLE_OPEN`` shows which tables are free.
+     - ``slot_switch``
+   * - S1
+     - A late symbol or a core reset leaves one carrier a symbol out of
+       step for good, because each strobe releases one symbol per carrier
+       and after a core reset the carriers may hold different symbols.
+     - Serious
+     - Symbol number in the layer-mapper sideband (``lm<c>_symbol_number``),
+       in the region tag and on the strobe (``bp_strobe_symbol``). A strobe
+       releases only the matching symbol. Equal or older ones are
+       discarded, and newer ones wait.
+     - ``carriers``
+   * - S2
+     - After a slot without data (TDD), the table stays in use until a
+       region of the other parity starts, so the next slot's table cannot be
+       written.
+     - Serious
+     - Slot-end flag (``lm<c>_slot_end``) in the sideband and region tag.
+       The table is freed when the lanes finish that symbol. The write
+       window and ``TABLE_OPEN`` were restated.
+     - ``slot_switch``
+   * - S3
+     - After a short symbol the next one is read as its continuation, with
+       the wrong subband, no wait for the strobe and weight addresses past
+       191.
+     - Serious
+     - A first-of-symbol flag in the region tag restarts the bundle and
+       subband counts and the wait for release.
+     - ``framing``
+   * - S4
+     - Setting ``LANES`` nearest 70,000 cells can give up the full carrier.
+       At 5 lanes a subcarrier takes 28 cycles, 91,728 per symbol against
+       52,608.
+     - Serious
+     - ``LANES`` stays 8 unless trial synthesis exceeds 110,000 cells.
+     - ``runs/2026-12-21-sizing.rst``
+   * - S5
+     - After a core reset in mid-load, weight data can be decoded as a
+       header and written to another carrier's table.
+     - Serious
+     - Header flag ``wt_header``. After a core reset entry beats are
+       discarded until the next header, and the source repeats the
+       interrupted load.
+     - ``latency`` (weight reset part)
+   * - S6
+     - A change of the rounding shift can take effect in mid-symbol.
+     - Minor
+     - The shift is latched at the symbol start and carried in the region
+       tag to the formatter.
+     - ``latency`` (rounding shift part), ``framing``
