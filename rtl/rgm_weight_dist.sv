@@ -1,0 +1,123 @@
+// Weight stream decoder driving the entry bus of the four partitions.
+module rgm_weight_dist (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             wt_valid,
+  output logic             wt_ready,
+  input  logic [63:0]      wt_data,
+  input  logic             wt_header,
+  output logic [3:0]       carrier_valid,
+  output logic [3:0][63:0] carrier_data,
+  output logic [3:0][7:0]  carrier_address,
+  output logic [3:0]       carrier_parity,
+  output logic [3:0]       carrier_high
+);
+
+  // READY AFTER RESET
+  // Ready rises 8 cycles after reset so that the partitions have left their
+  // own reset pipelines before the first entry beat reaches them.
+  logic [2:0] wait_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count <= 3'd0;
+    end else if (wait_count != 3'd7) begin
+      wait_count <= wait_count + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wt_ready <= 1'b0;
+    end else begin
+      wt_ready <= wait_count == 3'd7;
+    end
+  end
+
+  // PORT REGISTER
+  logic        beat_valid;
+  logic [63:0] beat_data;
+  logic        beat_header;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= wt_valid & wt_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wt_valid && wt_ready) begin
+      beat_data <= wt_data;
+      beat_header <= wt_header;
+    end
+  end
+
+  // HEADER DECODE
+  logic       loading;      // a header has been seen since reset
+  logic [1:0] carrier;
+  logic       parity;
+  logic [7:0] address;
+  logic       high;
+  logic       entry;
+
+  assign entry = beat_valid & ~beat_header & loading;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loading <= 1'b0;
+      carrier <= 2'd0;
+      parity <= 1'b0;
+      address <= 8'd0;
+      high <= 1'b0;
+    end else if (beat_valid && beat_header) begin
+      loading <= 1'b1;
+      carrier <= beat_data[1:0];
+      parity <= beat_data[2];
+      address <= beat_data[15:8];
+      high <= 1'b0;
+    end else if (entry) begin
+      high <= ~high;
+      if (high) begin
+        address <= address + 8'd1;
+      end
+    end
+  end
+
+  // SPINE REGISTERS
+  for (genvar c = 0; c < 4; c++) begin : g_carrier
+    logic        selected;
+    logic        valid_q;
+    logic [63:0] data_q;
+    logic [7:0]  address_q;
+    logic        parity_q;
+    logic        high_q;
+
+    assign selected = entry && carrier == 2'(c);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= selected;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (selected) begin
+        data_q <= beat_data;
+        address_q <= address;
+        parity_q <= parity;
+        high_q <= high;
+      end
+    end
+
+    assign carrier_valid[c] = valid_q;
+    assign carrier_data[c] = data_q;
+    assign carrier_address[c] = address_q;
+    assign carrier_parity[c] = parity_q;
+    assign carrier_high[c] = high_q;
+  end
+
+endmodule
