@@ -60,8 +60,9 @@ def test_single_element_and_weight():
 
     send_symbol(carrier, symbol_words(1, element), number=1)
     assert len(carrier.output) == 6 * 32
-    for beat in carrier.output:
-        if (beat.bundle, beat.port) == (0, 7) and beat is carrier.output[2 * 32 + 7]:
+    for index, beat in enumerate(carrier.output):
+        if index == 2 * 32 + 7:
+            assert (beat.bundle, beat.port) == (0, 7)
             assert beat.data == model.pack_elements([2600, -2600, 0, 0])
         else:
             assert beat.data == 0
