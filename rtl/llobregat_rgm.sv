@@ -107,7 +107,6 @@ module llobregat_rgm (
   // APB REGISTERS AND CROSSING
   logic             request;
   logic             acknowledge;
-  logic             apb_ready;
   logic             tx_load;
   logic [3:0]       tx_enable;
   logic [3:0][8:0]  tx_n_prb;
@@ -132,7 +131,7 @@ module llobregat_rgm (
     .apb_paddr      (apb_paddr),
     .apb_pwdata     (apb_pwdata),
     .apb_prdata     (apb_prdata),
-    .apb_pready     (apb_ready),
+    .apb_pready     (apb_pready),
     .apb_pslverr    (apb_pslverr),
     .core_reset_n   (core_reset_n),
     .request        (request),
@@ -152,9 +151,6 @@ module llobregat_rgm (
     .rx_symbol_count(rx_symbol_count),
     .rx_table_open  (rx_table_open)
   );
-
-  // The port drops as soon as the reset is asserted, ahead of the register.
-  assign apb_pready = apb_ready & apb_reset_n;
 
   logic             cfg_valid;
   logic [3:0]       cfg_enable;
@@ -199,7 +195,6 @@ module llobregat_rgm (
   );
 
   // INPUT DISTRIBUTION
-  logic [3:0]       port_ready;
   logic [3:0]       lm_valid;
   logic [3:0]       lm_ready;
   logic [3:0][63:0] lm_data;
@@ -211,9 +206,10 @@ module llobregat_rgm (
   rgm_input_dist u_input_dist (
     .clk                  (clk),
     .rst_n                (input_reset_n),
+    .port_enable          (core_reset_n),
     .cfg_valid            (cfg_valid),
     .port_valid           ({lm3_valid, lm2_valid, lm1_valid, lm0_valid}),
-    .port_ready           (port_ready),
+    .port_ready           ({lm3_ready, lm2_ready, lm1_ready, lm0_ready}),
     .port_data            ({lm3_data, lm2_data, lm1_data, lm0_data}),
     .port_symbol_start    ({lm3_symbol_start, lm2_symbol_start, lm1_symbol_start, lm0_symbol_start}),
     .port_symbol_number   ({lm3_symbol_number, lm2_symbol_number, lm1_symbol_number, lm0_symbol_number}),
@@ -228,15 +224,7 @@ module llobregat_rgm (
     .carrier_slot_end     (lm_slot_end)
   );
 
-  // Ready ports drop as soon as the core reset is asserted, ahead of the
-  // pipelined reset, so no beat is taken while the core is in reset.
-  assign lm0_ready = port_ready[0] & core_reset_n;
-  assign lm1_ready = port_ready[1] & core_reset_n;
-  assign lm2_ready = port_ready[2] & core_reset_n;
-  assign lm3_ready = port_ready[3] & core_reset_n;
-
   // WEIGHT DISTRIBUTION
-  logic             weight_ready;
   logic [3:0]       wt_carrier_valid;
   logic [3:0][63:0] wt_carrier_data;
   logic [3:0][7:0]  wt_carrier_address;
@@ -246,8 +234,9 @@ module llobregat_rgm (
   rgm_weight_dist u_weight_dist (
     .clk            (clk),
     .rst_n          (weight_reset_n),
+    .port_enable    (core_reset_n),
     .wt_valid       (wt_valid),
-    .wt_ready       (weight_ready),
+    .wt_ready       (wt_ready),
     .wt_data        (wt_data),
     .wt_header      (wt_header),
     .carrier_valid  (wt_carrier_valid),
@@ -256,8 +245,6 @@ module llobregat_rgm (
     .carrier_parity (wt_carrier_parity),
     .carrier_high   (wt_carrier_high)
   );
-
-  assign wt_ready = weight_ready & core_reset_n;
 
   // MERGER
   logic [3:0]       beam_strobe;
@@ -270,11 +257,11 @@ module llobregat_rgm (
   logic [3:0][5:0]  beam_bundle;
   logic [3:0]       beam_symbol_start;
   logic [3:0][3:0]  beam_symbol_number;
-  logic [3:0]       merger_valid;
 
   rgm_merger u_merger (
     .clk                  (clk),
     .rst_n                (merger_reset_n),
+    .port_enable          (core_reset_n),
     .bp_strobe            (bp_strobe),
     .bp_strobe_symbol     (bp_strobe_symbol),
     .enable               (cfg_enable),
@@ -288,15 +275,13 @@ module llobregat_rgm (
     .beam_bundle          (beam_bundle),
     .beam_symbol_start    (beam_symbol_start),
     .beam_symbol_number   (beam_symbol_number),
-    .bp_valid             (merger_valid),
+    .bp_valid             (bp_valid),
     .bp_data              (bp_data),
     .bp_port              (bp_port),
     .bp_bundle            (bp_bundle),
     .bp_symbol_start      (bp_symbol_start),
     .bp_symbol_number     (bp_symbol_number)
   );
-
-  assign bp_valid = merger_valid & {4{core_reset_n}};
 
   // SCAN
   // The partitions' chains are reachable through the RTL. The top's own

@@ -296,6 +296,7 @@ module rgm_apb_regs (
     end
   end
 
-  assign apb_pready = ready;
+  // The port drops as soon as the reset is asserted, ahead of the register.
+  assign apb_pready = ready & rst_n;
 
 endmodule

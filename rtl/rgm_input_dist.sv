@@ -2,6 +2,7 @@
 module rgm_input_dist (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_enable,          // low from the moment the core reset is asserted
   input  logic             cfg_valid,
   input  logic [3:0]       port_valid,
   output logic [3:0]       port_ready,
@@ -23,6 +24,7 @@ module rgm_input_dist (
 
   for (genvar c = 0; c < 4; c++) begin : g_carrier
     logic [WIDTH-1:0] port_beat;
+    logic             intake_ready;
     logic             spine_valid;
     logic             spine_ready;
     logic [WIDTH-1:0] spine_beat;
@@ -32,14 +34,18 @@ module rgm_input_dist (
 
     // PORT REGISTER
     // Ready stays low until the configuration copy has landed in the core.
+    // The port is closed as soon as the core reset is asserted, ahead of the
+    // pipelined reset, so no beat is taken while the core is in reset.
+    assign port_ready[c] = intake_ready & port_enable;
+
     rgm_station #(
       .WIDTH(WIDTH)
     ) u_port_register (
       .clk      (clk),
       .rst_n    (rst_n),
       .accept   (cfg_valid),
-      .in_valid (port_valid[c]),
-      .in_ready (port_ready[c]),
+      .in_valid (port_valid[c] & port_enable),
+      .in_ready (intake_ready),
       .in_data  (port_beat),
       .out_valid(spine_valid),
       .out_ready(spine_ready),

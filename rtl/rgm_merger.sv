@@ -2,6 +2,7 @@
 module rgm_merger (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_enable,          // low from the moment the core reset is asserted
   input  logic             bp_strobe,
   input  logic [3:0]       bp_strobe_symbol,
   input  logic [3:0]       enable,               // core copy of ENABLE
@@ -153,7 +154,7 @@ module rgm_merger (
       end
     end
 
-    assign bp_valid[c] = output_valid;
+    assign bp_valid[c] = output_valid & port_enable;
     assign bp_data[c] = output_beat[63:0];
     assign bp_port[c] = output_beat[68:64];
     assign bp_bundle[c] = output_beat[74:69];

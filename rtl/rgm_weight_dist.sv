@@ -2,6 +2,7 @@
 module rgm_weight_dist (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_enable,          // low from the moment the core reset is asserted
   input  logic             wt_valid,
   output logic             wt_ready,
   input  logic [63:0]      wt_data,
@@ -17,6 +18,7 @@ module rgm_weight_dist (
   // Ready rises 8 cycles after reset so that the partitions have left their
   // own reset pipelines before the first entry beat reaches them.
   logic [2:0] wait_count;
+  logic       ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -28,11 +30,13 @@ module rgm_weight_dist (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wt_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      wt_ready <= wait_count == 3'd7;
+      ready <= wait_count == 3'd7;
     end
   end
+
+  assign wt_ready = ready & port_enable;
 
   // PORT REGISTER
   logic        beat_valid;
