@@ -13,7 +13,7 @@ MODEL_DIRECTORY = pathlib.Path(__file__).resolve().parent
 CASE_DIRECTORY = MODEL_DIRECTORY.parent / "tests" / "cases"
 
 
-# HELPERS
+# TRAFFIC
 
 def zero_table():
     entry = model.pack_entry([0] * 4, [0] * 4, [0] * 4, [0] * 4)
