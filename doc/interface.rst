@@ -478,7 +478,9 @@ each carrier that is enabled at that strobe:
   beat leaves on ``bp`` exactly ``L_release`` cycles after the strobe cycle.
   ``L_release`` is the same for all four carriers and at most 40 cycles.
 - Otherwise the sticky ``LATE`` flag is set. Symbol ``S``, if it arrives
-  later, is discarded.
+  later, is discarded. A carrier that was disabled at the previous strobe
+  (or has seen no strobe since a core reset) is not late at the strobe that
+  enables it.
 
 A symbol ``T`` held by a carrier is compared with the last strobe's ``S``:
 
