@@ -409,6 +409,7 @@ class Carrier:
             self._disable()
             return None
 
+        enabling = not self.enabled
         self.enabled = True
         released = None
         previous_busy = any(held.released for held in self.held)
@@ -421,7 +422,7 @@ class Carrier:
                 held.released = True
                 released = held
             break
-        if released is None:
+        if released is None and not enabling:
             self.late = True
         else:
             self.symbol_count = (self.symbol_count + 1) % 65536

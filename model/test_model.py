@@ -237,8 +237,7 @@ def test_n_prb_latched_at_symbol_start():
 
 def test_release_rule():
     carrier = ready_carrier(1, 0)
-    assert carrier.late
-    carrier.clear_status(late=True)
+    assert not carrier.late
     words = symbol_words(1, lambda bundle, layer, pair: [0, 0, 0, 0])
 
     send_symbol(carrier, words, number=2, strobe=False)
@@ -284,7 +283,9 @@ def test_block_releases_carriers_together():
         send_symbol(block.carriers[index], words, number=1, strobe=False)
     send_symbol(block.carriers[2], words, number=1, strobe=False)
     assert block.strobe(1, 0b0111) == [0, 1]
-    assert block.carriers[2].late and block.carriers[3].output == []
+    assert not block.carriers[2].late and block.carriers[3].output == []
+    assert block.strobe(2, 0b0111) == []
+    assert block.carriers[0].late and block.carriers[2].late
 
 
 # CASE FILES
