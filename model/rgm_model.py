@@ -422,8 +422,9 @@ class Carrier:
                 held.released = True
                 released = held
             break
-        if released is None and not enabling:
-            self.late = True
+        if released is None:
+            if not enabling:
+                self.late = True
         else:
             self.symbol_count = (self.symbol_count + 1) % 65536
             self.releases.append(symbol)
