@@ -1,0 +1,108 @@
+// Unskew of the sixteen bank words into layer order, operand buffers and lane element selects.
+module rgm_corner_turn #(
+  parameter int LANES = 8
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  input  logic                read_valid,
+  input  logic [3:0]          read_pair,
+  input  logic                read_buffer,
+  input  logic [1023:0]       bank_data,
+
+  input  logic [LANES*6-1:0]  select,
+  output logic [LANES*32-1:0] element
+);
+
+  // CONTROL PIPELINE
+  // Stage 1 waits for the macro, stage 2 rotates the bank registers, stage 3
+  // passes or swaps and loads an operand buffer.
+  logic [2:0] stage_valid;
+  logic [3:0] stage_pair [3];
+  logic       stage_buffer [3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 3'd0;
+    end else begin
+      stage_valid <= {stage_valid[1:0], read_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_pair[0] <= read_pair;
+    stage_buffer[0] <= read_buffer;
+    stage_pair[1] <= stage_pair[0];
+    stage_buffer[1] <= stage_buffer[0];
+    stage_pair[2] <= stage_pair[1];
+    stage_buffer[2] <= stage_buffer[1];
+  end
+
+  // ROTATION WITHIN EACH HALF
+  // Half h word i becomes bank 8h + (i + pair) mod 8.
+  logic [2:0]        rotate;
+  logic [1:0][7:0][63:0] rotated;
+
+  assign rotate = stage_pair[1][2:0];
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic [7:0][63:0] by_one;
+    logic [7:0][63:0] by_two;
+    logic [7:0][63:0] by_four;
+
+    for (genvar word = 0; word < 8; word++) begin : g_word
+      assign by_one[word] = rotate[0] ? bank_data[(half*8+(word+1)%8)*64+:64] : bank_data[(half*8+word)*64+:64];
+      assign by_two[word] = rotate[1] ? by_one[(word+2)%8] : by_one[word];
+      assign by_four[word] = rotate[2] ? by_two[(word+4)%8] : by_two[word];
+    end
+
+    always_ff @(posedge clk) begin
+      rotated[half] <= by_four;
+    end
+  end
+
+  // PASS OR SWAP BETWEEN HALVES
+  // Layer 8h+i takes word i of half h, or of the other half when bit 3 of
+  // the pair and the carry of i + (pair mod 8) past 8 disagree.
+  logic [2:0]            low;
+  logic                  high;
+  logic [15:0][63:0]     layer_word;
+  logic [1:0][15:0][63:0] operand;
+
+  assign low = stage_pair[2][2:0];
+  assign high = stage_pair[2][3];
+
+  for (genvar half = 0; half < 2; half++) begin : g_swap
+    for (genvar word = 0; word < 8; word++) begin : g_word
+      logic wrap;
+      logic other;
+
+      assign wrap = {1'b0, low} + 4'(word) >= 4'd8;
+      assign other = high ^ wrap;
+      assign layer_word[half*8+word] = other ? rotated[1-half][word] : rotated[half][word];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[2] && !stage_buffer[2]) begin
+      operand[0] <= layer_word;
+    end
+    if (stage_valid[2] && stage_buffer[2]) begin
+      operand[1] <= layer_word;
+    end
+  end
+
+  // ELEMENT SELECT
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_select
+    logic [5:0]  select_q;
+    logic [63:0] word;
+
+    assign word = operand[select_q[5]][select_q[4:1]];
+
+    always_ff @(posedge clk) begin
+      select_q <= select[lane*6+:6];
+      element[lane*32+:32] <= select_q[0] ? word[63:32] : word[31:0];
+    end
+  end
+
+endmodule

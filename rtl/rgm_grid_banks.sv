@@ -1,0 +1,53 @@
+// Sixteen grid banks with their write and read registers.
+module rgm_grid_banks (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  input  logic          write_valid,
+  input  logic [3:0]    write_bank,
+  input  logic [6:0]    write_address,
+  input  logic [63:0]   write_data,
+
+  input  logic          read_valid,
+  input  logic [6:0]    read_address,
+
+  output logic [1023:0] bank_data
+);
+
+  // WRITE REGISTER
+  logic [15:0] bank_write;
+  logic [6:0]  bank_address;
+  logic [63:0] bank_write_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_write <= 16'd0;
+    end else begin
+      bank_write <= write_valid ? (16'd1 << write_bank) : 16'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_address <= write_address;
+    bank_write_data <= write_data;
+  end
+
+  // BANKS
+  logic [1023:0] read_data;
+
+  rgm_bank_ram u_bank [15:0] (
+    .clk           (clk),
+    .write_enable  (bank_write),
+    .write_address (bank_address),
+    .write_data    (bank_write_data),
+    .read_enable   (read_valid),
+    .read_address  (read_address),
+    .read_data     (read_data)
+  );
+
+  // read registers beside the macros
+  always_ff @(posedge clk) begin
+    bank_data <= read_data;
+  end
+
+endmodule

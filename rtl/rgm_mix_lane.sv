@@ -1,0 +1,207 @@
+// One mixing lane: a complex multiply-accumulate per cycle over its ports.
+module rgm_mix_lane #(
+  parameter int LANES = 8,
+  parameter int LANE = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         command_valid,
+  input  logic [2:0]   command_slot,
+  input  logic [2:0]   command_step,
+  input  logic         command_buffer,
+  output logic         next_command_valid,
+  output logic [2:0]   next_command_slot,
+  output logic [2:0]   next_command_step,
+  output logic         next_command_buffer,
+
+  input  logic [99:0]  entry,
+  output logic [5:0]   select,
+  input  logic [31:0]  element,
+
+  output logic         result_valid,
+  output logic [4:0]   result_port,
+  output logic [115:0] result_sums
+);
+
+  // CLOCK GATE
+  logic       gated_clk;
+  logic [6:0] stage_valid;
+  logic       busy;
+
+  assign busy = command_valid || next_command_valid || (|stage_valid) || result_valid || !rst_n;
+
+  rgm_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (busy),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  // COMMAND
+  // The commands pass from lane to lane, one cycle apart, so lane j runs
+  // j cycles behind lane 0 and its results leave in port order.
+  logic port_used;
+  logic [6:0] command_port;
+
+  assign command_port = 7'(LANE) + 7'(LANES) * {4'd0, next_command_slot};
+  assign port_used = command_port < 7'd32;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      next_command_valid <= 1'b0;
+    end else begin
+      next_command_valid <= command_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    next_command_slot <= command_slot;
+    next_command_step <= command_step;
+    next_command_buffer <= command_buffer;
+  end
+
+  // WEIGHT ENTRY
+  // Loaded in the cycle that the shared entry register holds this lane's
+  // port, and used for the port's eight steps.
+  logic [99:0] lane_entry;
+
+  always_ff @(posedge gated_clk) begin
+    if (next_command_valid && port_used && next_command_step == 3'd0) begin
+      lane_entry <= entry;
+    end
+  end
+
+  // STEP PIPELINE
+  logic [2:0] stage_step [7];
+  logic [2:0] stage_slot [7];
+  logic       term_buffer;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      stage_valid <= 7'd0;
+    end else begin
+      stage_valid <= {stage_valid[5:0], next_command_valid && port_used};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    stage_step[0] <= next_command_step;
+    stage_slot[0] <= next_command_slot;
+    term_buffer <= next_command_buffer;
+    for (int stage = 1; stage < 7; stage++) begin
+      stage_step[stage] <= stage_step[stage-1];
+      stage_slot[stage] <= stage_slot[stage-1];
+    end
+  end
+
+  // TERM SELECT
+  logic [1:0]  term;
+  logic [3:0]  term_layer;
+  logic        term_enable;
+  logic [19:0] term_weight;
+  logic [19:0] weight_delay [3];
+
+  assign term = stage_step[0][1:0];
+  assign term_layer = lane_entry[80+4*int'(term)+:4];
+  assign term_enable = lane_entry[96+int'(term)];
+  assign term_weight = term_enable ? lane_entry[20*int'(term)+:20] : 20'd0;
+
+  always_ff @(posedge gated_clk) begin
+    select <= {term_buffer, term_layer, stage_step[0][2]};
+    weight_delay[0] <= term_weight;
+    weight_delay[1] <= weight_delay[0];
+    weight_delay[2] <= weight_delay[1];
+  end
+
+  // OPERAND REGISTERS
+  logic signed [15:0] x_i;
+  logic signed [15:0] x_q;
+  logic [19:0]        weight;
+
+  always_ff @(posedge gated_clk) begin
+    x_i <= element[15:0];
+    x_q <= element[31:16];
+    weight <= weight_delay[2];
+  end
+
+  // PARTIAL PRODUCTS
+  // Each 10-bit weight is split into a signed upper half and an unsigned
+  // lower half of five bits.
+  logic signed [5:0]  wi_low;
+  logic signed [4:0]  wi_high;
+  logic signed [5:0]  wq_low;
+  logic signed [4:0]  wq_high;
+  logic signed [20:0] ii_low;
+  logic signed [20:0] ii_high;
+  logic signed [20:0] qq_low;
+  logic signed [20:0] qq_high;
+  logic signed [20:0] iq_low;
+  logic signed [20:0] iq_high;
+  logic signed [20:0] qi_low;
+  logic signed [20:0] qi_high;
+
+  assign wi_low = {1'b0, weight[4:0]};
+  assign wi_high = weight[9:5];
+  assign wq_low = {1'b0, weight[14:10]};
+  assign wq_high = weight[19:15];
+
+  always_ff @(posedge gated_clk) begin
+    ii_low <= x_i * wi_low;
+    ii_high <= x_i * wi_high;
+    qq_low <= x_q * wq_low;
+    qq_high <= x_q * wq_high;
+    iq_low <= x_i * wq_low;
+    iq_high <= x_i * wq_high;
+    qi_low <= x_q * wi_low;
+    qi_high <= x_q * wi_high;
+  end
+
+  // COMPLEX TERMS
+  logic signed [26:0] term_i;
+  logic signed [26:0] term_q;
+
+  always_ff @(posedge gated_clk) begin
+    term_i <= 27'(ii_low) + (27'(ii_high) <<< 5) - 27'(qq_low) - (27'(qq_high) <<< 5);
+    term_q <= 27'(iq_low) + (27'(iq_high) <<< 5) + 27'(qi_low) + (27'(qi_high) <<< 5);
+  end
+
+  // ACCUMULATE
+  logic               first_term;
+  logic signed [28:0] sum_i;
+  logic signed [28:0] sum_q;
+  logic signed [28:0] next_sum_i;
+  logic signed [28:0] next_sum_q;
+  logic signed [28:0] low_sum_i;
+  logic signed [28:0] low_sum_q;
+
+  assign first_term = stage_step[6][1:0] == 2'd0;
+  assign next_sum_i = first_term ? 29'(term_i) : sum_i + 29'(term_i);
+  assign next_sum_q = first_term ? 29'(term_q) : sum_q + 29'(term_q);
+
+  always_ff @(posedge gated_clk) begin
+    sum_i <= next_sum_i;
+    sum_q <= next_sum_q;
+    if (stage_step[6] == 3'd3) begin
+      low_sum_i <= next_sum_i;
+      low_sum_q <= next_sum_q;
+    end
+  end
+
+  // RESULT
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= stage_valid[6] && stage_step[6] == 3'd7;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    result_port <= 5'(LANE + LANES * stage_slot[6]);
+  end
+
+  assign result_sums = {sum_q, sum_i, low_sum_q, low_sum_i};
+
+endmodule
