@@ -62,6 +62,8 @@ module llobregat_rgm (
 
   // RESETS
   logic core_reset_n;
+  logic south_port_enable;
+  logic north_port_enable;
   logic apb_reset_n;
 
   rgm_reset_sync #(
@@ -71,6 +73,26 @@ module llobregat_rgm (
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .rst_sync_n(core_reset_n)
+  );
+
+  // Each edge closes its ports through a synchronizer of its own, placed
+  // beside the ports, as soon as rst_n is asserted.
+  rgm_reset_sync #(
+    .STAGES(3)
+  ) u_south_reset_sync (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .rst_sync_n(south_port_enable)
+  );
+
+  rgm_reset_sync #(
+    .STAGES(3)
+  ) u_north_reset_sync (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .rst_sync_n(north_port_enable)
   );
 
   rgm_reset_sync #(
@@ -206,7 +228,7 @@ module llobregat_rgm (
   rgm_input_dist u_input_dist (
     .clk                  (clk),
     .rst_n                (input_reset_n),
-    .port_enable          (core_reset_n),
+    .port_enable          (south_port_enable),
     .cfg_valid            (cfg_valid),
     .port_valid           ({lm3_valid, lm2_valid, lm1_valid, lm0_valid}),
     .port_ready           ({lm3_ready, lm2_ready, lm1_ready, lm0_ready}),
@@ -234,7 +256,7 @@ module llobregat_rgm (
   rgm_weight_dist u_weight_dist (
     .clk            (clk),
     .rst_n          (weight_reset_n),
-    .port_enable    (core_reset_n),
+    .port_enable    (south_port_enable),
     .wt_valid       (wt_valid),
     .wt_ready       (wt_ready),
     .wt_data        (wt_data),
@@ -261,7 +283,7 @@ module llobregat_rgm (
   rgm_merger u_merger (
     .clk                  (clk),
     .rst_n                (merger_reset_n),
-    .port_enable          (core_reset_n),
+    .port_enable          (north_port_enable),
     .bp_strobe            (bp_strobe),
     .bp_strobe_symbol     (bp_strobe_symbol),
     .enable               (cfg_enable),

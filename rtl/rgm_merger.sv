@@ -94,57 +94,42 @@ module rgm_merger (
     assign carrier_strobe_symbol[c] = strobe_symbol_q;
     assign carrier_enable[c] = enable_q;
 
-    // BEAM STATION
-    logic [WIDTH-1:0] beam_beat;
+    // BEAM PATH
+    // The bus has no ready and each partition holds a symbol until its
+    // release, so no beat ever waits at the top. The spine station and the
+    // beat FIFO are plain registers, and beam_ready only marks the end of
+    // reset. Every beat takes three cycles to the output register.
+    logic             ready_q;
     logic             station_valid;
-    logic             station_ready;
     logic [WIDTH-1:0] station_beat;
-
-    assign beam_beat = {beam_symbol_number[c], beam_symbol_start[c], beam_bundle[c], beam_port[c], beam_data[c]};
-
-    rgm_station #(
-      .WIDTH(WIDTH)
-    ) u_station (
-      .clk      (clk),
-      .rst_n    (rst_n),
-      .accept   (1'b1),
-      .in_valid (beam_valid[c]),
-      .in_ready (beam_ready[c]),
-      .in_data  (beam_beat),
-      .out_valid(station_valid),
-      .out_ready(station_ready),
-      .out_data (station_beat)
-    );
-
-    // BEAT FIFO
-    // The output register never stalls, so a beat spends exactly one cycle
-    // here and the latency is the same for every beat of every carrier.
     logic             fifo_valid;
     logic [WIDTH-1:0] fifo_beat;
-
-    rgm_station #(
-      .WIDTH(WIDTH)
-    ) u_fifo (
-      .clk      (clk),
-      .rst_n    (rst_n),
-      .accept   (1'b1),
-      .in_valid (station_valid),
-      .in_ready (station_ready),
-      .in_data  (station_beat),
-      .out_valid(fifo_valid),
-      .out_ready(1'b1),
-      .out_data (fifo_beat)
-    );
-
-    // OUTPUT REGISTER
     logic             output_valid;
     logic [WIDTH-1:0] output_beat;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        ready_q <= 1'b0;
+        station_valid <= 1'b0;
+        fifo_valid <= 1'b0;
         output_valid <= 1'b0;
       end else begin
+        ready_q <= 1'b1;
+        station_valid <= beam_valid[c] & ready_q;
+        fifo_valid <= station_valid;
         output_valid <= fifo_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (beam_valid[c] && ready_q) begin
+        station_beat <= {beam_symbol_number[c], beam_symbol_start[c], beam_bundle[c], beam_port[c], beam_data[c]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (station_valid) begin
+        fifo_beat <= station_beat;
       end
     end
 
@@ -154,6 +139,7 @@ module rgm_merger (
       end
     end
 
+    assign beam_ready[c] = ready_q;
     assign bp_valid[c] = output_valid & port_enable;
     assign bp_data[c] = output_beat[63:0];
     assign bp_port[c] = output_beat[68:64];

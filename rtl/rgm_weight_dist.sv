@@ -89,31 +89,52 @@ module rgm_weight_dist (
     end
   end
 
+  // DECODED ENTRY REGISTER
+  logic [3:0]  entry_valid;
+  logic [63:0] entry_data;
+  logic [7:0]  entry_address;
+  logic        entry_parity;
+  logic        entry_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= 4'd0;
+    end else begin
+      entry_valid <= {4{entry}} & (4'd1 << carrier);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry) begin
+      entry_data <= beat_data;
+      entry_address <= address;
+      entry_parity <= parity;
+      entry_high <= high;
+    end
+  end
+
   // SPINE REGISTERS
   for (genvar c = 0; c < 4; c++) begin : g_carrier
-    logic        selected;
     logic        valid_q;
     logic [63:0] data_q;
     logic [7:0]  address_q;
     logic        parity_q;
     logic        high_q;
 
-    assign selected = entry && carrier == 2'(c);
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid_q <= 1'b0;
       end else begin
-        valid_q <= selected;
+        valid_q <= entry_valid[c];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (selected) begin
-        data_q <= beat_data;
-        address_q <= address;
-        parity_q <= parity;
-        high_q <= high;
+      if (entry_valid[c]) begin
+        data_q <= entry_data;
+        address_q <= entry_address;
+        parity_q <= entry_parity;
+        high_q <= entry_high;
       end
     end
 
