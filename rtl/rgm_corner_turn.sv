@@ -15,27 +15,28 @@ module rgm_corner_turn #(
 );
 
   // CONTROL PIPELINE
-  // Stage 1 waits for the macro, stage 2 rotates the bank registers, stage 3
-  // passes or swaps and loads an operand buffer.
-  logic [2:0] stage_valid;
-  logic [3:0] stage_pair [3];
-  logic       stage_buffer [3];
+  // Stages 1 and 2 follow the bank read registers and the macro, stage 3
+  // rotates the bank words, stage 4 passes or swaps and loads an operand
+  // buffer.
+  logic [3:0] stage_valid;
+  logic [3:0] stage_pair [4];
+  logic       stage_buffer [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_valid <= 3'd0;
+      stage_valid <= 4'd0;
     end else begin
-      stage_valid <= {stage_valid[1:0], read_valid};
+      stage_valid <= {stage_valid[2:0], read_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     stage_pair[0] <= read_pair;
     stage_buffer[0] <= read_buffer;
-    stage_pair[1] <= stage_pair[0];
-    stage_buffer[1] <= stage_buffer[0];
-    stage_pair[2] <= stage_pair[1];
-    stage_buffer[2] <= stage_buffer[1];
+    for (int stage = 1; stage < 4; stage++) begin
+      stage_pair[stage] <= stage_pair[stage-1];
+      stage_buffer[stage] <= stage_buffer[stage-1];
+    end
   end
 
   // ROTATION WITHIN EACH HALF
@@ -43,7 +44,7 @@ module rgm_corner_turn #(
   logic [2:0]        rotate;
   logic [1:0][7:0][63:0] rotated;
 
-  assign rotate = stage_pair[1][2:0];
+  assign rotate = stage_pair[2][2:0];
 
   for (genvar half = 0; half < 2; half++) begin : g_half
     logic [7:0][63:0] by_one;
@@ -69,8 +70,8 @@ module rgm_corner_turn #(
   logic [15:0][63:0]     layer_word;
   logic [1:0][15:0][63:0] operand;
 
-  assign low = stage_pair[2][2:0];
-  assign high = stage_pair[2][3];
+  assign low = stage_pair[3][2:0];
+  assign high = stage_pair[3][3];
 
   for (genvar half = 0; half < 2; half++) begin : g_swap
     for (genvar word = 0; word < 8; word++) begin : g_word
@@ -84,10 +85,10 @@ module rgm_corner_turn #(
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[2] && !stage_buffer[2]) begin
+    if (stage_valid[3] && !stage_buffer[3]) begin
       operand[0] <= layer_word;
     end
-    if (stage_valid[2] && stage_buffer[2]) begin
+    if (stage_valid[3] && stage_buffer[3]) begin
       operand[1] <= layer_word;
     end
   end

@@ -32,6 +32,24 @@ module rgm_grid_banks (
     bank_write_data <= write_data;
   end
 
+  // READ REGISTER
+  // One copy for each column pair of banks.
+  logic [1:0] bank_read;
+  logic [6:0] bank_read_address [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_read <= 2'b00;
+    end else begin
+      bank_read <= {2{read_valid}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_read_address[0] <= read_address;
+    bank_read_address[1] <= read_address;
+  end
+
   // BANKS
   logic [1023:0] read_data;
 
@@ -40,8 +58,8 @@ module rgm_grid_banks (
     .write_enable  (bank_write),
     .write_address (bank_address),
     .write_data    (bank_write_data),
-    .read_enable   (read_valid),
-    .read_address  (read_address),
+    .read_enable   ({{8{bank_read[1]}}, {8{bank_read[0]}}}),
+    .read_address  ({{8{bank_read_address[1]}}, {8{bank_read_address[0]}}}),
     .read_data     (read_data)
   );
 

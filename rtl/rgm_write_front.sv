@@ -150,7 +150,7 @@ module rgm_write_front (
   assign bundle_begin = layer == 4'd0 && pair == 6'd0;
   assign partial = pairs <= 6'd30;
   assign next_region = partial ? REGION_P : {1'b0, alternate};
-  assign next_held = partial ? held[2] : held[alternate];
+  assign next_held = partial ? held[2] : alternate ? held[1] : held[0];
   assign write_region = bundle_begin ? next_region : region;
   assign region_base = (write_region == REGION_A) ? 7'd0 : (write_region == REGION_B) ? 7'd48 : 7'd96;
 
