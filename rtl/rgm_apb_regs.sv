@@ -49,7 +49,7 @@ module rgm_apb_regs (
 
   rgm_sync #(
     .STAGES(2)
-  ) u_core_reset_sync (
+  ) u_core_active_sync (
     .clk(pclk),
     .d  (core_reset_n),
     .q  (core_active)
@@ -90,8 +90,10 @@ module rgm_apb_regs (
   // ACCESS
   logic ready;
   logic write;
+  logic write_core;
 
   assign write = apb_psel & apb_penable & apb_pwrite & ready & ~error;
+  assign write_core = write & (select_enable | select_n_prb | select_round_shift | select_status);
 
   // EXCHANGE
   typedef enum logic [1:0] {
@@ -196,7 +198,7 @@ module rgm_apb_regs (
       pending_new <= 1'b0;
       pending_sent <= 1'b0;
     end else begin
-      pending_new <= write | (pending_new & ~start) | (finish & pending_sent & ~rx_loaded);
+      pending_new <= write_core | (pending_new & ~start) | (finish & pending_sent & ~rx_loaded);
       if (start) begin
         pending_sent <= pending_new;
       end else if (finish) begin
