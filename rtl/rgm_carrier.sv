@@ -327,7 +327,7 @@ module rgm_carrier #(
   ) u_out_format (
     .clk                (clk),
     .rst_n              (reset_n),
-    .flush              (flush),
+    .stop               (beam_strobe_q && !cfg_enable_q),
     .beam_ready_q       (beam_ready_q),
     .pair_valid         (pair_valid),
     .pair_bundle        (pair_bundle),

@@ -4,7 +4,7 @@ module rgm_out_format #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 flush,
+  input  logic                 stop,
   input  logic                 beam_ready_q,
 
   input  logic                 pair_valid,
@@ -119,7 +119,8 @@ module rgm_out_format #(
   end
 
   // VALID AND MUTE
-  // After a disable, beats of the pairs still in the lanes are dropped.
+  // From the strobe that disables the carrier, the beats of the pairs still
+  // in the lanes are dropped.
   logic [5:0] mute;
 
   always_ff @(posedge clk) begin
@@ -133,8 +134,8 @@ module rgm_out_format #(
       sums_valid <= any_result;
       rounded_valid <= sums_valid;
       shifted_valid <= rounded_valid;
-      beam_valid <= shifted_valid && beam_ready_q && !flush && mute == 6'd0;
-      if (flush) begin
+      beam_valid <= shifted_valid && beam_ready_q && !stop && mute == 6'd0;
+      if (stop) begin
         mute <= 6'd63;
       end else if (mute != 6'd0) begin
         mute <= mute - 6'd1;
