@@ -1,0 +1,112 @@
+# INPUTS
+proc input_path {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set platform_dir [input_path PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set build_dir [input_path TOP_BUILD build/llobregat_rgm]
+set netlist [input_path TOP_NETLIST $build_dir/1_synth.v]
+set sdc_func [input_path TOP_SDC constraints/llobregat_rgm.func.sdc]
+set carrier_lef [input_path CARRIER_LEF build/rgm_carrier/views/rgm_carrier.lef]
+set carrier_lib_slow [input_path CARRIER_LIB_SLOW build/rgm_carrier/views/rgm_carrier_slow.lib]
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set vt_list {LVT RVT SLVT}
+
+set threads 4
+
+# FLOORPLAN
+set top_module llobregat_rgm
+set carrier_master rgm_carrier
+set spine_width 16.0            ;# between the western and eastern partitions, at least
+set channel_height 10.8         ;# between the northern and southern partitions, aimed at
+set channel_limit 12.0
+set foot_height 10.8            ;# aimed at
+set head_height 10.8            ;# at least
+set carrier_halo 1.08           ;# rows kept back from every partition edge
+
+# The partitions stand on a grid that is common to the rows and to the tracks of the layers that
+# their pins and reserved tracks use, so that every instance, mirrored or not, meets the same tracks.
+set carrier_grid_layers {M4 M5 M6}
+
+# instance, place, orientation
+set carrier_places {
+    u_carrier0 NW R0
+    u_carrier1 NE MY
+    u_carrier2 SW MX
+    u_carrier3 SE R180
+}
+
+set site_name asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# STATIONS
+# Each carrier's stations are fenced in a column of the spine, the inputs' in its southern half
+# and the outputs' in its northern half. A column lies midway between the register that feeds the
+# station and the partition pins that it meets. Columns go from west to east by place.
+set station_fill 0.5
+set station_columns {
+    input {SW NW NE SE}
+    output {NW SW SE NE}
+}
+# kind, instance patterns ({c} is the carrier), partition pins
+set station_groups {
+    input {{u_input_dist.g_carrier\[{c}\].u_station.*} {u_weight_dist.g_carrier\[{c}\].*}} {lm_* wt_*}
+    output {{u_merger.g_carrier\[{c}\].station_*}} {beam_*}
+}
+
+# PINS
+set pin_layer M5
+set pin_pitch_tracks 3
+
+# POWER GRID
+# Each rail's bumps stand on a square grid of this pitch, the two rails offset by half a pitch in
+# both directions, and every M9 strap runs under one column of bumps.
+set bump_pitch 45.0
+set bump_size 16.0
+set bump_source_step 2.0        ;# feed points along the M9 strap under a bump
+set supply_volts 0.63
+
+set rail_width 0.018
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0}
+set m7_strap {width 0.544 pitch 10.8}
+set m8_strap {width 1.6 pitch 22.5}
+set m9_width 1.6
+set cut_pitch_m6_m7 0.08
+set cut_pitch_m8_m9 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# SCAN
+# Plain flops and their scan twins, by name without the threshold suffix.
+set scan_swap {
+    DFFHQNx1_ASAP7_75t_ SDFHx1_ASAP7_75t_
+    DFFHQNx2_ASAP7_75t_ SDFHx2_ASAP7_75t_
+    DFFHQNx3_ASAP7_75t_ SDFHx3_ASAP7_75t_
+}
+# clock, chains (scan_in and scan_out bits)
+set scan_chains {
+    clk {32 33 34}
+    pclk {35}
+}
+set scan_band 10.8               ;# row band of the serpentine order
+set scan_not_last {*_sync.stage_q\[0\]*}
+set scan_out_gate AND2x2_ASAP7_75t_L
+set scan_place_density 0.6
+
+# PLACEMENT
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+set place_density 0.60
+set carrier_clock_insertion 0.0 ;# ps, inside the partition from its clk pin to its registers
+set wns_goal -34.0               ;# ps, 5% of the period
