@@ -1,0 +1,55 @@
+# TOP LEVEL LAYOUT
+TOP_BUILD ?= build/llobregat_rgm
+TOP_FLOW = flow/llobregat_rgm
+TOP_NETLIST ?= $(TOP_BUILD)/1_synth.v
+TOP_SDC ?= constraints/llobregat_rgm.func.sdc
+CARRIER_LEF ?= build/rgm_carrier/views/rgm_carrier.lef
+CARRIER_LIB_SLOW ?= build/rgm_carrier/views/rgm_carrier_slow.lib
+TOP_IMAGE = doc/images/llobregat_rgm_placed.png
+
+TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
+	CARRIER_LEF=$(CARRIER_LEF) CARRIER_LIB_SLOW=$(CARRIER_LIB_SLOW)
+TOP_COMMON = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/open.tcl $(TOP_SDC) $(CARRIER_LIB_SLOW)
+
+# STAGES
+# A stage runs again when the content of one of its inputs changes, not its time stamp: the
+# .inputs file holds their checksums and is rewritten only when these differ.
+define top_stage
+$(TOP_BUILD)/$(1).inputs: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$$(run_layout)'; md5sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(TOP_BUILD)/$(1).odb: THREADS = 4
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).inputs
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "top: $(1)"
+	@$(TOP_ENV) $$(run_layout) $(TOP_FLOW)/$(3).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 || \
+		{ tail -n 30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
+
+$(TOP_BUILD)/$(1).def: $(TOP_BUILD)/$(1).odb ;
+endef
+
+$(eval $(call top_stage,2_floorplan,$(TOP_NETLIST) $(CARRIER_LEF) $(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl,floorplan))
+$(eval $(call top_stage,3_pdn,$(TOP_BUILD)/2_floorplan.odb $(TOP_COMMON) $(TOP_FLOW)/pdn.tcl,pdn))
+$(eval $(call top_stage,4_scan,$(TOP_BUILD)/3_pdn.odb $(TOP_COMMON) $(TOP_FLOW)/scan.tcl,scan))
+$(eval $(call top_stage,5_1_gplace,$(TOP_BUILD)/4_scan.odb $(TOP_COMMON) $(TOP_FLOW)/place.tcl,place))
+$(eval $(call top_stage,5_2_dplace,$(TOP_BUILD)/5_1_gplace.odb $(TOP_COMMON) $(TOP_FLOW)/dplace.tcl,dplace))
+
+.PHONY: top-floorplan top-pdn top-scan top-gplace top-dplace top-place top-check top-image FORCE
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-pdn: $(TOP_BUILD)/3_pdn.odb
+top-scan: $(TOP_BUILD)/4_scan.odb
+top-gplace: $(TOP_BUILD)/5_1_gplace.odb
+top-dplace top-place: $(TOP_BUILD)/5_2_dplace.odb
+
+# CHECKS AND PICTURE
+top-check: $(TOP_BUILD)/5_2_dplace.def
+	CHECK_DEF=$< $(TOP_ENV) openroad -no_init -exit scripts/check_top_floorplan
+
+top-image: $(TOP_BUILD)/5_2_dplace.def
+	mkdir -p $(dir $(TOP_IMAGE))
+	IMAGE_DEF=$< IMAGE_PNG=$(TOP_IMAGE) $(TOP_ENV) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit $(TOP_FLOW)/image.tcl
+
+FORCE:
