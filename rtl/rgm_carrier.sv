@@ -95,7 +95,6 @@ module rgm_carrier #(
 
   // WRITE FRONT END
   logic        enabled;
-  logic        flush;
   logic        region_free_valid;
   logic [1:0]  region_free;
   logic        grid_write_valid;
@@ -130,7 +129,6 @@ module rgm_carrier #(
     .cfg_n_prb_q        (cfg_n_prb_q),
     .cfg_round_shift_q  (cfg_round_shift_q),
     .enabled            (enabled),
-    .flush              (flush),
     .region_free_valid  (region_free_valid),
     .region_free        (region_free),
     .write_valid        (grid_write_valid),
@@ -197,7 +195,6 @@ module rgm_carrier #(
     .tag_bundle         (tag_bundle),
     .tag_subband        (tag_subband),
     .enabled            (enabled),
-    .flush              (flush),
     .region_free_valid  (region_free_valid),
     .region_free        (region_free),
     .grid_read_valid    (grid_read_valid),
@@ -276,7 +273,7 @@ module rgm_carrier #(
     .use_start_parity (use_start_parity),
     .use_end          (use_end),
     .use_end_parity   (use_end_parity),
-    .flush            (flush),
+    .enabled          (enabled),
     .entry            (weight_entry),
     .in_use           (table_in_use),
     .dropped          (weight_dropped)

@@ -162,7 +162,7 @@ module rgm_out_format #(
     beam_data <= saturated;
     beam_port <= shifted_port;
     beam_bundle <= shifted_bundle;
-    beam_symbol_start <= shifted_start;
+    beam_symbol_start <= shifted_valid && shifted_start;
     beam_symbol_number <= shifted_symbol;
   end
 

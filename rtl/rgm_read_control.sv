@@ -23,7 +23,6 @@ module rgm_read_control #(
   input  logic [2:0] tag_subband,
 
   output logic       enabled,
-  output logic       flush,
   output logic       region_free_valid,
   output logic [1:0] region_free,
 
@@ -81,7 +80,7 @@ module rgm_read_control #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n || !enabled) begin
       queue_write <= 3'd0;
       queue_read <= 3'd0;
       queue_count <= 4'd0;
@@ -131,11 +130,11 @@ module rgm_read_control #(
   assign age = last_strobe - head_symbol;
   assign head_ready = head_valid && !head_marker && head_first && head_symbol == strobe_symbol;
   assign release_now = strobe && strobe_enable && !active && drain == 7'd0 && head_ready;
-  assign discard = enabled && !active && !strobe && head_valid && (head_marker || !head_first || age <= 4'd7);
+  assign discard = !active && !strobe && head_valid && (head_marker || !head_first || age <= 4'd7);
   assign fetch = active && !have_bundle && head_valid;
-  assign fetch_next = fetch && !head_marker && !head_first;
+  assign fetch_next = fetch && !head_marker;
   assign load_bundle = release_now || fetch_next;
-  assign queue_pop = release_now || discard || (fetch && !(head_first && !head_marker));
+  assign queue_pop = release_now || discard || fetch;
 
   // CURRENT BUNDLE
   logic [1:0] bundle_region;
@@ -175,7 +174,7 @@ module rgm_read_control #(
   logic       phase_valid;
   logic       schedule_idle;
 
-  assign issue = active && have_bundle && gap == 6'd0 && !flush;
+  assign issue = enabled && active && have_bundle && gap == 6'd0;
   assign pair_last = pair == bundle_pairs - 6'd1;
   assign region_base = (bundle_region == 2'd0) ? 7'd0 : (bundle_region == 2'd1) ? 7'd48 : 7'd96;
   assign schedule_idle = !phase_valid && !grid_read_valid;
@@ -183,7 +182,6 @@ module rgm_read_control #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enabled <= 1'b0;
-      flush <= 1'b0;
       last_strobe <= 4'd0;
       late <= 1'b0;
       released <= 1'b0;
@@ -199,7 +197,6 @@ module rgm_read_control #(
     end else begin
       late <= strobe && strobe_enable && enabled && !release_now;
       released <= release_now;
-      flush <= strobe && !strobe_enable;
       if (strobe) begin
         enabled <= strobe_enable;
         last_strobe <= strobe_symbol;
@@ -266,7 +263,7 @@ module rgm_read_control #(
         use_end_parity <= end_parity;
       end
 
-      if (flush) begin
+      if (!enabled) begin
         active <= 1'b0;
         have_bundle <= 1'b0;
         end_pending <= 1'b0;
@@ -321,7 +318,7 @@ module rgm_read_control #(
   assign phase_reads = phase_valid && {29'd0, phase_lane} < LANES && phase_port < 6'd32;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n || !enabled) begin
       phase_valid <= 1'b0;
       phase <= 6'd0;
       use_start <= 1'b0;
@@ -354,7 +351,7 @@ module rgm_read_control #(
   logic       step_buffer;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n || !enabled) begin
       table_read_valid <= 1'b0;
       step_valid <= 1'b0;
       command_valid <= 1'b0;

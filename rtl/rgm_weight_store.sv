@@ -17,7 +17,7 @@ module rgm_weight_store (
   input  logic        use_start_parity,
   input  logic        use_end,
   input  logic        use_end_parity,
-  input  logic        flush,
+  input  logic        enabled,
 
   output logic [99:0] entry,
   output logic [1:0]  in_use,
@@ -51,7 +51,7 @@ module rgm_weight_store (
   // TABLE USE
   // A start in the same cycle as an end of the same table keeps it in use.
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n || !enabled) begin
       in_use <= 2'b00;
       dropped <= 1'b0;
     end else begin

@@ -16,7 +16,6 @@ module rgm_write_front (
   input  logic [3:0]  cfg_round_shift_q,
 
   input  logic        enabled,
-  input  logic        flush,
   input  logic        region_free_valid,
   input  logic [1:0]  region_free,
 
@@ -232,11 +231,9 @@ module rgm_write_front (
         held[region_free] <= 1'b0;
       end
 
-      if (!enabled || flush) begin
+      if (!enabled) begin
         in_step <= 1'b0;
         start_done <= 1'b0;
-      end
-      if (flush) begin
         held <= 3'b000;
       end
     end
