@@ -115,24 +115,55 @@ module rgm_mix_lane #(
     weight_delay[2] <= weight_delay[1];
   end
 
+  // WEIGHT RECODING
+  // Each 10-bit weight is split into a signed upper half and an unsigned
+  // lower half of five bits. Each half is recoded into three radix-4 digits
+  // of {negative, two, one} a stage ahead of the multiply, so that the first
+  // multiply stage starts from the digit selects.
+  function automatic logic [8:0] recode(input logic [5:0] value);
+    logic [6:0] bits;
+    logic [8:0] digits;
+    bits = {value, 1'b0};
+    for (int digit = 0; digit < 3; digit++) begin
+      digits[3*digit+2] = bits[2*digit+2] && !(bits[2*digit+1] && bits[2*digit]);
+      digits[3*digit+1] = (bits[2*digit+2] && !bits[2*digit+1] && !bits[2*digit]) || (!bits[2*digit+2] && bits[2*digit+1] && bits[2*digit]);
+      digits[3*digit] = bits[2*digit+1] ^ bits[2*digit];
+    end
+    return digits;
+  endfunction
+
+  // product of an element and one recoded half
+  function automatic logic signed [20:0] multiply(input logic signed [15:0] x, input logic [8:0] digits);
+    logic signed [17:0] magnitude;
+    logic signed [17:0] row;
+    logic signed [20:0] sum;
+    sum = 21'sd0;
+    for (int digit = 0; digit < 3; digit++) begin
+      magnitude = digits[3*digit] ? 18'(x) : digits[3*digit+1] ? 18'(x) <<< 1 : 18'sd0;
+      row = magnitude ^ {18{digits[3*digit+2]}};
+      sum = sum + ((21'(row) + 21'(digits[3*digit+2])) <<< (2 * digit));
+    end
+    return sum;
+  endfunction
+
   // OPERAND REGISTERS
   logic signed [15:0] x_i;
   logic signed [15:0] x_q;
-  logic [19:0]        weight;
+  logic [8:0]         wi_low;
+  logic [8:0]         wi_high;
+  logic [8:0]         wq_low;
+  logic [8:0]         wq_high;
 
   always_ff @(posedge gated_clk) begin
     x_i <= element[15:0];
     x_q <= element[31:16];
-    weight <= weight_delay[2];
+    wi_low <= recode({1'b0, weight_delay[2][4:0]});
+    wi_high <= recode({weight_delay[2][9], weight_delay[2][9:5]});
+    wq_low <= recode({1'b0, weight_delay[2][14:10]});
+    wq_high <= recode({weight_delay[2][19], weight_delay[2][19:15]});
   end
 
   // PARTIAL PRODUCTS
-  // Each 10-bit weight is split into a signed upper half and an unsigned
-  // lower half of five bits.
-  logic signed [5:0]  wi_low;
-  logic signed [4:0]  wi_high;
-  logic signed [5:0]  wq_low;
-  logic signed [4:0]  wq_high;
   logic signed [20:0] ii_low;
   logic signed [20:0] ii_high;
   logic signed [20:0] qq_low;
@@ -142,20 +173,15 @@ module rgm_mix_lane #(
   logic signed [20:0] qi_low;
   logic signed [20:0] qi_high;
 
-  assign wi_low = {1'b0, weight[4:0]};
-  assign wi_high = weight[9:5];
-  assign wq_low = {1'b0, weight[14:10]};
-  assign wq_high = weight[19:15];
-
   always_ff @(posedge gated_clk) begin
-    ii_low <= x_i * wi_low;
-    ii_high <= x_i * wi_high;
-    qq_low <= x_q * wq_low;
-    qq_high <= x_q * wq_high;
-    iq_low <= x_i * wq_low;
-    iq_high <= x_i * wq_high;
-    qi_low <= x_q * wi_low;
-    qi_high <= x_q * wi_high;
+    ii_low <= multiply(x_i, wi_low);
+    ii_high <= multiply(x_i, wi_high);
+    qq_low <= multiply(x_q, wq_low);
+    qq_high <= multiply(x_q, wq_high);
+    iq_low <= multiply(x_i, wq_low);
+    iq_high <= multiply(x_i, wq_high);
+    qi_low <= multiply(x_q, wi_low);
+    qi_high <= multiply(x_q, wi_high);
   end
 
   // COMPLEX TERMS
