@@ -64,15 +64,10 @@ budget_inputs $apb 4000 [get_ports {scan_in[35]}]
 budget_outputs $apb 4000 [get_ports {scan_out[35]}]
 
 # RESETS
-# The core reset is asserted asynchronously and released through its reset synchroniser, so it is
-# bounded and has no hold check.
-set_max_delay 678 -ignore_clock_latency -from [get_ports rst_n]
-# The core reset is asynchronous, see above.
-set_false_path -hold -from [get_ports rst_n]
-# The APB reset is asserted asynchronously and released through its reset synchroniser.
-set_max_delay 678 -ignore_clock_latency -from [get_ports presetn]
-# The APB reset is asynchronous, see above.
-set_false_path -hold -from [get_ports presetn]
+# In test mode the reset synchronisers pass the pins straight through, so the tester drives both
+# resets as ordinary inputs of their clocks.
+budget_inputs $core 4000 [get_ports rst_n]
+budget_inputs $apb 4000 [get_ports presetn]
 
 # CLOCK DOMAIN CROSSINGS
 # Configuration goes from pclk to clk through the request and acknowledge synchronisers, with held
