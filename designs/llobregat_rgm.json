@@ -1,0 +1,99 @@
+{
+  "top": "llobregat_rgm",
+  "files": [
+    "rtl/rgm_sync.sv",
+    "rtl/rgm_clock_gate.sv",
+    "rtl/rgm_bank_ram.sv",
+    "rtl/rgm_weight_ram.sv",
+    "rtl/rgm_write_front.sv",
+    "rtl/rgm_read_control.sv",
+    "rtl/rgm_grid_banks.sv",
+    "rtl/rgm_corner_turn.sv",
+    "rtl/rgm_weight_store.sv",
+    "rtl/rgm_mix_lane.sv",
+    "rtl/rgm_out_format.sv",
+    "rtl/rgm_carrier.sv",
+    "rtl/rgm_reset_sync.sv",
+    "rtl/rgm_station.sv",
+    "rtl/rgm_apb_regs.sv",
+    "rtl/rgm_config_core.sv",
+    "rtl/rgm_input_dist.sv",
+    "rtl/rgm_weight_dist.sv",
+    "rtl/rgm_merger.sv",
+    "rtl/llobregat_rgm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.678,
+      "target_ns": 0.678
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "llobregat_rgm_tb",
+    "files": [
+      "tb/llobregat_rgm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/*"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=apb",
+      "+test=core_reset +seed=2",
+      "+test=apb_reset +seed=3",
+      "+test=framing",
+      "+test=carriers",
+      "+test=slot_switch",
+      "+test=nprb_sweep",
+      "+test=latency"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rgm_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x128",
+    "rgm_carrier"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/llobregat_rgm.mk",
+    "sdc": [
+      "constraints/llobregat_rgm.func.sdc",
+      "constraints/llobregat_rgm.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_subcarrier",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "ASTRON ddr_stream reorder transpose",
+      "ASTRON common_ram_pkg"
+    ]
+  }
+}

@@ -1,0 +1,52 @@
+include = "signoff/rgm_carrier.limits.toml"
+design = "designs/rgm_carrier.json"
+
+[files]
+synth = "build/rgm_carrier/1_synth.v"
+def = "build/rgm_carrier/final.def"
+gds = "build/rgm_carrier/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rgm_carrier.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rgm_carrier.shift.sdc"]
+
+# PORT BUDGETS
+# The partition keeps 40% of the period between pin and register, and the top the other 60%.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.407]
+output_ns = [0.0, 0.407]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+against = "mean"
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macro_models/fakeram_256x128.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched by location after global placement"
