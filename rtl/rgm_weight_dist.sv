@@ -15,16 +15,18 @@ module rgm_weight_dist (
 );
 
   // READY AFTER RESET
-  // Ready rises 8 cycles after reset so that the partitions have left their
-  // own reset pipelines before the first entry beat reaches them.
-  logic [2:0] wait_count;
+  // Ready rises 4 cycles after this unit leaves reset, so that the partitions
+  // have left their own reset pipelines before the first entry beat reaches
+  // them. With the reset synchronizer and pipeline ahead of it, that is 9
+  // cycles after rst_n rises, against a limit of 16.
+  logic [1:0] wait_count;
   logic       ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wait_count <= 3'd0;
-    end else if (wait_count != 3'd7) begin
-      wait_count <= wait_count + 3'd1;
+      wait_count <= 2'd0;
+    end else if (wait_count != 2'd3) begin
+      wait_count <= wait_count + 2'd1;
     end
   end
 
@@ -32,7 +34,7 @@ module rgm_weight_dist (
     if (!rst_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= wait_count == 3'd7;
+      ready <= wait_count == 2'd3;
     end
   end
 
