@@ -78,15 +78,16 @@ set bump_source_step 2.0        ;# feed points along the M9 strap under a bump
 set supply_volts 0.63
 
 set rail_width 0.018
-set m5_strap {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0}
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0}
-set m7_strap {width 0.544 pitch 10.8}
-set m8_strap {width 1.6 pitch 22.5}
+set m7_strap {width 0.544 pitch 5.4}
+set m8_strap {width 1.6 pitch 11.25}
 set m9_width 1.6
 set cut_pitch_m6_m7 0.08
 set cut_pitch_m8_m9 0.114
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
+set carrier_power_density 3.0   ;# W/mm2, assumed for the grid estimate
 
 # SCAN
 # Plain flops and their scan twins, by name without the threshold suffix.
