@@ -7,11 +7,15 @@ foreach lef $cell_lefs {
 read_lef $carrier_lef
 read_def $::env(IMAGE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-    gui::set_display_controls "Layers/$layer" visible true
-}
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-save_image -width [input_path IMAGE_WIDTH 800] $::env(IMAGE_PNG)
+# The drawing settings act only once the viewer has started, so they run inside it.
+set drawing [format {
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_display_controls "Misc/Instances/*" visible false
+    gui::set_display_controls "Misc/Instances/Names" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    gui::set_display_controls "Misc/Detailed view" visible true
+    save_image -width %d %s
+} [input_path IMAGE_WIDTH 600] $::env(IMAGE_PNG)]
+gui::show $drawing false
