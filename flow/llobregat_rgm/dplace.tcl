@@ -34,6 +34,55 @@ foreach group {clk pclk} {
     puts [format "setup %s: WNS %.1f ps, TNS %.1f ps, goal WNS %.1f ps" $group $worst $total $wns_goal]
 }
 
+# STATION ORDER
+# Rank correlation between the height of each station bit and that of the partition pin it
+# meets; 1 means the bits stand in the pins' order.
+proc ranks {values} {
+    set order [lsort -real -indices $values]
+    set rank [lrepeat [llength $values] 0]
+    set position 0
+    foreach index $order {
+        lset rank $index $position
+        incr position
+    }
+    return $rank
+}
+
+set block [ord::get_db_block]
+foreach {kind pattern bus} $station_order {
+    set flop_y {}
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [string map {\\ {}} [$inst getName]] all carrier bit]} {
+            lassign [$inst getLocation] x y
+            dict set flop_y $carrier $bit $y
+        }
+    }
+    foreach {name place orientation} $carrier_places {
+        set carrier [string range $name end end]
+        set pin_heights {}
+        set flop_heights {}
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[regexp "^${bus}\\\[(\\d+)\\\]\$" [[$iterm getMTerm] getName] all bit] && \
+                [dict exists $flop_y $carrier $bit]} {
+                lassign [$iterm getAvgXY] ok x y
+                lappend pin_heights $y
+                lappend flop_heights [dict get $flop_y $carrier $bit]
+            }
+        }
+        set count [llength $pin_heights]
+        if {$count < 2} {
+            error "no $kind station bits of $name found for $bus"
+        }
+        set sum 0.0
+        foreach a [ranks $pin_heights] b [ranks $flop_heights] {
+            set sum [expr {$sum + ($a - $b) ** 2}]
+        }
+        set rho [expr {1.0 - 6.0 * $sum / ($count * ($count * $count - 1.0))}]
+        puts [format "station order: %s station of %s (%s), %d bits, rank correlation %.2f" \
+            $kind $name $place $count $rho]
+    }
+}
+
 # GRID ESTIMATE
 # Cells take their power at the default activity, and each partition the assumed density over
 # its outline until its own figure is measured. The platform gives M8 and M9 no resistance.

@@ -134,35 +134,33 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell \
     -halo_width_x $carrier_halo -halo_width_y $carrier_halo
 
 # STATION FENCES
+# A station stands beside the partition pins that it meets, in the spine column next to that
+# partition, or in the next column inwards where the first is taken at that height.
 set spine_west [snap_up [expr {$carrier_width + [dbu $carrier_halo]}] $site_width]
 set spine_east [expr {($east_x - [dbu $carrier_halo]) / $site_width * $site_width}]
 set column_width [expr {($spine_east - $spine_west) / 4 / $site_width * $site_width}]
-set foot_middle [expr {$south_y / 2}]
-set head_middle [expr {($north_y + $carrier_height + $die_height) / 2}]
 
-proc pin_middle {inst patterns} {
-    set sum 0.0
-    set count 0
+proc pin_span {inst patterns} {
+    set heights {}
     foreach iterm [$inst getITerms] {
         foreach pattern $patterns {
             if {[string match $pattern [[$iterm getMTerm] getName]]} {
                 lassign [$iterm getAvgXY] ok x y
-                set sum [expr {$sum + $y}]
-                incr count
+                lappend heights $y
                 break
             }
         }
     }
-    if {$count == 0} {
+    if {$heights eq {}} {
         error "no pin of [$inst getName] matches $patterns"
     }
-    return [expr {round($sum / $count)}]
+    return [list [tcl::mathfunc::min {*}$heights] [tcl::mathfunc::max {*}$heights]]
 }
 
-foreach {kind patterns pins} $station_groups {
-    set column 0
-    foreach place [dict get $station_columns $kind] {
-        set carrier [dict get $carrier_of_place $place]
+set taken {}
+set fence_middle {}
+foreach {kind patterns anchor} $station_groups {
+    foreach {carrier place orientation} $carrier_places {
         set c [string range $carrier end end]
         set members {}
         set area 0
@@ -181,24 +179,81 @@ foreach {kind patterns pins} $station_groups {
             error "no $kind station cell of $carrier matches $patterns"
         }
 
-        set pin_y [pin_middle [$block findInst $carrier] $pins]
-        set start [expr {$kind eq "input" ? $foot_middle : $head_middle}]
-        set middle [expr {($start + $pin_y) / 2}]
         set height [snap_up [expr {round($area / ($column_width * $station_fill))}] $row_height]
+        if {[lindex $anchor 0] eq "pins"} {
+            lassign [pin_span [$block findInst $carrier] [lrange $anchor 1 end]] low high
+            set height [expr {max($height, [snap_up [expr {$high - $low}] $row_height])}]
+            set middle [expr {($low + $high) / 2}]
+        } else {
+            lassign $anchor between reference edge
+            set edge_y [expr {$edge eq "north" ? ($north_y + $carrier_height + $die_height) / 2 : $south_y / 2}]
+            set middle [expr {([dict get $fence_middle $reference $c] + $edge_y) / 2}]
+        }
+        dict set fence_middle $kind $c $middle
         set bottom [expr {($middle - $height / 2) / $row_height * $row_height}]
-        set left [expr {$spine_west + $column * $column_width}]
+        set top [expr {$bottom + $height}]
+        set chosen {}
+        foreach column [expr {[string index $place 1] eq "W" ? {0 1} : {3 2}}] {
+            set free 1
+            foreach span [expr {[dict exists $taken $column] ? [dict get $taken $column] : {}}] {
+                if {$bottom < [lindex $span 1] && $top > [lindex $span 0]} {
+                    set free 0
+                }
+            }
+            if {$free} {
+                set chosen $column
+                break
+            }
+        }
+        if {$chosen eq {}} {
+            error "no spine column is free for the $kind station of $carrier"
+        }
+        dict lappend taken $chosen [list $bottom $top]
+        set left [expr {$spine_west + $chosen * $column_width}]
 
         set region [odb::dbRegion_create $block "${kind}_station_$c"]
         $region setRegionType EXCLUSIVE
-        odb::dbBox_create $region $left $bottom [expr {$left + $column_width}] [expr {$bottom + $height}]
+        odb::dbBox_create $region $left $bottom [expr {$left + $column_width}] $top
         foreach inst $members {
             $region addInst $inst
         }
         puts [format "fence: %s station of %s (%s) %d cells, %.1f um2, x %.3f to %.3f, y %.3f to %.3f" \
             $kind $carrier $place [llength $members] [expr {$area / double($dbu * $dbu)}] \
-            [um $left] [um [expr {$left + $column_width}]] [um $bottom] [um [expr {$bottom + $height}]]]
-        incr column
+            [um $left] [um [expr {$left + $column_width}]] [um $bottom] [um $top]]
     }
+}
+
+foreach {kind patterns edge} $edge_groups {
+    set members {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend members $inst
+                break
+            }
+        }
+    }
+    if {$members eq {}} {
+        error "no cell of $kind matches $patterns"
+    }
+    set left [expr {$spine_west + $column_width}]
+    set right [expr {$spine_east - $column_width}]
+    if {$edge eq "north"} {
+        set bottom [snap_up [expr {$north_y + $carrier_height + [dbu $carrier_halo]}] $row_height]
+        set top [expr {$die_height / $row_height * $row_height}]
+    } else {
+        set bottom 0
+        set top [expr {($south_y - [dbu $carrier_halo]) / $row_height * $row_height}]
+    }
+    set region [odb::dbRegion_create $block $kind]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $left $bottom $right $top
+    foreach inst $members {
+        $region addInst $inst
+    }
+    puts [format "fence: %s %d cells, x %.3f to %.3f, y %.3f to %.3f" $kind [llength $members] \
+        [um $left] [um $right] [um $bottom] [um $top]]
 }
 
 # PORTS

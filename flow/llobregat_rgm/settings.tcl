@@ -51,18 +51,30 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # STATIONS
-# Each carrier's stations are fenced in a column of the spine, the inputs' in its southern half
-# and the outputs' in its northern half. A column lies midway between the register that feeds the
-# station and the partition pins that it meets. Columns go from west to east by place.
+# Each carrier's stations are fenced in the spine beside the partition pins that they meet, so
+# that their bits stand in the order of those pins. A register stage further on stands midway
+# between its station and the die edge that its bus leaves by.
 set station_fill 0.5
-set station_columns {
-    input {SW NW NE SE}
-    output {NW SW SE NE}
-}
-# kind, instance patterns ({c} is the carrier), partition pins
+# kind, instance patterns ({c} is the carrier), place (pins and their patterns, or between a
+# kind and an edge)
 set station_groups {
-    input {{u_input_dist.g_carrier\[{c}\].u_station.*} {u_weight_dist.g_carrier\[{c}\].*}} {lm_* wt_*}
-    output {{u_merger.g_carrier\[{c}\].station_*}} {beam_*}
+    layer_mapper {{u_input_dist.g_carrier\[{c}\].u_station.*}} {pins lm_*}
+    weight {{u_weight_dist.g_carrier\[{c}\].*}} {pins wt_*}
+    beam {{u_merger.g_carrier\[{c}\].station_*}} {pins beam_*}
+    beam_fifo {{u_merger.g_carrier\[{c}\].fifo_*}} {between beam north}
+}
+# Registers that serve the whole head or foot: name, instance patterns, edge.
+set edge_groups {
+    north_reset {{u_north_reset_sync.*}} north
+    south_reset {{u_south_reset_sync.*}} south
+}
+
+# Station registers and the partition pins that their bits follow: kind, name pattern with the
+# carrier and the bit as its two groups, partition bus.
+set station_order {
+    layer_mapper {^u_input_dist\.g_carrier\[(\d+)\]\.u_station\.out_data\[(\d+)\]} lm_data
+    weight {^u_weight_dist\.g_carrier\[(\d+)\]\.data_q\[(\d+)\]} wt_data
+    beam {^u_merger\.g_carrier\[(\d+)\]\.station_beat\[(\d+)\]} beam_data
 }
 
 # PINS
