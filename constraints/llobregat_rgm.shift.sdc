@@ -64,10 +64,8 @@ budget_inputs $apb 4000 [get_ports {scan_in[35]}]
 budget_outputs $apb 4000 [get_ports {scan_out[35]}]
 
 # RESETS
-# In test mode the reset synchronisers pass the pins straight through, so the tester drives both
-# resets as ordinary inputs of their clocks.
-budget_inputs $core 4000 [get_ports rst_n]
-budget_inputs $apb 4000 [get_ports presetn]
+# Both resets are held inactive while the chains shift.
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # CLOCK DOMAIN CROSSINGS
 # Configuration goes from pclk to clk through the request and acknowledge synchronisers, with held
