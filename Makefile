@@ -124,3 +124,7 @@ signoff-design:
 # CI
 ci:
 	scripts/ci.sh
+
+# HELPERS
+print-%:
+	@echo $($*)

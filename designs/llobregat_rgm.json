@@ -81,8 +81,7 @@
   "flow": {
     "config": "flow/llobregat_rgm.mk",
     "sdc": [
-      "constraints/llobregat_rgm.func.sdc",
-      "constraints/llobregat_rgm.shift.sdc"
+      "constraints/llobregat_rgm.func.sdc"
     ]
   },
   "goal": {

@@ -69,8 +69,7 @@
   "flow": {
     "config": "flow/rgm_carrier.mk",
     "sdc": [
-      "constraints/rgm_carrier.func.sdc",
-      "constraints/rgm_carrier.shift.sdc"
+      "constraints/rgm_carrier.func.sdc"
     ]
   },
   "goal": {
