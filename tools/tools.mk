@@ -15,6 +15,7 @@ run_layout = laypnr -no_init -no_splash -exit -threads $(THREADS)
 # SIMULATION
 SIMULATION_VERSION = $(shell poppy --version 2>/dev/null)
 simulate = poppy sim
+run_simulation = tools/simulate.sh
 
 # A constraint that fails, names nothing or leaves a port without a delay stops the build.
 check_synthesis_log = ! grep -E '\[SDC-00[26]\]'
