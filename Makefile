@@ -8,6 +8,7 @@ LEVELS = rgm_carrier llobregat_rgm
 include tools/tools.mk
 include flow/$(NAME).mk
 include flow/top.mk
+include flow/checks.mk
 
 # A LANES trial builds beside the real level, never over it.
 BUILD = build/$(NAME)$(if $(LANES),.lanes$(LANES))

@@ -1,0 +1,46 @@
+# OWN CHECKS
+# Short checks that sign-off does not make: four-state reset, spine latency and SLVT share.
+CHECK_DIR = build/checks
+CHECK_THREADS = 2
+LATENCY_SEED ?= 1
+TOP_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/llobregat_rgm.json"))["files"]))')
+SIM_MODELS = $(sort $(wildcard rtl/macro_models/*.sv)) tests/models/ICGx1_ASAP7_75t_L.sv
+TOP_NETLISTS = build/llobregat_rgm/1_synth.v build/rgm_carrier/1_synth.v
+SLVT_NETLISTS ?= build/rgm_carrier/1_synth.v build/llobregat_rgm/1_synth.v
+CELL_MODELS = $(CHECK_DIR)/asap7_cells.v
+run_check = SIMULATE=$(run_simulation) THREADS=$(CHECK_THREADS) tests/run_check.sh
+
+.PHONY: checks check-reset-x check-reset-x-netlist check-latency check-slvt
+
+checks: check-reset-x check-latency check-slvt
+
+# FILE LISTS
+$(CHECK_DIR)/rtl.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(TOP_RTL) $(SIM_MODELS) > $@
+
+# CELL MODELS
+$(CELL_MODELS): tests/models/cell_models.py
+	@mkdir -p $(@D)
+	@$(PYTHON) tests/models/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
+
+$(CHECK_DIR)/netlist.f: $(CELL_MODELS) FORCE
+	@for netlist in $(TOP_NETLISTS); do \
+		test -f $$netlist || { echo "$$netlist is missing: run make synth-rgm_carrier synth-llobregat_rgm"; exit 1; }; \
+	done
+	@printf '%s\n' $(TOP_NETLISTS) $(SIM_MODELS) $(CELL_MODELS) > $@
+
+# RESET
+check-reset-x: $(CHECK_DIR)/rtl.f
+	@$(run_check) tests/reset_x/rgm_reset_x_tb.sv $< $(CHECK_DIR)/reset_x.rtl.log
+
+check-reset-x-netlist: $(CHECK_DIR)/netlist.f
+	@$(run_check) tests/reset_x/rgm_reset_x_tb.sv $< $(CHECK_DIR)/reset_x.netlist.log
+
+# LATENCY
+check-latency: $(CHECK_DIR)/rtl.f
+	@SEED=$(LATENCY_SEED) $(run_check) tests/latency/rgm_latency_tb.sv $< $(CHECK_DIR)/latency.log
+
+# SLVT SHARE
+check-slvt:
+	@$(PYTHON) scripts/check_slvt.py --max-pct $(SLVT_MAX_PCT) $(SLVT_NETLISTS)
