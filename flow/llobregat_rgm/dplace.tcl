@@ -23,15 +23,18 @@ report_design_area
 report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 20 -format end
-foreach group {clk pclk} {
-    set worst 0.0
-    set total 0.0
-    foreach path [find_timing_paths -path_group $group -path_delay max -group_path_count 100000 -slack_max 0] {
-        set slack [get_property $path slack]
-        set worst [expr {min($worst, $slack)}]
-        set total [expr {$total + $slack}]
+foreach group {clk pclk asynchronous {path delay}} {
+    set paths [find_timing_paths -path_group $group -path_delay max -group_path_count 100000 -sort_by_slack]
+    if {$paths eq {}} {
+        puts "setup $group: no paths"
+        continue
     }
-    puts [format "setup %s: WNS %.1f ps, TNS %.1f ps, goal WNS %.1f ps" $group $worst $total $wns_goal]
+    set total 0.0
+    foreach path $paths {
+        set total [expr {$total + min(0.0, [get_property $path slack])}]
+    }
+    puts [format "setup %s: WNS %.1f ps, TNS %.1f ps, goal WNS %.1f ps" $group \
+        [get_property [lindex $paths 0] slack] $total $wns_goal]
 }
 
 # STATION ORDER
