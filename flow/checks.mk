@@ -1,5 +1,4 @@
 # OWN CHECKS
-# Short checks that sign-off does not make: four-state reset, spine latency and SLVT share.
 CHECK_DIR = build/checks
 CHECK_THREADS = 2
 LATENCY_SEED ?= 1
@@ -10,7 +9,7 @@ SLVT_NETLISTS ?= build/rgm_carrier/1_synth.v build/llobregat_rgm/1_synth.v
 CELL_MODELS = $(CHECK_DIR)/asap7_cells.v
 run_check = SIMULATE=$(run_simulation) THREADS=$(CHECK_THREADS) tests/run_check.sh
 
-.PHONY: checks check-reset-x check-reset-x-netlist check-latency check-slvt
+.PHONY: checks check-reset-x check-reset-x-netlist check-latency check-latency-netlist check-slvt
 
 checks: check-reset-x check-latency check-slvt
 
@@ -40,6 +39,9 @@ check-reset-x-netlist: $(CHECK_DIR)/netlist.f
 # LATENCY
 check-latency: $(CHECK_DIR)/rtl.f
 	@SEED=$(LATENCY_SEED) $(run_check) tests/latency/rgm_latency_tb.sv $< $(CHECK_DIR)/latency.log
+
+check-latency-netlist: $(CHECK_DIR)/netlist.f
+	@SEED=$(LATENCY_SEED) $(run_check) tests/latency/rgm_latency_tb.sv $< $(CHECK_DIR)/latency.netlist.log
 
 # SLVT SHARE
 check-slvt:
