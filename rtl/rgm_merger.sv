@@ -144,7 +144,7 @@ module rgm_merger (
     assign bp_data[c] = output_beat[63:0];
     assign bp_port[c] = output_beat[68:64];
     assign bp_bundle[c] = output_beat[74:69];
-    assign bp_symbol_start[c] = output_beat[75];
+    assign bp_symbol_start[c] = output_valid & port_enable & output_beat[75];
     assign bp_symbol_number[c] = output_beat[79:76];
   end
 
