@@ -1,9 +1,13 @@
 include = "signoff/llobregat_rgm.limits.toml"
 design = "designs/llobregat_rgm.json"
 
+# A run on an earlier stage names its DEF with -D layout=build/llobregat_rgm/5_2_dplace.def.
+[vars]
+layout = "build/llobregat_rgm/final.def"
+
 [files]
 synth = "build/llobregat_rgm/1_synth.v"
-def = "build/llobregat_rgm/final.def"
+def = "$layout"
 gds = "build/llobregat_rgm/final.gds"
 
 # MODES
@@ -31,6 +35,43 @@ gds = "build/rgm_carrier/views/rgm_carrier.gds"
 lib = { slow = "build/rgm_carrier/views/rgm_carrier_slow.lib", typical = "build/rgm_carrier/views/rgm_carrier_typical.lib", fast = "build/rgm_carrier/views/rgm_carrier_fast.lib" }
 
 # CROSSINGS
+# Shift mode holds both resets inactive, so the reset entry covers the functional mode alone.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through their reset synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request"]
+reason = "request of the configuration exchange, held high until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_core.acknowledge"]
+reason = "acknowledge of the configuration exchange, held high until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage_q*"]
+reason = "the synchronised core reset, which tells the APB side that the core is out of reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.tx_*"]
+reason = "configuration held by the APB side while the request is high, loaded by the core after the request synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_core.rx_*"]
+reason = "core copy and status held by the core while the acknowledge is high, taken by the APB side after the acknowledge synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["u_carrier*.scan_out"]
+to = ["scan_out"]
+reason = "the partitions' chain outputs pass straight to the top's scan outputs, and the partition's views give those pins no clock until its chains are stitched"
 
 # SCAN
 [[inserted]]

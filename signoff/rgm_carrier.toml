@@ -1,9 +1,13 @@
 include = "signoff/rgm_carrier.limits.toml"
 design = "designs/rgm_carrier.json"
 
+# A run on an earlier stage names its DEF with -D layout=build/rgm_carrier/5_2_dplace.def.
+[vars]
+layout = "build/rgm_carrier/final.def"
+
 [files]
 synth = "build/rgm_carrier/1_synth.v"
-def = "build/rgm_carrier/final.def"
+def = "$layout"
 gds = "build/rgm_carrier/final.gds"
 
 # MODES
