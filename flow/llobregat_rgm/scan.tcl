@@ -26,6 +26,9 @@ foreach {clock chains} $scan_chains {
     set list {}
     foreach cell [all_registers -clock $clock -cells -edge_triggered] {
         set inst [$block findInst [get_full_name $cell]]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
         incr clocked
         if {[dict exists $scan_master [[$inst getMaster] getName]]} {
             lappend list $inst
