@@ -1,0 +1,51 @@
+Runs
+====
+
+Each run that decided something has a short record in this folder. The
+table gives its main figures at the slow corner. WNS and TNS are setup slack
+in ps, hold is the worst hold slack in ps, overflow is the global router's
+and DRC the router's violation count. A dash marks a figure that the stage
+reached does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `2026-12-21-sizing.rst`_, 8 lanes
+     - ``rgm_carrier``
+     - Synthesis
+     - +3 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 15,884 (cells and macros)
+   * - `2026-12-21-sizing.rst`_, 4 lanes
+     - ``rgm_carrier``
+     - Synthesis
+     - +2 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 13,116 (cells and macros)
+   * - `2026-12-21-top-placement.rst`_
+     - ``llobregat_rgm``
+     - Detailed placement
+     - -2.6 (clk)
+     - -2.6 (clk)
+     - \-
+     - \-
+     - \-
+     - \-
+
+.. _2026-12-21-sizing.rst: 2026-12-21-sizing.rst
+.. _2026-12-21-top-placement.rst: 2026-12-21-top-placement.rst
