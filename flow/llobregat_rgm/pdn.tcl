@@ -60,9 +60,13 @@ add_pdn_connect -grid carriers -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 pdngen
 
 # FEED POINTS
-# One file per rail for the grid analysis, points every few microns on the M9 strap under each bump.
+# Points every few microns on the M9 strap under each bump: one file per rail for the grid
+# analysis, and the same points as sign-off power sources.
+set toml [open $build_dir/3_pdn.sources.toml w]
+puts $toml "\[power\]"
 foreach net {VDD VSS} {
     set out [open $build_dir/3_pdn.$net.sources w]
+    set points {}
     foreach bump $bumps {
         lassign $bump bump_net x y
         if {$bump_net ne $net} {
@@ -71,10 +75,13 @@ foreach net {VDD VSS} {
         for {set step [expr {-$bump_size / 2.0 + $bump_source_step / 2.0}]} {$step < $bump_size / 2.0} \
             {set step [expr {$step + $bump_source_step}]} {
             puts $out [format "%.3f, %.3f, %.3f, %.3f" $x [expr {$y + $step}] $m9_width $supply_volts]
+            lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $step}]]
         }
     }
     close $out
+    puts $toml "sources.$net = \[[join $points {, }]\]"
 }
+close $toml
 puts "bumps: [llength $bumps] at [format %.1f $bump_pitch] um per rail, columns from x [format %.3f $first_column]"
 
 # CHECKS
