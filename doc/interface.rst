@@ -603,7 +603,10 @@ Resets of one domain alone
 
 Core reset (``rst_n``) alone:
 
-- While it is asserted, ``lm<c>_ready``, ``wt_ready`` and ``bp_valid`` are low.
+- From the first ``clk`` edge after it is asserted until it ends,
+  ``lm<c>_ready``, ``wt_ready`` and ``bp_valid`` are low. The ports are
+  closed by registers, so no path runs from ``rst_n`` to an output, and
+  ``clk`` must run while the reset is asserted.
   Everything held in the grid and in flight is lost, tables go out of use,
   and the sticky flags and counters of the status registers clear.
   The weight tables keep their contents.
@@ -618,7 +621,8 @@ Core reset (``rst_n``) alone:
 
 APB reset (``presetn``) alone:
 
-- While it is asserted, ``apb_pready`` is low, and the core keeps running on
+- From the first ``pclk`` edge after it is asserted, ``apb_pready`` is low,
+  and the core keeps running on
   the configuration it last received. No exchange runs, so the core loads
   nothing.
 - When it ends, the APB side fetches the core's copy of the configuration and

@@ -62,6 +62,8 @@ module llobregat_rgm (
 
   // RESETS
   logic core_reset_n;
+  logic south_reset_n;
+  logic north_reset_n;
   logic south_port_enable;
   logic north_port_enable;
   logic apb_reset_n;
@@ -76,14 +78,14 @@ module llobregat_rgm (
   );
 
   // Each edge closes its ports through a synchronizer of its own, placed
-  // beside the ports, as soon as rst_n is asserted.
+  // beside the ports, at the first clock edge after rst_n is asserted.
   rgm_reset_sync #(
     .STAGES(3)
   ) u_south_reset_sync (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
-    .rst_sync_n(south_port_enable)
+    .rst_sync_n(south_reset_n)
   );
 
   rgm_reset_sync #(
@@ -92,7 +94,7 @@ module llobregat_rgm (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
-    .rst_sync_n(north_port_enable)
+    .rst_sync_n(north_reset_n)
   );
 
   rgm_reset_sync #(
@@ -103,6 +105,14 @@ module llobregat_rgm (
     .scan_mode (scan_mode),
     .rst_sync_n(apb_reset_n)
   );
+
+  // PORT ENABLES
+  // Registered after the synchronizers, so that no path runs from a reset
+  // pin to an output port.
+  always_ff @(posedge clk) begin
+    south_port_enable <= south_reset_n;
+    north_port_enable <= north_reset_n;
+  end
 
   // CORE RESET PIPELINE
   // Two stages to every partition and every top unit. Each last-stage

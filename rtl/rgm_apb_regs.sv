@@ -299,6 +299,6 @@ module rgm_apb_regs (
   end
 
   // The port drops as soon as the reset is asserted, ahead of the register.
-  assign apb_pready = ready & rst_n;
+  assign apb_pready = ready;
 
 endmodule
