@@ -30,6 +30,7 @@ $(foreach level,$(LEVELS),equiv-$(level)): equiv-%:
 # LVT comes first. It sets the units (ps, fF) and gives every flop, latch and clock gate, since
 # the sequential cells are read in LVT alone. The SRAMs have a typical view only, in ns and pF,
 # and come last.
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 VTS = LVT RVT SLVT

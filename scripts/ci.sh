@@ -35,6 +35,13 @@ for level in rgm_carrier llobregat_rgm; do
     step "synth-$level" make --no-print-directory "synth-$level"
 done
 
+# EARLY SIGN-OFF
+# Constraints and exceptions of each level on its synthesized netlist. The top needs the
+# partition's views, so the partition's layout must come before it.
+for level in rgm_carrier llobregat_rgm; do
+    step "signoff-early-$level" signoff run "signoff/$level.toml" --early "build/$level/1_synth.v"
+done
+
 # EQUIVALENCE
 for level in rgm_carrier llobregat_rgm; do
     step "equiv-$level" make --no-print-directory "equiv-$level"
