@@ -28,12 +28,6 @@ foreach module $env(BLACKBOX) {
 }
 read_rtl {*}$options {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SDC)
-# Synthesis does not carry the case analysis of scan_mode through the reset synchronisers' test
-# bypass, so it would time the raw resets through to the outputs. Those paths exist in test mode
-# alone, where the shift constraints time them.
-if {$env(BYPASSED_RESETS) ne ""} {
-    set_false_path -from [get_ports $env(BYPASSED_RESETS)] -to [all_outputs]
-}
 # Port budgets count from the mean clock arrival at the registers, so the clock tree that synthesis
 # would add in front of every port is taken out.
 set_clock_latency 0 [all_clocks]
