@@ -67,7 +67,7 @@ endef
 # 1 SYNTHESIS
 SYNTH_INPUTS = $(RTL_FILES) $(SDC_FUNC) designs/$(NAME).json flow/$(NAME).mk tools/synth.tcl
 SYNTH_SETTINGS = top=$(TOP) lanes=$(LANES) blackbox=$(BLACKBOXES) effort=$(EFFORT) \
-	"bypassed_resets=$(BYPASSED_RESETS)" "dont_use=$(DONT_USE)" \
+	"dont_use=$(DONT_USE)" \
 	"libs=$(LIBS_SLOW)" "tool=$(SYNTHESIS_VERSION)"
 
 $(BUILD)/1_synth.stamp: FORCE
@@ -77,7 +77,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	@mkdir -p $(LOGS)
 	@echo "synthesis of $(NAME)$(if $(LANES), with LANES=$(LANES)) into $(BUILD)"
 	@TOP=$(TOP) OUT_DIR=$(BUILD) THREADS=$(THREADS) LANES=$(LANES) BLACKBOX="$(BLACKBOXES)" \
-		EFFORT=$(EFFORT) BYPASSED_RESETS="$(BYPASSED_RESETS)" LIBERTY="$(LIBS_SLOW)" DONT_USE="$(DONT_USE)" RTL_FILES="$(RTL_FILES)" SDC=$(SDC_FUNC) \
+		EFFORT=$(EFFORT) LIBERTY="$(LIBS_SLOW)" DONT_USE="$(DONT_USE)" RTL_FILES="$(RTL_FILES)" SDC=$(SDC_FUNC) \
 		$(synthesize) > $(LOGS)/1_synth.log 2>&1 || { tail -30 $(LOGS)/1_synth.log; exit 1; }
 	@$(check_synthesis_log) $(LOGS)/1_synth.log || { rm $@; exit 1; }
 

@@ -3,5 +3,3 @@ TOP = llobregat_rgm
 BLACKBOXES = rgm_carrier
 MACROS =
 CLOCKS = clk pclk
-# Reset pins that the reset synchronisers pass straight through in test mode.
-BYPASSED_RESETS = rst_n presetn
