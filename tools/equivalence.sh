@@ -1,6 +1,6 @@
 #!/bin/bash
 # Settings come from the Makefile: TOP WORK_DIR NETLIST STAGES THREADS LANES BLACKBOX LIBERTY
-# RTL_FILES CLOCKS.
+# RTL_FILES CLOCKS REMOVE_PORTS.
 set -euo pipefail
 
 # eqcheck refuses paths through a symbolic link and inputs in its own folder, so it runs in the
@@ -9,7 +9,28 @@ mkdir -p "$WORK_DIR"
 work=$(realpath "$WORK_DIR")
 rm -rf "$work/in" "$work/verdict"
 mkdir -p "$work/in"
-cp "$NETLIST" "$work/in/net.v"
+# Outputs that the layout rewired (the scan chains) are compared in neither design.
+if [ -n "${REMOVE_PORTS:-}" ]; then
+    python3 - "$NETLIST" "$work/in/net.v" $REMOVE_PORTS <<'EOF_PY'
+import re
+import sys
+
+source, target, ports = sys.argv[1], sys.argv[2], sys.argv[3:]
+text = open(source).read()
+header = re.search(r"module\s+\S+\s*\(([^;]*)\);", text)
+names = [name.strip() for name in header[1].split(",")]
+for port in ports:
+    text, declared = re.subn(rf"\boutput(\s*\[[^]]*\])?\s+{re.escape(port)}\s*;", rf"wire\1 {port};", text)
+    if not declared or port not in names:
+        sys.exit(f"{source}: no output {port}")
+    names.remove(port)
+start, end = header.span(1)
+text = text[:start] + ", ".join(names) + text[end:]
+open(target, "w").write(text)
+EOF_PY
+else
+    cp "$NETLIST" "$work/in/net.v"
+fi
 if [ -d "$STAGES" ]; then
     cp -r "$STAGES" "$work/in/stages"
 fi
@@ -25,6 +46,9 @@ done
 if [ -n "$LANES" ]; then
     ref_options+=(-G "LANES=$LANES")
 fi
+for port in ${REMOVE_PORTS:-}; do
+    ref_options+=(--remove-port "$port")
+done
 gatesyn ref "${ref_options[@]}" $RTL_FILES
 
 # An x or an incomplete case in the RTL leaves the netlist free there.
@@ -52,6 +76,7 @@ quoted() { printf "'%s', " "$@" | sed 's/, $//'; }
         echo "control_rule: off"
     fi
     echo "constants: {scan_en: 0, scan_mode: 0}"
+    echo "ignored_cells: ['TAPCELL_ASAP7_75t_L', 'TAPCELL_ASAP7_75t_R', 'TAPCELL_ASAP7_75t_SL']"
     if [ -d "$work/in/stages" ]; then
         echo "hints: ['in/stages']"
     fi
