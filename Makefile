@@ -104,8 +104,10 @@ synth: $(BUILD)/1_synth.v $(BUILD)/1_synth.cells
 # 8 FINAL VIEWS
 
 # EQUIVALENCE
-# The synthesized netlist against the RTL. Later stages pass their own netlist as NETLIST.
+# The synthesized netlist against the RTL. A later stage passes its own netlist as NETLIST, and
+# after scan stitching REMOVE_PORTS=scan_out, since the chains are compared in neither design.
 NETLIST ?= $(BUILD)/1_synth.v
+REMOVE_PORTS ?=
 EQUIV_DIR = $(BUILD)/equiv
 
 $(EQUIV_DIR)/verdict: $(NETLIST) $(BUILD)/1_synth.v
@@ -113,7 +115,7 @@ $(EQUIV_DIR)/verdict: $(NETLIST) $(BUILD)/1_synth.v
 	@echo "equivalence of $(NETLIST) with the RTL of $(NAME)"
 	@TOP=$(TOP) WORK_DIR=$(EQUIV_DIR) NETLIST=$(NETLIST) STAGES=$(BUILD)/synth_stages \
 		THREADS=$(THREADS) LANES=$(LANES) BLACKBOX="$(BLACKBOXES)" LIBERTY="$(LIBS_SLOW)" \
-		RTL_FILES="$(RTL_FILES)" CLOCKS="$(CLOCKS)" \
+		RTL_FILES="$(RTL_FILES)" CLOCKS="$(CLOCKS)" REMOVE_PORTS="$(REMOVE_PORTS)" \
 		$(check_equivalence) > $(LOGS)/equiv.log 2>&1 || { tail -30 $(LOGS)/equiv.log; exit 1; }
 	@tail -1 $@
 
