@@ -51,7 +51,6 @@ SLVT_MAX_PCT = 32
 # DESIGN
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(NAME).json"))["files"]))')
 SDC_FUNC = constraints/$(NAME).func.sdc
-SDC_SHIFT = constraints/$(NAME).shift.sdc
 
 # CONTENT STAMPS
 # A stage is redone only when the content of its inputs or its settings changes. The stamp is
@@ -89,19 +88,9 @@ synth: $(BUILD)/1_synth.v $(BUILD)/1_synth.cells
 	@$(PYTHON) scripts/cell_count.py $(BUILD)/1_synth.v --max-slvt-pct $(SLVT_MAX_PCT) > /dev/null \
 		|| { echo "SLVT share of $(NAME) is over $(SLVT_MAX_PCT)%"; exit 1; }
 
-# 2 FLOORPLAN
-
-# 3 PDN
-
-# 4 SCAN
-
-# 5 PLACEMENT
-
-# 6 CLOCK TREE
-
-# 7 ROUTING
-
-# 8 FINAL VIEWS
+# 2 TO 8 LAYOUT
+# The stages from the floorplan to the final views stand in flow/partition.mk and flow/top.mk,
+# with outputs 2_floorplan, 3_pdn, 4_scan, 5_1_gplace and 5_2_dplace onwards under build/NAME/.
 
 # EQUIVALENCE
 # The synthesized netlist against the RTL. A later stage passes its own netlist as NETLIST, and
