@@ -1,0 +1,102 @@
+# PARTITION LAYOUT
+# rgm_carrier from its synthesized netlist to a detailed placement, and the views the top reads.
+# Each stage saves its database and DEF, and is redone only when the content of its inputs
+# changes (the content_stamp of the Makefile).
+CARRIER = build/rgm_carrier
+CARRIER_FLOW = flow/rgm_carrier
+CARRIER_LOGS = $(CARRIER)/logs
+CARRIER_COMMON = $(CARRIER_FLOW)/settings.tcl $(CARRIER_FLOW)/open.tcl
+CARRIER_SDC = constraints/rgm_carrier.func.sdc /opt/signoff/sdc.tcl
+SCAN_SCRIPT = flow/common/scan.tcl
+CARRIER_SETTINGS = "layout=$(LAYOUT_VERSION)" "platform=$(FLOW_HOME)/platforms/asap7"
+CARRIER_VIEW_SOURCE ?= 5_2_dplace
+CARRIER_CORNERS = slow typical fast
+CARRIER_VIEWS = $(foreach corner,$(CARRIER_CORNERS),$(CARRIER)/views/rgm_carrier_$(corner).lib) \
+	$(CARRIER)/views/rgm_carrier.lef
+CARRIER_IMAGE = doc/images/rgm_carrier_placed.png
+OPENROAD ?= openroad
+IMAGEMAGICK ?= magick
+
+.PHONY: carrier-floorplan carrier-place carrier-views carrier-check carrier-image
+
+# $(1) stage, $(2) script
+define carrier_stage
+	@mkdir -p $(CARRIER_LOGS)
+	@echo "$(1) of rgm_carrier"
+	@$(run_layout) $(CARRIER_FLOW)/$(2).tcl > $(CARRIER_LOGS)/$(1).log 2>&1 \
+		|| { tail -20 $(CARRIER_LOGS)/$(1).log; exit 1; }
+endef
+
+# 2 FLOORPLAN
+$(CARRIER)/2_floorplan.stamp: $(CARRIER)/1_synth.v FORCE
+	$(call content_stamp,$< $(CARRIER_SDC) $(CARRIER_COMMON) $(CARRIER_FLOW)/floorplan.tcl,$(CARRIER_SETTINGS))
+
+$(CARRIER)/2_floorplan.odb $(CARRIER)/2_floorplan.def &: $(CARRIER)/2_floorplan.stamp
+	$(call carrier_stage,2_floorplan,floorplan)
+
+# 3 POWER GRID
+$(CARRIER)/3_pdn.stamp: $(CARRIER)/2_floorplan.odb FORCE
+	$(call content_stamp,$< $(CARRIER_COMMON) $(CARRIER_FLOW)/pdn.tcl,$(CARRIER_SETTINGS))
+
+$(CARRIER)/3_pdn.odb $(CARRIER)/3_pdn.def &: $(CARRIER)/3_pdn.stamp
+	$(call carrier_stage,3_pdn,pdn)
+
+# 4 SCAN SWAP
+$(CARRIER)/4_scan.stamp: $(CARRIER)/3_pdn.odb FORCE
+	$(call content_stamp,$< $(CARRIER_COMMON) $(CARRIER_FLOW)/scan_swap.tcl $(SCAN_SCRIPT),$(CARRIER_SETTINGS))
+
+$(CARRIER)/4_scan.odb $(CARRIER)/4_scan.def &: $(CARRIER)/4_scan.stamp
+	$(call carrier_stage,4_scan,scan_swap)
+
+# 5 PLACEMENT
+$(CARRIER)/5_1_gplace.stamp: $(CARRIER)/4_scan.odb FORCE
+	$(call content_stamp,$< $(CARRIER_SDC) $(CARRIER_COMMON) $(CARRIER_FLOW)/place.tcl $(SCAN_SCRIPT),$(CARRIER_SETTINGS))
+
+$(CARRIER)/5_1_gplace.odb $(CARRIER)/5_1_gplace.def &: $(CARRIER)/5_1_gplace.stamp
+	$(call carrier_stage,5_1_gplace,place)
+
+$(CARRIER)/5_2_dplace.stamp: $(CARRIER)/5_1_gplace.odb FORCE
+	$(call content_stamp,$< $(CARRIER_SDC) $(CARRIER_COMMON) $(CARRIER_FLOW)/dplace.tcl,$(CARRIER_SETTINGS))
+
+$(CARRIER)/5_2_dplace.odb $(CARRIER)/5_2_dplace.def &: $(CARRIER)/5_2_dplace.stamp
+	$(call carrier_stage,5_2_dplace,dplace)
+	@cat $(CARRIER)/reports/5_2_dplace.txt
+
+# VIEWS
+# One session for each corner.
+$(CARRIER)/views.stamp: $(CARRIER)/$(CARRIER_VIEW_SOURCE).odb FORCE
+	$(call content_stamp,$< $(CARRIER_SDC) $(CARRIER_COMMON) $(CARRIER_FLOW)/views.tcl,$(CARRIER_SETTINGS))
+
+$(CARRIER_VIEWS) &: $(CARRIER)/views.stamp
+	@mkdir -p $(CARRIER_LOGS)
+	@for corner in $(CARRIER_CORNERS); do \
+		echo "views of rgm_carrier at the $$corner corner, from $(CARRIER_VIEW_SOURCE)"; \
+		VIEW_CORNER=$$corner VIEW_SOURCE=$(CARRIER_VIEW_SOURCE) $(run_layout) \
+			$(CARRIER_FLOW)/views.tcl > $(CARRIER_LOGS)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(CARRIER_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+
+# CHECK AND PICTURE
+# The check holds the placed design and the settings to the floorplan and scan targets.
+$(CARRIER)/reports/check_floorplan.txt: $(CARRIER)/4_scan.def $(CARRIER)/5_2_dplace.def \
+		scripts/check_floorplan.tcl $(CARRIER_COMMON)
+	@mkdir -p $(CARRIER_LOGS)
+	@START_DEF=$(CARRIER)/4_scan.def PLACED_DEF=$(CARRIER)/5_2_dplace.def REPORT=$@ \
+		$(run_layout) scripts/check_floorplan.tcl > $(CARRIER_LOGS)/check_floorplan.log 2>&1 \
+		|| { tail -30 $(CARRIER_LOGS)/check_floorplan.log; rm -f $@; exit 1; }
+	@cat $@
+
+carrier-floorplan: $(CARRIER)/2_floorplan.odb
+carrier-place: $(CARRIER)/5_2_dplace.odb
+carrier-views: $(CARRIER_VIEWS)
+carrier-check: $(CARRIER)/reports/check_floorplan.txt
+
+# Drawn 600 pixels wide, the narrowest at which the cells still show, then cut to 32 colours to
+# keep the file small.
+carrier-image: $(CARRIER)/5_2_dplace.def
+	@mkdir -p $(dir $(CARRIER_IMAGE)) $(CARRIER_LOGS)
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(CARRIER)/placed.png IMAGE_WIDTH=600 \
+		$(OPENROAD) -no_init -no_splash -exit $(CARRIER_FLOW)/image.tcl \
+		> $(CARRIER_LOGS)/image.log 2>&1 || { tail -20 $(CARRIER_LOGS)/image.log; exit 1; }
+	@$(IMAGEMAGICK) $(CARRIER)/placed.png -colors 32 $(CARRIER_IMAGE)
+	@ls -l $(CARRIER_IMAGE)

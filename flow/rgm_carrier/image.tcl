@@ -1,0 +1,17 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+}
+read_def $::env(IMAGE_DEF)
+
+# Cells and macros only: the supply straps would cover them.
+set options [list]
+foreach option {Nets/Power Nets/Ground} {
+    lappend options -display_option [list $option false]
+}
+save_image -width [input_path IMAGE_WIDTH 700] {*}$options $::env(IMAGE_PNG)

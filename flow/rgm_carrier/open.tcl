@@ -1,0 +1,52 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+proc read_lefs {} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs {
+        read_lef $lef
+    }
+    foreach macro $::macro_masters {
+        read_lef $::platform_dir/lef/$macro.lef
+    }
+}
+
+proc read_libraries {corner} {
+    set tag [dict get $::corners $corner]
+    set lib_dir $::platform_dir/lib/NLDM
+    foreach vt $::vt_list {
+        foreach group {AO INVBUF OA SIMPLE} {
+            read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]
+        }
+        read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
+    }
+    foreach macro $::macro_masters {
+        read_liberty $lib_dir/$macro.lib
+    }
+}
+
+# The database holds the LEF views, so a later stage reads Liberty only.
+proc open_stage {stage {corner slow}} {
+    set_thread_count $::threads
+    read_libraries $corner
+    read_db $::build_dir/$stage.odb
+    read_sdc $::sdc_func
+    source $::platform_dir/setRC.tcl
+    set_dont_use $::dont_use
+}
+
+# Written under a temporary name first, so that a failed run leaves no stage behind.
+proc save_stage {stage} {
+    file mkdir $::build_dir
+    write_db $::build_dir/$stage.odb.partial
+    write_def $::build_dir/$stage.def.partial
+    file rename -force $::build_dir/$stage.def.partial $::build_dir/$stage.def
+    file rename -force $::build_dir/$stage.odb.partial $::build_dir/$stage.odb
+}
+
+proc um {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc dbu {um} {
+    return [expr {round($um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}

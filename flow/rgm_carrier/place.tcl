@@ -1,0 +1,51 @@
+source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
+
+open_stage 4_scan
+file mkdir $report_dir
+
+# FIRST PLACEMENT
+# Wire length only, to give the chains their order.
+global_placement -density $place_density -skip_io
+
+# TIE CELLS
+# Each tie cell of the netlist serves many loads across the die. Every load gets its own.
+set tie_ports [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+        dict set tie_ports $master/[[[$inst getFirstOutput] getMTerm] getName] 1
+    }
+}
+foreach port [dict keys $tie_ports] {
+    repair_tie_fanout $port
+}
+
+# SCAN CHAINS
+proc bus_ports {name} {
+    set ports [lmap port [get_ports $name\[*\]] {get_full_name $port}]
+    return [lsort -dictionary $ports]
+}
+set flops [scan_flops_of_clock $scan_clock]
+scan_stitch $flops [bus_ports $scan_in_ports] [bus_ports $scan_out_ports] {} $scan_out_gate \
+    $report_dir/scan_chains.txt
+global_connect
+puts "scan: [llength $flops] flops in $scan_chains chains"
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -incremental -density $place_density
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+# The functional constraints hold scan_en at 0, and a net under case analysis keeps all its
+# loads in the repair. The case is lifted for the repair, so that scan_en gets its tree.
+unset_case_analysis [get_ports $scan_enable]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable]
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+
+save_stage 5_1_gplace

@@ -1,0 +1,56 @@
+source [file join [file dirname [info script]] open.tcl]
+
+# One corner a session, because with several loaded the faster views take the slow corner's
+# clock to output. Port drivers stay out of the constraints, since a timing model counts the
+# driving cell into every arc.
+set corner $::env(VIEW_CORNER)
+set source [input_path VIEW_SOURCE 5_2_dplace]
+set view_dir $build_dir/views
+set ::env(NO_PORT_DRIVERS) 1
+
+open_stage $source $corner
+file mkdir $view_dir
+
+if {[design_is_routed]} {
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib.partial
+file rename -force $view_dir/${design}_$corner.lib.partial $view_dir/${design}_$corner.lib
+
+# ABSTRACT
+# Every layer in use is blocked over the whole die, and M6 is then opened again on the top's
+# tracks: its obstruction becomes one strip over the two partition tracks of each group.
+if {$corner eq "slow"} {
+    set lef $view_dir/$design.lef
+    write_abstract_lef -bloat_occupied_layers $lef.partial
+    set file [open $lef.partial]
+    set text [read $file]
+    close $file
+    set die [[ord::get_db_block] getDieArea]
+    set die_width [format %g [um [$die xMax]]]
+    set die_height [format %g [um [$die yMax]]]
+    set obs [string first "\n  OBS" $text]
+    set whole "(\n\\s*LAYER M6 ;)\\s*\n\\s*RECT\\s+0\\s+0\\s+$die_width\\s+$die_height\\s*;"
+    if {$obs < 0 || ![regexp -start $obs $whole $text -> layer]} {
+        error "no M6 obstruction over the whole die in $lef.partial"
+    }
+    set half_width [expr {$m6_strap_width / 2}]
+    set strips $layer
+    for {set group 0} {1} {incr group} {
+        set low [expr {$m6_offset + 3 * $group * $m6_pitch - $half_width}]
+        set high [expr {$low + $m6_pitch + 2 * $half_width}]
+        if {$low >= $die_height} {
+            break
+        }
+        append strips [format "\n     RECT  0 %.3f %s %.3f ;" [expr {max(0.0, $low)}] \
+            $die_width [expr {min($die_height, $high)}]]
+    }
+    set text [string replace $text $obs end \
+        [regsub $whole [string range $text $obs end] $strips]]
+    set file [open $lef.partial w]
+    puts -nonewline $file $text
+    close $file
+    file rename -force $lef.partial $lef
+}
