@@ -91,11 +91,11 @@ carrier-place: $(CARRIER)/5_2_dplace.odb
 carrier-views: $(CARRIER_VIEWS)
 carrier-check: $(CARRIER)/reports/check_floorplan.txt
 
-# Drawn 600 pixels wide, the narrowest at which the cells still show, then cut to 32 colours to
+# Drawn at 0.24 um a pixel, the coarsest at which the cells still show, then cut to 32 colours to
 # keep the file small.
 carrier-image: $(CARRIER)/5_2_dplace.def
 	@mkdir -p $(dir $(CARRIER_IMAGE)) $(CARRIER_LOGS)
-	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(CARRIER)/placed.png IMAGE_WIDTH=600 \
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(CARRIER)/placed.png \
 		$(OPENROAD) -no_init -no_splash -exit $(CARRIER_FLOW)/image.tcl \
 		> $(CARRIER_LOGS)/image.log 2>&1 || { tail -20 $(CARRIER_LOGS)/image.log; exit 1; }
 	@$(IMAGEMAGICK) $(CARRIER)/placed.png -colors 32 $(CARRIER_IMAGE)

@@ -82,7 +82,7 @@ proc snap {value step} {
 
 proc place_macros {} {
     global block bank_master table_master bank_rows table_channel pair_channel middle_strip
-    global east_strip site_width macro_halo
+    global east_strip site_width macro_halo array_south_share
     set core [$block getCoreArea]
     set core_lx [um [$core xMin]]
     set core_ly [um [$core yMin]]
@@ -98,7 +98,8 @@ proc place_macros {} {
     set bank_width [um [$bank getWidth]]
     set bank_height [um [$bank getHeight]]
     set column_height [expr {$bank_rows * $bank_height}]
-    set column_ly [snap [expr {$core_mid - $column_height / 2}] $track_step]
+    set column_ly [expr {$core_ly + ($core_uy - $core_ly - $column_height) * $array_south_share}]
+    set column_ly [snap $column_ly $track_step]
 
     set east_column_x [expr {$core_ux - $east_strip - $bank_width}]
     set columns [list]
@@ -217,8 +218,8 @@ foreach inst [$block getInsts] {
 
 # PINS
 # Ports are taken group by group in the order of the data flow, and spread evenly over the
-# southern half of the east edge, alternating M4 and M6. Each pin goes to the nearest track of
-# its layer that no other pin holds.
+# southern half of the east edge, taking the pin layers in turn. Each pin goes to the nearest
+# track of its layer that no other pin holds.
 proc bus_order {a b} {
     regexp {^([^\[]*)(\[(\d+)\])?$} $a -> base_a - bit_a
     regexp {^([^\[]*)(\[(\d+)\])?$} $b -> base_b - bit_b

@@ -14,4 +14,4 @@ set options [list]
 foreach option {Nets/Power Nets/Ground} {
     lappend options -display_option [list $option false]
 }
-save_image -width [input_path IMAGE_WIDTH 700] {*}$options $::env(IMAGE_PNG)
+save_image -resolution [input_path IMAGE_RESOLUTION 0.24] {*}$options $::env(IMAGE_PNG)

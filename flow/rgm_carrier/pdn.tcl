@@ -71,22 +71,30 @@ foreach {name phase} {VDD 0 VSS 1} {
         set y [dbu [expr {$m6_offset + ($group * 3 + $phase) * $m6_pitch}]]
         set y_lo [expr {$y - $half_width}]
         set y_hi [expr {$y + $half_width}]
+        set cuts [list]
+        foreach box $m5_straps {
+            if {[$box yMin] > $y_lo || [$box yMax] < $y_hi} {
+                continue
+            }
+            set count [expr {([$box getDX] - [dbu 0.024]) / $cut_pitch + 1}]
+            set x [expr {[$box xCenter] - ($count - 1) * $cut_pitch / 2}]
+            for {set cut 0} {$cut < $count} {incr cut} {
+                lappend cuts [expr {$x + $cut * $cut_pitch}]
+            }
+        }
+
+        # A strap near the core's top or bottom edge that crosses no M5 strap is left out.
+        if {[llength $cuts] == 0} {
+            continue
+        }
         odb::dbSBox_create $swire $m6 [$core xMin] $y_lo [$core xMax] $y_hi STRIPE
         set bpin [odb::dbBPin_create $bterm]
         odb::dbBox_create $bpin $m6 [$core xMin] $y_lo [$core xMax] $y_hi
         $bpin setPlacementStatus FIRM
         incr strap_count
-
-        foreach box $m5_straps {
-            if {[$box yMin] > $y_lo || [$box yMax] < $y_hi} {
-                continue
-            }
-            set cuts [expr {([$box getDX] - [dbu 0.024]) / $cut_pitch + 1}]
-            set x [expr {[$box xCenter] - ($cuts - 1) * $cut_pitch / 2}]
-            for {set cut 0} {$cut < $cuts} {incr cut} {
-                odb::dbSBox_create $swire $via [expr {$x + $cut * $cut_pitch}] $y STRIPE
-                incr via_count
-            }
+        foreach x $cuts {
+            odb::dbSBox_create $swire $via $x $y STRIPE
+            incr via_count
         }
     }
 }

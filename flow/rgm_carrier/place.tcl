@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] .. common scan.tcl]
 
 open_stage 4_scan
 file mkdir $report_dir
+set block [ord::get_db_block]
 
 # FIRST PLACEMENT
 # Wire length only, to give the chains their order.
@@ -11,7 +12,7 @@ global_placement -density $place_density -skip_io
 # TIE CELLS
 # Each tie cell of the netlist serves many loads across the die. Every load gets its own.
 set tie_ports [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match TIE* $master]} {
         dict set tie_ports $master/[[[$inst getFirstOutput] getMTerm] getName] 1
@@ -33,15 +34,20 @@ global_connect
 puts "scan: [llength $flops] flops in $scan_chains chains"
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -incremental -density $place_density
+# Routability-driven too, for the room that wires over the bank columns need, where M1 to M4
+# are blocked.
+global_placement -timing_driven -routability_driven -incremental -density $place_density
 estimate_parasitics -placement
 
-# ELECTRICAL REPAIR
-# The functional constraints hold scan_en at 0, and a net under case analysis keeps all its
-# loads in the repair. The case is lifted for the repair, so that scan_en gets its tree.
-unset_case_analysis [get_ports $scan_enable]
+# PORT BUFFERS AND ELECTRICAL REPAIR
+# The functional constraints hold the test controls at 0, and a port under case analysis gets
+# no buffer and keeps all its loads in the repair. The case is lifted for both, so that
+# scan_en gets its tree.
+set test_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_controls
+buffer_ports
 repair_design
-set_case_analysis 0 [get_ports $scan_enable]
+set_case_analysis 0 $test_controls
 
 estimate_parasitics -placement
 report_design_area

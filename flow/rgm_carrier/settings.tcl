@@ -45,10 +45,11 @@ set height_grid {0.192 0.096}
 
 set macro_halo 1.08             ;# rows kept back from every macro edge
 set bank_rows 4                 ;# macros in one column
+set array_south_share 0.5       ;# of the rows' height beside the bank array, left south of it
 set table_channel 6.48          ;# between the two weight tables, both facing it
-set pair_channel 10.8            ;# between the two columns of a bank pair
-set middle_strip 23.76           ;# between the pairs: last rotator stage, operands, selects
-set east_strip 10.8              ;# between the eastern pair and the spine edge
+set pair_channel 10.8           ;# between the two columns of a bank pair
+set middle_strip 23.76          ;# between the pairs: last rotator stage, operands, selects
+set east_strip 10.8             ;# between the eastern pair and the spine edge
 
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
@@ -76,7 +77,9 @@ set pin_groups {
     {sts_*}
     {scan_en scan_mode scan_in* scan_out*}
 }
-set pin_layers {M4 M6}          ;# taken in turn, pin by pin
+# M6 alone: a height that mirrors the M6 tracks onto themselves leaves M4 half a pitch off in
+# the instances flipped north to south.
+set pin_layers {M6}
 set pin_band {4.0 4.0}          ;# kept free at the south corner and below the edge's middle
 set pin_length 0.24
 set pin_group_gap 1             ;# empty pin places between groups
