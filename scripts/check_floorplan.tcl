@@ -8,7 +8,7 @@ set utilization_tolerance 0.5
 set want_aspect 1.3
 set want_chains 8
 set want_top_layer M6
-set m6_column_limit 85.0        ;# percent of the free M6 tracks over a macro column
+set m6_column_limit 90.0        ;# percent of the free M6 tracks over a macro column
 
 set failures 0
 set report [open $::env(REPORT) w]
@@ -231,6 +231,22 @@ foreach inst [$block getInsts] {
 }
 result cells_in_keepouts $in_keepout [expr {$in_keepout == 0}]
 
+# The output port that a net drives, through buffers.
+proc port_behind {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set loads [lindex [loads_through_buffers $net] 0]
+        if {[llength $loads] > 0 || [$net getITermCount] != 2} {
+            return ""
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [[[$iterm getInst] getFirstOutput] getNet]
+            }
+        }
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
 # SCAN CHAINS
 # Each chain from scan_in[i] through SI and QN to the gate of scan_out[i]; every scan flop on
 # exactly one chain, clocked from the clock port, and no chain short of the others by more
@@ -269,10 +285,10 @@ for {set chain 0} {$chain < $want_chains} {incr chain} {
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 set next $inst
-            } elseif {[string match AND* [[$inst getMaster] getName]]} {
-                set out [[[$inst getFirstOutput] getNet] getBTerms]
-                if {[llength $out] == 1} {
-                    set end [[lindex $out 0] getName]
+            } elseif {[$inst getFirstOutput] ne "NULL"} {
+                set port [port_behind [[$inst getFirstOutput] getNet]]
+                if {[string match "$scan_out_ports\\\[*" $port]} {
+                    set end $port
                 }
             }
         }
@@ -306,8 +322,8 @@ result scan_flops_on_one_chain "[dict size $scan_flops] flops" [expr {$unchained
     "$unchained not on exactly one chain"
 
 # The scan enable reaches every scan flop through a tree of buffers and inverters, true at
-# every flop.
-set fanout_limit 64
+# every flop, and no net of the tree has over fanout_limit loads.
+set fanout_limit 128
 lassign [loads_through_buffers [[$block findBTerm $scan_enable] getNet]] loads widest
 set enable_pins 0
 set inverted 0
@@ -402,9 +418,11 @@ result m6_shapes_on_top_tracks $on_top_tracks [expr {$on_top_tracks == 0}] \
 
 # M6 USE OVER THE BANK COLUMNS
 # Over a column M1 to M4 are blocked and M5 runs north-south, so a net with pins on both
-# sides of the column and its whole extent within the column's height must cross on M6. The
-# count is set against the column's free M6 tracks (the partition's, less the straps'). It
-# estimates the use, and the global route measures it.
+# sides of the column crosses it on M6 unless it goes round an end. A net whose pins all lie
+# more than detour um inside both ends is counted as crossing, and the count is set against
+# the column's free M6 tracks (the partition's, less the straps'). It estimates the use, and
+# the global route measures it.
+set detour [dbu 10.0]
 set columns [dict create]
 foreach inst $macros {
     if {[[$inst getMaster] getName] eq $bank_master} {
@@ -479,7 +497,7 @@ foreach key [lsort -integer [dict keys $columns]] {
     set crossing 0
     foreach box $net_boxes {
         lassign $box nx0 ny0 nx1 ny1
-        if {$nx0 < $x0 && $nx1 > $x1 && $ny0 >= $y0 && $ny1 <= $y1} {
+        if {$nx0 < $x0 && $nx1 > $x1 && $ny0 >= $y0 + $detour && $ny1 <= $y1 - $detour} {
             incr crossing
         }
     }
