@@ -46,6 +46,16 @@ reached does not give.
      - \-
      - \-
      - \-
+   * - `2026-12-21-carrier-placement.rst`_
+     - ``rgm_carrier``
+     - Detailed placement
+     - -27.4
+     - -101.7
+     - \-
+     - 0 (trial global route)
+     - \-
+     - 19,058 (cells and macros)
 
 .. _2026-12-21-sizing.rst: 2026-12-21-sizing.rst
 .. _2026-12-21-top-placement.rst: 2026-12-21-top-placement.rst
+.. _2026-12-21-carrier-placement.rst: 2026-12-21-carrier-placement.rst
