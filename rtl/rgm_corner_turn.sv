@@ -94,15 +94,52 @@ module rgm_corner_turn #(
   end
 
   // ELEMENT SELECT
+  // Two stages, because the operand buffers spread over the whole strip.
+  // The first takes four candidates, one for each value of the low two
+  // layer bits, by buffer, upper layer bits and subcarrier. The second
+  // picks one of them a cycle later. The select from the lane is registered
+  // here first, and both selects are then registered one-hot, so that no
+  // decode stands between a select register and its gates.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_select
-    logic [5:0]  select_q;
-    logic [63:0] word;
+    logic [5:0]       select_q;
+    logic [3:0]       index;          // buffer, layer[3:2], subcarrier
+    logic [3:0][15:0] pick;           // one copy per candidate
+    logic [3:0]       layer_pick;
+    logic [3:0][3:0]  element_pick;   // one copy per 8 bits
+    logic [3:0][31:0] chosen;
+    logic [3:0][31:0] candidate;
+    logic [31:0]      picked;
 
-    assign word = operand[select_q[5]][select_q[4:1]];
+    assign index = {select_q[5], select_q[4:3], select_q[0]};
 
     always_ff @(posedge clk) begin
       select_q <= select[lane*6+:6];
-      element[lane*32+:32] <= select_q[0] ? word[63:32] : word[31:0];
+      pick <= {4{16'd1 << index}};
+      layer_pick <= 4'd1 << select_q[2:1];
+      element_pick <= {4{layer_pick}};
+    end
+
+    always_comb begin
+      chosen = '0;
+      for (int group = 0; group < 4; group++) begin
+        for (int entry = 0; entry < 16; entry++) begin
+          chosen[group] = chosen[group] | (operand[entry[3]][{entry[2:1], 2'(group)}][32*entry[0]+:32] & {32{pick[group][entry]}});
+        end
+      end
+    end
+
+    always_comb begin
+      picked = '0;
+      for (int group = 0; group < 4; group++) begin
+        for (int part = 0; part < 4; part++) begin
+          picked[8*part+:8] = picked[8*part+:8] | (candidate[group][8*part+:8] & {8{element_pick[part][group]}});
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      candidate <= chosen;
+      element[lane*32+:32] <= picked;
     end
   end
 

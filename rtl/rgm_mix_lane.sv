@@ -25,10 +25,15 @@ module rgm_mix_lane #(
   output logic [115:0] result_sums
 );
 
+  // The corner turn returns the element this many cycles after the select,
+  // and the step and weight pipelines are stretched to meet it.
+  localparam int ELEMENT_DELAY = 4;
+  localparam int ACCUMULATE = ELEMENT_DELAY + 4;
+
   // CLOCK GATE
-  logic       gated_clk;
-  logic [6:0] stage_valid;
-  logic       busy;
+  logic                gated_clk;
+  logic [ACCUMULATE:0] stage_valid;
+  logic                busy;
 
   assign busy = command_valid || next_command_valid || (|stage_valid) || result_valid || !rst_n;
 
@@ -74,15 +79,15 @@ module rgm_mix_lane #(
   end
 
   // STEP PIPELINE
-  logic [2:0] stage_step [7];
-  logic [2:0] stage_slot [7];
+  logic [2:0] stage_step [ACCUMULATE+1];
+  logic [2:0] stage_slot [ACCUMULATE+1];
   logic       term_buffer;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      stage_valid <= 7'd0;
+      stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[5:0], next_command_valid && port_used};
+      stage_valid <= {stage_valid[ACCUMULATE-1:0], next_command_valid && port_used};
     end
   end
 
@@ -90,7 +95,7 @@ module rgm_mix_lane #(
     stage_step[0] <= next_command_step;
     stage_slot[0] <= next_command_slot;
     term_buffer <= next_command_buffer;
-    for (int stage = 1; stage < 7; stage++) begin
+    for (int stage = 1; stage <= ACCUMULATE; stage++) begin
       stage_step[stage] <= stage_step[stage-1];
       stage_slot[stage] <= stage_slot[stage-1];
     end
@@ -101,7 +106,7 @@ module rgm_mix_lane #(
   logic [3:0]  term_layer;
   logic        term_enable;
   logic [19:0] term_weight;
-  logic [19:0] weight_delay [3];
+  logic [19:0] weight_delay [ELEMENT_DELAY+1];
 
   assign term = stage_step[0][1:0];
   assign term_layer = lane_entry[80+4*int'(term)+:4];
@@ -111,8 +116,9 @@ module rgm_mix_lane #(
   always_ff @(posedge gated_clk) begin
     select <= {term_buffer, term_layer, stage_step[0][2]};
     weight_delay[0] <= term_weight;
-    weight_delay[1] <= weight_delay[0];
-    weight_delay[2] <= weight_delay[1];
+    for (int stage = 1; stage <= ELEMENT_DELAY; stage++) begin
+      weight_delay[stage] <= weight_delay[stage-1];
+    end
   end
 
   // WEIGHT RECODING
@@ -157,10 +163,10 @@ module rgm_mix_lane #(
   always_ff @(posedge gated_clk) begin
     x_i <= element[15:0];
     x_q <= element[31:16];
-    wi_low <= recode({1'b0, weight_delay[2][4:0]});
-    wi_high <= recode({weight_delay[2][9], weight_delay[2][9:5]});
-    wq_low <= recode({1'b0, weight_delay[2][14:10]});
-    wq_high <= recode({weight_delay[2][19], weight_delay[2][19:15]});
+    wi_low <= recode({1'b0, weight_delay[ELEMENT_DELAY][4:0]});
+    wi_high <= recode({weight_delay[ELEMENT_DELAY][9], weight_delay[ELEMENT_DELAY][9:5]});
+    wq_low <= recode({1'b0, weight_delay[ELEMENT_DELAY][14:10]});
+    wq_high <= recode({weight_delay[ELEMENT_DELAY][19], weight_delay[ELEMENT_DELAY][19:15]});
   end
 
   // PARTIAL PRODUCTS
@@ -202,14 +208,14 @@ module rgm_mix_lane #(
   logic signed [28:0] low_sum_i;
   logic signed [28:0] low_sum_q;
 
-  assign first_term = stage_step[6][1:0] == 2'd0;
+  assign first_term = stage_step[ACCUMULATE][1:0] == 2'd0;
   assign next_sum_i = first_term ? 29'(term_i) : sum_i + 29'(term_i);
   assign next_sum_q = first_term ? 29'(term_q) : sum_q + 29'(term_q);
 
   always_ff @(posedge gated_clk) begin
     sum_i <= next_sum_i;
     sum_q <= next_sum_q;
-    if (stage_step[6] == 3'd3) begin
+    if (stage_step[ACCUMULATE] == 3'd3) begin
       low_sum_i <= next_sum_i;
       low_sum_q <= next_sum_q;
     end
@@ -220,12 +226,12 @@ module rgm_mix_lane #(
     if (!rst_n) begin
       result_valid <= 1'b0;
     end else begin
-      result_valid <= stage_valid[6] && stage_step[6] == 3'd7;
+      result_valid <= stage_valid[ACCUMULATE] && stage_step[ACCUMULATE] == 3'd7;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    result_port <= 5'(LANE + LANES * stage_slot[6]);
+    result_port <= 5'(LANE + LANES * stage_slot[ACCUMULATE]);
   end
 
   assign result_sums = {sum_q, sum_i, low_sum_q, low_sum_i};

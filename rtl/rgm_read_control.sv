@@ -61,7 +61,7 @@ module rgm_read_control #(
   // Cycles from a pair's issue until its last beat has left the partition,
   // plus one, so that a strobe finds the carrier busy while any beat of the
   // previous symbol is still to be sent.
-  localparam int DRAIN = SCHEDULE + LAST_LANE + 17;
+  localparam int DRAIN = SCHEDULE + LAST_LANE + 19;
 
   // TAG QUEUE
   // At most three bundles and three markers can wait, one per region.
