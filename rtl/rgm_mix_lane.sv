@@ -47,11 +47,15 @@ module rgm_mix_lane #(
   // COMMAND
   // The commands pass from lane to lane, one cycle apart, so lane j runs
   // j cycles behind lane 0 and its results leave in port order.
-  logic port_used;
+  logic       port_used;
+  logic       incoming_used;
   logic [6:0] command_port;
+  logic [6:0] incoming_port;
 
   assign command_port = 7'(LANE) + 7'(LANES) * {4'd0, next_command_slot};
   assign port_used = command_port < 7'd32;
+  assign incoming_port = 7'(LANE) + 7'(LANES) * {4'd0, command_slot};
+  assign incoming_used = incoming_port < 7'd32;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -69,12 +73,21 @@ module rgm_mix_lane #(
 
   // WEIGHT ENTRY
   // Loaded in the cycle that the shared entry register holds this lane's
-  // port, and used for the port's eight steps.
+  // port, and used for the port's eight steps. The load enable is decoded
+  // from the incoming command a cycle early, with one copy for each quarter
+  // of the entry, so that no decode drives all 100 enables.
+  logic [3:0]  load_entry;
   logic [99:0] lane_entry;
 
   always_ff @(posedge gated_clk) begin
-    if (next_command_valid && port_used && next_command_step == 3'd0) begin
-      lane_entry <= entry;
+    load_entry <= {4{command_valid && incoming_used && command_step == 3'd0}};
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      if (load_entry[quarter]) begin
+        lane_entry[25*quarter+:25] <= entry[25*quarter+:25];
+      end
     end
   end
 
