@@ -17,79 +17,91 @@ module rgm_corner_turn #(
   // CONTROL PIPELINE
   // Stages 1 and 2 follow the bank read registers and the macro, stage 3
   // rotates the bank words, stage 4 passes or swaps and loads an operand
-  // buffer.
-  logic [3:0] stage_valid;
-  logic [3:0] stage_pair [4];
-  logic       stage_buffer [4];
+  // buffer. The selects and load enables of stages 3 and 4 are decoded a
+  // stage early into one register per word, because each of them reaches
+  // 64 bits of a bus that spans a whole channel or the middle strip.
+  logic [2:0] stage_valid;
+  logic [3:0] stage_pair [3];
+  logic       stage_buffer [3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_valid <= 4'd0;
+      stage_valid <= 3'd0;
     end else begin
-      stage_valid <= {stage_valid[2:0], read_valid};
+      stage_valid <= {stage_valid[1:0], read_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     stage_pair[0] <= read_pair;
     stage_buffer[0] <= read_buffer;
-    for (int stage = 1; stage < 4; stage++) begin
+    for (int stage = 1; stage < 3; stage++) begin
       stage_pair[stage] <= stage_pair[stage-1];
       stage_buffer[stage] <= stage_buffer[stage-1];
     end
   end
 
   // ROTATION WITHIN EACH HALF
-  // Half h word i becomes bank 8h + (i + pair) mod 8.
-  logic [2:0]        rotate;
+  // Half h word i becomes bank 8h + (i + pair) mod 8. Each output word has
+  // its own one-hot copy of the rotation, so that one select bit gates the
+  // 64 bits of one bank word and the words are gathered by a plain OR.
   logic [1:0][7:0][63:0] rotated;
 
-  assign rotate = stage_pair[2][2:0];
-
   for (genvar half = 0; half < 2; half++) begin : g_half
-    logic [7:0][63:0] by_one;
-    logic [7:0][63:0] by_two;
-    logic [7:0][63:0] by_four;
+    logic [7:0][7:0]  rotate;   // output word, rotation
+    logic [7:0][63:0] gathered;
 
-    for (genvar word = 0; word < 8; word++) begin : g_word
-      assign by_one[word] = rotate[0] ? bank_data[(half*8+(word+1)%8)*64+:64] : bank_data[(half*8+word)*64+:64];
-      assign by_two[word] = rotate[1] ? by_one[(word+2)%8] : by_one[word];
-      assign by_four[word] = rotate[2] ? by_two[(word+4)%8] : by_two[word];
+    always_ff @(posedge clk) begin
+      rotate <= {8{8'd1 << stage_pair[1][2:0]}};
+    end
+
+    always_comb begin
+      gathered = '0;
+      for (int word = 0; word < 8; word++) begin
+        for (int amount = 0; amount < 8; amount++) begin
+          gathered[word] = gathered[word] | (bank_data[(half*8+(word+amount)%8)*64+:64] & {64{rotate[word][amount]}});
+        end
+      end
     end
 
     always_ff @(posedge clk) begin
-      rotated[half] <= by_four;
+      rotated[half] <= gathered;
     end
   end
 
   // PASS OR SWAP BETWEEN HALVES
   // Layer 8h+i takes word i of half h, or of the other half when bit 3 of
   // the pair and the carry of i + (pair mod 8) past 8 disagree.
-  logic [2:0]            low;
-  logic                  high;
-  logic [15:0][63:0]     layer_word;
+  logic [15:0]            swap;
+  logic [1:0][15:0]       load;
+  logic [15:0][63:0]      layer_word;
   logic [1:0][15:0][63:0] operand;
-
-  assign low = stage_pair[3][2:0];
-  assign high = stage_pair[3][3];
 
   for (genvar half = 0; half < 2; half++) begin : g_swap
     for (genvar word = 0; word < 8; word++) begin : g_word
       logic wrap;
-      logic other;
 
-      assign wrap = {1'b0, low} + 4'(word) >= 4'd8;
-      assign other = high ^ wrap;
-      assign layer_word[half*8+word] = other ? rotated[1-half][word] : rotated[half][word];
+      assign wrap = {1'b0, stage_pair[2][2:0]} + 4'(word) >= 4'd8;
+      assign layer_word[half*8+word] = swap[half*8+word] ? rotated[1-half][word] : rotated[half][word];
+
+      always_ff @(posedge clk) begin
+        swap[half*8+word] <= stage_pair[2][3] ^ wrap;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[3] && !stage_buffer[3]) begin
-      operand[0] <= layer_word;
-    end
-    if (stage_valid[3] && stage_buffer[3]) begin
-      operand[1] <= layer_word;
+    load[0] <= {16{stage_valid[2] && !stage_buffer[2]}};
+    load[1] <= {16{stage_valid[2] && stage_buffer[2]}};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      for (int layer = 0; layer < 16; layer++) begin
+        if (load[buffer][layer]) begin
+          operand[buffer][layer] <= layer_word[layer];
+        end
+      end
     end
   end
 
