@@ -166,20 +166,28 @@ module rgm_mix_lane #(
   endfunction
 
   // OPERAND REGISTERS
-  logic signed [15:0] x_i;
-  logic signed [15:0] x_q;
-  logic [8:0]         wi_low;
-  logic [8:0]         wi_high;
-  logic [8:0]         wq_low;
-  logic [8:0]         wq_high;
+  // Every operand is held twice so that each register drives two
+  // multiplies at most. Element copy c goes with weight part c (I, Q), and
+  // digit copy c with element part c.
+  logic signed [15:0] x_i [2];
+  logic signed [15:0] x_q [2];
+  logic [8:0]         wi_low [2];
+  logic [8:0]         wi_high [2];
+  logic [8:0]         wq_low [2];
+  logic [8:0]         wq_high [2];
+  logic [19:0]        weight;
+
+  assign weight = weight_delay[ELEMENT_DELAY];
 
   always_ff @(posedge gated_clk) begin
-    x_i <= element[15:0];
-    x_q <= element[31:16];
-    wi_low <= recode({1'b0, weight_delay[ELEMENT_DELAY][4:0]});
-    wi_high <= recode({weight_delay[ELEMENT_DELAY][9], weight_delay[ELEMENT_DELAY][9:5]});
-    wq_low <= recode({1'b0, weight_delay[ELEMENT_DELAY][14:10]});
-    wq_high <= recode({weight_delay[ELEMENT_DELAY][19], weight_delay[ELEMENT_DELAY][19:15]});
+    for (int copy = 0; copy < 2; copy++) begin
+      x_i[copy] <= element[15:0];
+      x_q[copy] <= element[31:16];
+      wi_low[copy] <= recode({1'b0, weight[4:0]});
+      wi_high[copy] <= recode({weight[9], weight[9:5]});
+      wq_low[copy] <= recode({1'b0, weight[14:10]});
+      wq_high[copy] <= recode({weight[19], weight[19:15]});
+    end
   end
 
   // PARTIAL PRODUCTS
@@ -193,14 +201,14 @@ module rgm_mix_lane #(
   logic signed [20:0] qi_high;
 
   always_ff @(posedge gated_clk) begin
-    ii_low <= multiply(x_i, wi_low);
-    ii_high <= multiply(x_i, wi_high);
-    qq_low <= multiply(x_q, wq_low);
-    qq_high <= multiply(x_q, wq_high);
-    iq_low <= multiply(x_i, wq_low);
-    iq_high <= multiply(x_i, wq_high);
-    qi_low <= multiply(x_q, wi_low);
-    qi_high <= multiply(x_q, wi_high);
+    ii_low <= multiply(x_i[0], wi_low[0]);
+    ii_high <= multiply(x_i[0], wi_high[0]);
+    qq_low <= multiply(x_q[1], wq_low[1]);
+    qq_high <= multiply(x_q[1], wq_high[1]);
+    iq_low <= multiply(x_i[1], wq_low[0]);
+    iq_high <= multiply(x_i[1], wq_high[0]);
+    qi_low <= multiply(x_q[0], wi_low[1]);
+    qi_high <= multiply(x_q[0], wi_high[1]);
   end
 
   // COMPLEX TERMS
@@ -213,7 +221,9 @@ module rgm_mix_lane #(
   end
 
   // ACCUMULATE
-  logic               first_term;
+  // The step decodes are registered a stage early, one copy per sum.
+  logic [1:0]         first_term;
+  logic [1:0]         keep_low;
   logic signed [28:0] sum_i;
   logic signed [28:0] sum_q;
   logic signed [28:0] next_sum_i;
@@ -221,15 +231,21 @@ module rgm_mix_lane #(
   logic signed [28:0] low_sum_i;
   logic signed [28:0] low_sum_q;
 
-  assign first_term = stage_step[ACCUMULATE][1:0] == 2'd0;
-  assign next_sum_i = first_term ? 29'(term_i) : sum_i + 29'(term_i);
-  assign next_sum_q = first_term ? 29'(term_q) : sum_q + 29'(term_q);
+  always_ff @(posedge gated_clk) begin
+    first_term <= {2{stage_step[ACCUMULATE-1][1:0] == 2'd0}};
+    keep_low <= {2{stage_step[ACCUMULATE-1] == 3'd3}};
+  end
+
+  assign next_sum_i = first_term[0] ? 29'(term_i) : sum_i + 29'(term_i);
+  assign next_sum_q = first_term[1] ? 29'(term_q) : sum_q + 29'(term_q);
 
   always_ff @(posedge gated_clk) begin
     sum_i <= next_sum_i;
     sum_q <= next_sum_q;
-    if (stage_step[ACCUMULATE] == 3'd3) begin
+    if (keep_low[0]) begin
       low_sum_i <= next_sum_i;
+    end
+    if (keep_low[1]) begin
       low_sum_q <= next_sum_q;
     end
   end
