@@ -254,9 +254,9 @@ module rgm_carrier #(
   );
 
   // WEIGHT STORE
-  logic [99:0] weight_entry;
-  logic [1:0]  table_in_use;
-  logic        weight_dropped;
+  logic [1:0][99:0] weight_entry;   // one copy per half of the lanes
+  logic [1:0]       table_in_use;
+  logic             weight_dropped;
 
   rgm_weight_store u_weight_store (
     .clk              (clk),
@@ -309,7 +309,7 @@ module rgm_carrier #(
       .next_command_slot   (lane_command_slot[lane*3+3+:3]),
       .next_command_step   (lane_command_step[lane*3+3+:3]),
       .next_command_buffer (lane_command_buffer[lane+1]),
-      .entry               (weight_entry),
+      .entry               (weight_entry[lane*2/LANES]),
       .select              (lane_select[lane*6+:6]),
       .element             (lane_element[lane*32+:32]),
       .result_valid        (result_valid[lane]),

@@ -19,7 +19,7 @@ module rgm_weight_store (
   input  logic        use_end_parity,
   input  logic        enabled,
 
-  output logic [99:0] entry,
+  output logic [1:0][99:0] entry,
   output logic [1:0]  in_use,
   output logic        dropped
 );
@@ -97,21 +97,17 @@ module rgm_weight_store (
   );
 
   // READ REGISTER
-  logic read_pending;
-  logic read_table;
+  // Loaded in every cycle, because each lane takes the entry in the cycle
+  // after its read and never later, so the register has no hold path. The
+  // table select has one copy per quarter of each entry copy.
+  logic [1:0][3:0] read_table;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_pending <= 1'b0;
-    end else begin
-      read_pending <= read_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    read_table <= read_parity;
-    if (read_pending) begin
-      entry <= table_data[read_table][99:0];
+    read_table <= {8{read_parity}};
+    for (int copy = 0; copy < 2; copy++) begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        entry[copy][25*quarter+:25] <= table_data[read_table[copy][quarter]][25*quarter+:25];
+      end
     end
   end
 
