@@ -15,9 +15,11 @@ module rgm_grid_banks (
 );
 
   // WRITE REGISTER
+  // Address and data have one copy for each column pair of banks, as the
+  // read address has.
   logic [15:0] bank_write;
-  logic [6:0]  bank_address;
-  logic [63:0] bank_write_data;
+  logic [6:0]  bank_address [2];
+  logic [63:0] bank_write_data [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -28,8 +30,10 @@ module rgm_grid_banks (
   end
 
   always_ff @(posedge clk) begin
-    bank_address <= write_address;
-    bank_write_data <= write_data;
+    for (int column = 0; column < 2; column++) begin
+      bank_address[column] <= write_address;
+      bank_write_data[column] <= write_data;
+    end
   end
 
   // READ REGISTER
@@ -56,8 +60,8 @@ module rgm_grid_banks (
   rgm_bank_ram u_bank [15:0] (
     .clk           (clk),
     .write_enable  (bank_write),
-    .write_address (bank_address),
-    .write_data    (bank_write_data),
+    .write_address ({{8{bank_address[1]}}, {8{bank_address[0]}}}),
+    .write_data    ({{8{bank_write_data[1]}}, {8{bank_write_data[0]}}}),
     .read_enable   ({{8{bank_read[1]}}, {8{bank_read[0]}}}),
     .read_address  ({{8{bank_read_address[1]}}, {8{bank_read_address[0]}}}),
     .read_data     (read_data)
