@@ -6,10 +6,9 @@ to a detailed-placed database at 678 ps, with the views that the top reads.
 The figures below come from the last pass, run with
 ``make carrier-place carrier-check carrier-views carrier-image`` at 6 threads.
 Its netlist has 62,317 cells (14,803 flops, 8 clock gates) and 18 macros,
-synthesized from the RTL in the working tree after commit ``fd9bd8c``, which
-then held the corner-turn and lane pipelining still to be committed. The
-netlist changed five times during the day, and each pass took about a minute
-from floorplan to detailed placement. A second run of placement from the same
+synthesized from the RTL of commit ``d611b7e``. The netlist changed five times
+during the day, and each pass took about a minute from floorplan to detailed
+placement. A second run of placement from the same
 scan database gave the same DEF byte for byte (sha256 ``507a7927…``).
 
 Floorplan
