@@ -37,6 +37,27 @@ Floorplan
 The die mirrors onto the same M5 and M6 tracks and the same M6 reservation in
 all four instances (width 0.024 mod 0.048 um, height 0.096 mod 0.192 um).
 
+The channels are sized for the hold buffers at the macro inputs, about five
+BUFx2 (0.073 um2 each) per input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Rows (um2)
+     - Macro inputs
+     - Hold buffers (um2)
+   * - Bank pair, 10.8 um less two halos of 1.08 um, 134.4 um tall
+     - 1,161
+     - 8 x 80
+     - 233 (20%)
+   * - Weight tables, 6.48 um less two halos
+     - 363
+     - 2 x 138
+     - 101 (28%)
+
+The write masks are tied high and need no buffer.
+
 Results
 -------
 
