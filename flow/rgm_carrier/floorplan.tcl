@@ -82,7 +82,7 @@ proc snap {value step} {
 
 proc place_macros {} {
     global block bank_master table_master bank_rows table_channel pair_channel middle_strip
-    global east_strip site_width macro_halo array_south_share
+    global east_strip site_width macro_halo array_south_share bank_gap
     set core [$block getCoreArea]
     set core_lx [um [$core xMin]]
     set core_ly [um [$core yMin]]
@@ -97,7 +97,8 @@ proc place_macros {} {
     set bank [[ord::get_db] findMaster $bank_master]
     set bank_width [um [$bank getWidth]]
     set bank_height [um [$bank getHeight]]
-    set column_height [expr {$bank_rows * $bank_height}]
+    set bank_step [expr {$bank_height + $bank_gap}]
+    set column_height [expr {$bank_rows * $bank_step - $bank_gap}]
     set column_ly [expr {$core_ly + ($core_uy - $core_ly - $column_height) * $array_south_share}]
     set column_ly [snap $column_ly $track_step]
 
@@ -120,7 +121,7 @@ proc place_macros {} {
             lassign $column x orient first
             if {$index >= $first && $index < $first + $bank_rows} {
                 set x [expr {$core_lx + [snap [expr {$x - $core_lx}] $site_width]}]
-                set y [expr {$column_ly + ($bank_rows - 1 - ($index - $first)) * $bank_height}]
+                set y [expr {$column_ly + ($bank_rows - 1 - ($index - $first)) * $bank_step}]
                 $inst setPlacementStatus PLACED
                 place_macro -macro_name [$inst getName] -location [list $x $y] \
                     -orientation $orient -exact -allow_overlap

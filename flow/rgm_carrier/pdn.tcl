@@ -32,11 +32,16 @@ pdngen -failed_via_report $report_dir/3_pdn_failed_vias.rpt
 # a wider strap would cover tracks of the top. The straps, their vias and the
 # supply pins on M6 are therefore drawn here. VDD and VSS take phases 0 and 1 of one track
 # group in every m6_strap_groups, and each crossing with an M5 strap of the same net gets
-# VIA56 cuts at the M5-M6 cut pitch.
+# VIA56 cuts at the M5-M6 cut pitch, where the strap holds the cut's whole M5 pad.
 set core [$block getCoreArea]
 set m6 [$tech findLayer M6]
 set via [$tech findVia VIA56]
 set half_width [expr {[dbu $m6_strap_width] / 2}]
+foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M5"} {
+        set m5_reach [$box yMax]
+    }
+}
 set cut_pitch [dbu [lindex $cut_pitch_m5_m6 0]]
 set group_pitch [expr {3 * $m6_pitch}]
 
@@ -73,7 +78,7 @@ foreach {name phase} {VDD 0 VSS 1} {
         set y_hi [expr {$y + $half_width}]
         set cuts [list]
         foreach box $m5_straps {
-            if {[$box yMin] > $y_lo || [$box yMax] < $y_hi} {
+            if {[$box yMin] > $y - $m5_reach || [$box yMax] < $y + $m5_reach} {
                 continue
             }
             set count [expr {([$box getDX] - [dbu 0.024]) / $cut_pitch + 1}]

@@ -45,6 +45,7 @@ set height_grid {0.192 0.096}
 
 set macro_halo 1.08             ;# rows kept back from every macro edge
 set bank_rows 4                 ;# macros in one column
+set bank_gap 0.192              ;# between macros of a column, which must not abut
 set array_south_share 0.5       ;# of the rows' height beside the bank array, left south of it
 set table_channel 6.48          ;# between the two weight tables, both facing it
 set pair_channel 10.8           ;# between the two columns of a bank pair
