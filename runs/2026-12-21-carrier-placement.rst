@@ -9,7 +9,7 @@ Its netlist has 62,317 cells (14,803 flops, 8 clock gates) and 18 macros,
 synthesized from the RTL of commit ``d611b7e``. The netlist changed five times
 during the day, and each pass took about a minute from floorplan to detailed
 placement. A second run of placement from the same
-scan database gave the same DEF byte for byte (sha256 ``507a7927…``).
+scan database gave the same DEF byte for byte (sha256 ``0b86c562…``).
 
 Floorplan
 ---------
@@ -26,11 +26,13 @@ Floorplan
    * - Cells after the scan swap, taps, macros
      - 11,015 + 205 + 7,303 um2
    * - Utilization at placement start
-     - 62.00%
+     - 62.01%
    * - Pins
      - 310, M6, east edge from 4.0 to 95.8 um
    * - M6 supply straps
-     - 171, one track wide, 22,312 VIA56 cuts
+     - 171, one track wide, 22,272 VIA56 cuts
+   * - Banks in a column
+     - 0.192 um apart
    * - Scan chains
      - 8 of 1,850 or 1,851 flops
 
@@ -65,25 +67,29 @@ Setup at the slow corner after detailed placement, ideal clocks, placement
 parasitics, 5% derates and 20 ps uncertainty, from
 ``build/rgm_carrier/reports/5_2_dplace.txt``::
 
-    wns_ps -27.4
-    tns_ps -101.7
+    wns_ps 0.0
+    worst_slack_ps 8.6
+    tns_ps 0.0
 
-Nine endpoints fail, all in the first multiply stage of the lanes, for
-example ``g_lane[3].u_lane.wq_high[0][6]`` to ``g_lane[3].u_lane.iq_high[19]``
-at -27.4 ps. That is within the placement goal of -34 ps (5% of the period),
-so no RTL change is asked for yet.
+The pass before, with the banks of a column abutting, gave -27.4 ps (TNS
+-101.7 ps) on the same netlist, in nine endpoints of the lanes' first multiply
+stage (``g_lane[3].u_lane.wq_high[0][6]`` to ``g_lane[3].u_lane.iq_high[19]``).
+Both are within the placement goal of -34 ps (5% of the period), so no RTL
+change is asked for. The worst path now runs from
+``g_lane[0].u_lane.wi_low[1][3]`` to ``g_lane[0].u_lane.qi_low[19]``.
 
 A global route of the placed database (M2 to M6, not part of the flow) ended
 without overflow::
 
-    M6   511954   175222   34.23%   0 / 0 / 0
-    Tightest area (139.1, 157.3) (141.4, 159.6) um: 125% of what detailed
-    routing can fill; 24.5% of the die is above 100%.
+    M6   511954   170653   33.33%   0 / 0 / 0
+    Tightest area (68.4, 106.0) (70.7, 108.3) um: 135% of what detailed
+    routing can fill; 22.3% of the die is above 100%.
 
 The floorplan check passed. Its M6 estimate over the bank columns, west to
-east, was 66%, 80%, 50% and 67% of the free tracks. ``signoff run --early`` on
-the placed DEF gave SIGNOFF PARTIAL with lock, placement (taps), exceptions,
-constrained and sdc passed.
+east, was 65%, 75%, 49% and 54% of the free tracks. The router's design rule
+check found no violation in the power grid stage nor in the placed database.
+``signoff run --early`` on the placed DEF gave SIGNOFF PARTIAL with lock,
+placement (taps, 69,922 cells), exceptions, constrained and sdc passed.
 
 Placement guides
 ----------------
@@ -165,8 +171,11 @@ Other decisions
 - Pins moved from M4 and M6 to M6 alone. The top's floorplan found the M4
   pins of the southern instances 0.024 um off its tracks, and the outline
   that mirrors M6 onto itself cannot also mirror M4.
+- The banks of a column stand 0.192 um apart. Abutting, their pins and
+  obstructions met, which the design rule check reported.
 - The M6 straps, their VIA56 cuts and the M6 supply pins are drawn by the
-  power grid script. pdngen built no via between M5 and a strap one track
+  power grid script. A cut goes only where the M5 strap holds its whole pad,
+  after 40 pads ran past a strap's end (rect-only rule). pdngen built no via between M5 and a strap one track
   wide at any crossing, and a strap of the next legal width (0.160 um) covers
   reserved tracks. A strap position that crosses no M5 strap is left out,
   after one at the top edge of a taller core stayed floating.
@@ -185,8 +194,8 @@ north edge::
 Not checked
 -----------
 
-- Detailed routing and DRC, in particular the hand-drawn VIA56 cuts at
-  0.08 um pitch under the M6 straps.
+- Detailed routing, and the sign-off DRC deck, in particular on the
+  hand-drawn VIA56 cuts at 0.08 um pitch under the M6 straps.
 - Hold, the clock tree, IR drop and every other corner.
 - The views are written from the placed database, with ideal clocks and
   placement parasitics, and the SRAMs have typical views only. Their timing is

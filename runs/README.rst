@@ -49,8 +49,8 @@ reached does not give.
    * - `2026-12-21-carrier-placement.rst`_
      - ``rgm_carrier``
      - Detailed placement
-     - -27.4
-     - -101.7
+     - 0.0 (+8.6)
+     - 0.0
      - \-
      - 0 (trial global route)
      - \-
