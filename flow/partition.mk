@@ -79,9 +79,10 @@ $(CARRIER_VIEWS) &: $(CARRIER)/views.stamp
 # CHECK AND PICTURE
 # The check holds the placed design and the settings to the floorplan and scan targets.
 $(CARRIER)/reports/check_floorplan.txt: $(CARRIER)/4_scan.def $(CARRIER)/5_2_dplace.def \
-		scripts/check_floorplan.tcl $(CARRIER_COMMON)
+		$(CARRIER)/views/rgm_carrier.lef scripts/check_floorplan.tcl $(CARRIER_COMMON)
 	@mkdir -p $(CARRIER_LOGS)
-	@START_DEF=$(CARRIER)/4_scan.def PLACED_DEF=$(CARRIER)/5_2_dplace.def REPORT=$@ \
+	@START_DEF=$(CARRIER)/4_scan.def PLACED_DEF=$(CARRIER)/5_2_dplace.def \
+		ABSTRACT=$(CARRIER)/views/rgm_carrier.lef REPORT=$@ \
 		$(run_layout) scripts/check_floorplan.tcl > $(CARRIER_LOGS)/check_floorplan.log 2>&1 \
 		|| { tail -30 $(CARRIER_LOGS)/check_floorplan.log; rm -f $@; exit 1; }
 	@cat $@

@@ -416,6 +416,47 @@ foreach bterm [$block getBTerms] {
 result m6_shapes_on_top_tracks $on_top_tracks [expr {$on_top_tracks == 0}] \
     "$m6_shapes M6 shapes"
 
+# The abstract leaves the top's M6 tracks open: no M6 obstruction or pin within a wire and a
+# spacing of a reserved track.
+set file [open $::env(ABSTRACT)]
+set lef [read $file]
+close $file
+set layer ""
+set blocked 0
+set open_tracks 0
+set corridor [expr {1.5 * $m6_strap_width}]
+set m6_rects [list]
+foreach line [split $lef \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+        continue
+    }
+    if {$layer eq "M6" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+        lappend m6_rects [list $y0 $y1]
+    }
+}
+set die_top [um [$die yMax]]
+for {set track $m6_reserved_phase} {1} {incr track 3} {
+    set y [expr {$m6_offset + $track * $m6_pitch}]
+    if {$y > $die_top} {
+        break
+    }
+    set free 1
+    foreach rect $m6_rects {
+        lassign $rect y0 y1
+        if {$y1 > $y - $corridor + 1e-6 && $y0 < $y + $corridor - 1e-6} {
+            set free 0
+            break
+        }
+    }
+    if {$free} {
+        incr open_tracks
+    } else {
+        incr blocked
+    }
+}
+result abstract_m6_tracks_of_top $open_tracks [expr {$blocked == 0 && $open_tracks > 0}] \
+    "$blocked blocked, [llength $m6_rects] M6 shapes in the abstract"
+
 # M6 USE OVER THE BANK COLUMNS
 # Over a column M1 to M4 are blocked and M5 runs north-south, so a net with pins on both
 # sides of the column crosses it on M6 unless it goes round an end. A net whose pins all lie
