@@ -17,7 +17,7 @@ CARRIER_IMAGE = doc/images/rgm_carrier_placed.png
 OPENROAD ?= openroad
 IMAGEMAGICK ?= magick
 
-.PHONY: carrier-floorplan carrier-place carrier-views carrier-check carrier-image
+.PHONY: carrier-floorplan carrier-place carrier-views carrier-check carrier-ir carrier-image
 
 # $(1) stage, $(2) script
 define carrier_stage
@@ -87,10 +87,18 @@ $(CARRIER)/reports/check_floorplan.txt: $(CARRIER)/4_scan.def $(CARRIER)/5_2_dpl
 		|| { tail -30 $(CARRIER_LOGS)/check_floorplan.log; rm -f $@; exit 1; }
 	@cat $@
 
+# Static drop estimate of the placed database, against the partition's 1% share.
+$(CARRIER)/reports/ir.txt: $(CARRIER)/5_2_dplace.odb $(CARRIER_FLOW)/ir.tcl $(CARRIER_COMMON)
+	@mkdir -p $(CARRIER_LOGS)
+	@$(run_layout) $(CARRIER_FLOW)/ir.tcl > $(CARRIER_LOGS)/ir.log 2>&1 \
+		|| { tail -20 $(CARRIER_LOGS)/ir.log; rm -f $@; exit 1; }
+	@cat $@
+
 carrier-floorplan: $(CARRIER)/2_floorplan.odb
 carrier-place: $(CARRIER)/5_2_dplace.odb
 carrier-views: $(CARRIER_VIEWS)
 carrier-check: $(CARRIER)/reports/check_floorplan.txt
+carrier-ir: $(CARRIER)/reports/ir.txt
 
 # Drawn at 0.24 um a pixel, the coarsest at which the cells still show, then cut to 32 colours to
 # keep the file small.

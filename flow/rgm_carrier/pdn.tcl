@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] open.tcl]
 open_stage 2_floorplan
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+file delete {*}[glob -nocomplain $report_dir/3_pdn_*.rpt]
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -22,7 +23,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 # The SRAMs' supply pins are M4 stripes across the whole macro, crossed here by M5 straps.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid macros -layer M5 {*}$m5_strap -offset 1.0 -snap_to_grid -starts_with POWER
+add_pdn_stripe -grid macros -layer M5 {*}$m5_macro_strap -offset 1.0 -snap_to_grid \
+    -starts_with POWER
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen -failed_via_report $report_dir/3_pdn_failed_vias.rpt

@@ -88,11 +88,14 @@ set pin_group_gap 1             ;# empty pin places between groups
 # POWER GRID
 # M6 straps are single tracks of the partition's two, so the top's M6 tracks stay whole. VDD
 # and VSS take phases 0 and 1 of every track group whose number is m6_strap_phase modulo
-# m6_strap_groups, which is also where no M6 signal pin may go.
+# m6_strap_groups, which is also where no M6 signal pin may go. At six groups (1.152 um) the
+# straps take 233 of a column's 1,400 partition tracks. The core's M5 straps stand closer than
+# the macros', because rows that end at a macro are fed from one side only.
 set rail_width 0.018
-set m5_strap {-width 0.12 -spacing 0.168 -pitch 2.16}
+set m5_strap {-width 0.12 -spacing 0.168 -pitch 1.44}
+set m5_macro_strap {-width 0.12 -spacing 0.168 -pitch 2.16}
 set m6_strap_width 0.032
-set m6_strap_groups 12
+set m6_strap_groups 6
 set m6_strap_phase 0
 set cut_pitch_m5_m6 {0.08 0.08}
 
