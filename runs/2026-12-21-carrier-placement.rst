@@ -9,7 +9,7 @@ Its netlist has 62,317 cells (14,803 flops, 8 clock gates) and 18 macros,
 synthesized from the RTL of commit ``d611b7e``. The netlist changed five times
 during the day, and each pass took about a minute from floorplan to detailed
 placement. A second run of placement from the same
-scan database gave the same DEF byte for byte (sha256 ``0b86c562…``).
+scan database gave the same DEF byte for byte (sha256 ``76df06af…``).
 
 Floorplan
 ---------
@@ -30,7 +30,9 @@ Floorplan
    * - Pins
      - 310, M6, east edge from 4.0 to 95.8 um
    * - M6 supply straps
-     - 171, one track wide, 22,272 VIA56 cuts
+     - 342, one track wide, a pair every 1.152 um, 61,340 VIA56 cuts
+   * - M5 supply straps
+     - a pair every 1.44 um over the rows, 2.16 um over the macros
    * - Banks in a column
      - 0.192 um apart
    * - Scan chains
@@ -67,29 +69,55 @@ Setup at the slow corner after detailed placement, ideal clocks, placement
 parasitics, 5% derates and 20 ps uncertainty, from
 ``build/rgm_carrier/reports/5_2_dplace.txt``::
 
-    wns_ps 0.0
-    worst_slack_ps 8.6
-    tns_ps 0.0
+    wns_ps -1.2
+    tns_ps -1.2
 
-The pass before, with the banks of a column abutting, gave -27.4 ps (TNS
--101.7 ps) on the same netlist, in nine endpoints of the lanes' first multiply
-stage (``g_lane[3].u_lane.wq_high[0][6]`` to ``g_lane[3].u_lane.iq_high[19]``).
-Both are within the placement goal of -34 ps (5% of the period), so no RTL
-change is asked for. The worst path now runs from
-``g_lane[0].u_lane.wi_low[1][3]`` to ``g_lane[0].u_lane.qi_low[19]``.
+One endpoint fails, ``g_lane[0].u_lane.term_i[3]`` to
+``g_lane[0].u_lane.low_sum_i[28]``. Earlier passes on the same netlist gave
+-27.4 ps (banks of a column abutting, sparser straps) and +8.6 ps (banks
+apart, sparser straps), with the failing endpoints in the lanes' first
+multiply stage. All are within the placement goal of -34 ps (5% of the
+period), so no RTL change is asked for.
+
+Static drop at the typical corner with the tool's default activity, fed along
+the M6 straps (``make carrier-ir``, ``build/rgm_carrier/reports/ir.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - M6 pairs every 2.304 um, M5 pairs every 2.16 um
+     - 1.25%
+     - 1.61%
+   * - M6 pairs every 1.152 um, M5 as before
+     - 0.98%
+     - 1.24%
+   * - M6 pairs every 1.152 um, M5 pairs every 1.44 um over the rows
+     - 0.90%
+     - 0.85%
+
+The worst drops sat at the ends of rows beside the macros, which the nearest
+M5 strap feeds from one side only, and at the bank macros (8.1 mW each in this
+estimate, against the specification's 1.6 mW). Denser M5 straps over the
+macros changed nothing. The partition's share is 1%, and the sign-off drop,
+with the workload's activity, is still to come.
 
 A global route of the placed database (M2 to M6, not part of the flow) ended
 without overflow::
 
-    M6   511954   170653   33.33%   0 / 0 / 0
-    Tightest area (68.4, 106.0) (70.7, 108.3) um: 135% of what detailed
-    routing can fill; 22.3% of the die is above 100%.
+    M6   466468   156363   33.52%   0 / 0 / 0
+    Tightest area (68.4, 106.0) (70.7, 108.3) um: 140% of what detailed
+    routing can fill; 29.5% of the die is above 100%.
 
+The denser grid raised the share of the die above 100% from 22.3% to 29.5%.
 The floorplan check passed. Its M6 estimate over the bank columns, west to
-east, was 65%, 75%, 49% and 54% of the free tracks. The router's design rule
-check found no violation in the power grid stage nor in the placed database.
+east, was 75%, 88%, 56% and 59% of the 1,170 free tracks. The router's design
+rule check (``drt::check_drc``) found no violation in the power grid stage
+nor in the placed database.
 ``signoff run --early`` on the placed DEF gave SIGNOFF PARTIAL with lock,
-placement (taps, 69,922 cells), exceptions, constrained and sdc passed.
+placement (taps, 69,942 cells), exceptions, constrained and sdc passed.
 
 Placement guides
 ----------------
@@ -159,9 +187,9 @@ out nets within 10 um of either end, which go round it (see Results).
 
 The guides helped while the element select was one deep stage. Once the RTL
 pipelined it, the unguided placement came within 4 ps, routed without
-overflow, and every guide made it worse: the lanes' results and the formatter's pin registers pulled against
-each other across the array. The flow therefore places without guides and
-keeps the routability-driven pass. The bank array stays centred, because
+overflow, and every guide made it worse: the lanes' results and the
+formatter's pin registers pulled against each other across the array. The
+flow therefore places without guides and keeps the routability-driven pass. The bank array stays centred, because
 leaving 20% or 80% of the free height south of it raised the estimate over
 the western columns.
 
@@ -174,16 +202,17 @@ Other decisions
 - The banks of a column stand 0.192 um apart. Abutting, their pins and
   obstructions met, which the design rule check reported.
 - The M6 straps, their VIA56 cuts and the M6 supply pins are drawn by the
-  power grid script. A cut goes only where the M5 strap holds its whole pad,
-  after 40 pads ran past a strap's end (rect-only rule). pdngen built no via between M5 and a strap one track
-  wide at any crossing, and a strap of the next legal width (0.160 um) covers
-  reserved tracks. A strap position that crosses no M5 strap is left out,
-  after one at the top edge of a taller core stayed floating.
+  power grid script, because pdngen built no via between M5 and a strap one
+  track wide at any crossing, and a strap of the next legal width (0.160 um)
+  covers reserved tracks. A cut goes only where the M5 strap holds its whole
+  pad, after 40 pads ran past a strap's end (rect-only rule). A strap
+  position that crosses no M5 strap is left out, after one at the top edge of
+  a taller core stayed floating.
 - Each scan output goes through an AND with ``scan_mode``, so that it is 0 in
   functional mode as the interface specification requires.
 - Port buffers and the repair run with the case analysis of ``scan_en`` and
   ``scan_mode`` lifted, because a port under case analysis gets no buffer and
-  keeps all its loads. The scan enable tree then has at most 45 loads a net.
+  keeps all its loads. The scan enable tree then has at most 48 loads a net.
 
 The floorplan check was seen to fail on a DEF with ``lm_valid`` moved to the
 north edge::
@@ -191,12 +220,17 @@ north edge::
     pins_east_south              310 pins       FAIL  lm_valid
     Error: check_floorplan.tcl, 494 check_floorplan: 1 checks failed
 
+Its abstract item, which finds all 1,039 reserved M6 tracks open in the
+partition's LEF view, failed on a view that blocks M6 over the whole die
+(924 tracks blocked).
+
 Not checked
 -----------
 
 - Detailed routing, and the sign-off DRC deck, in particular on the
   hand-drawn VIA56 cuts at 0.08 um pitch under the M6 straps.
-- Hold, the clock tree, IR drop and every other corner.
+- Hold, the clock tree, the sign-off drop and every corner but the slow one
+  for setup.
 - The views are written from the placed database, with ideal clocks and
   placement parasitics, and the SRAMs have typical views only. Their timing is
   an estimate until they are written again from the routed database.

@@ -49,12 +49,12 @@ reached does not give.
    * - `2026-12-21-carrier-placement.rst`_
      - ``rgm_carrier``
      - Detailed placement
-     - 0.0 (+8.6)
-     - 0.0
+     - -1.2
+     - -1.2
      - \-
      - 0 (trial global route)
      - \-
-     - 19,058 (cells and macros)
+     - 19,062 (cells and macros)
 
 .. _2026-12-21-sizing.rst: 2026-12-21-sizing.rst
 .. _2026-12-21-top-placement.rst: 2026-12-21-top-placement.rst
