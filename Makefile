@@ -100,11 +100,16 @@ NETLIST ?= $(BUILD)/1_synth.v
 REMOVE_PORTS ?=
 EQUIV_DIR = $(BUILD)/equiv
 
+# Repair in the layout may move a flop to another threshold, so the check reads every flavour's
+# sequential cells.
+EQUIV_LIBS = $(LIBS_SLOW) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+
 $(EQUIV_DIR)/verdict: $(NETLIST) $(BUILD)/1_synth.v
 	@mkdir -p $(LOGS)
 	@echo "equivalence of $(NETLIST) with the RTL of $(NAME)"
 	@TOP=$(TOP) WORK_DIR=$(EQUIV_DIR) NETLIST=$(NETLIST) STAGES=$(BUILD)/synth_stages \
-		THREADS=$(THREADS) LANES=$(LANES) BLACKBOX="$(BLACKBOXES)" LIBERTY="$(LIBS_SLOW)" \
+		THREADS=$(THREADS) LANES=$(LANES) BLACKBOX="$(BLACKBOXES)" LIBERTY="$(EQUIV_LIBS)" \
 		RTL_FILES="$(RTL_FILES)" CLOCKS="$(CLOCKS)" REMOVE_PORTS="$(REMOVE_PORTS)" \
 		$(check_equivalence) > $(LOGS)/equiv.log 2>&1 || { tail -30 $(LOGS)/equiv.log; exit 1; }
 	@tail -1 $@

@@ -58,7 +58,7 @@ $(CARRIER)/5_1_gplace.odb $(CARRIER)/5_1_gplace.def &: $(CARRIER)/5_1_gplace.sta
 $(CARRIER)/5_2_dplace.stamp: $(CARRIER)/5_1_gplace.odb FORCE
 	$(call content_stamp,$< $(CARRIER_SDC) $(CARRIER_COMMON) $(CARRIER_FLOW)/dplace.tcl,$(CARRIER_SETTINGS))
 
-$(CARRIER)/5_2_dplace.odb $(CARRIER)/5_2_dplace.def &: $(CARRIER)/5_2_dplace.stamp
+$(CARRIER)/5_2_dplace.odb $(CARRIER)/5_2_dplace.def $(CARRIER)/5_2_dplace.v &: $(CARRIER)/5_2_dplace.stamp
 	$(call carrier_stage,5_2_dplace,dplace)
 	@cat $(CARRIER)/reports/5_2_dplace.txt
 

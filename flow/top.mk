@@ -35,6 +35,7 @@ $(eval $(call top_stage,3_pdn,$(TOP_BUILD)/2_floorplan.odb $(TOP_COMMON) $(TOP_F
 $(eval $(call top_stage,4_scan,$(TOP_BUILD)/3_pdn.odb $(TOP_COMMON) $(TOP_FLOW)/scan.tcl,scan))
 $(eval $(call top_stage,5_1_gplace,$(TOP_BUILD)/4_scan.odb $(TOP_COMMON) $(TOP_FLOW)/place.tcl,place))
 $(eval $(call top_stage,5_2_dplace,$(TOP_BUILD)/5_1_gplace.odb $(TOP_COMMON) $(TOP_FLOW)/dplace.tcl,dplace))
+$(TOP_BUILD)/5_2_dplace.v: $(TOP_BUILD)/5_2_dplace.odb ;
 
 .PHONY: top-floorplan top-pdn top-scan top-gplace top-dplace top-place top-check top-image FORCE
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb

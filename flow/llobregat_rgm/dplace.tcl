@@ -102,3 +102,6 @@ foreach net {VDD VSS} {
 }
 
 save_stage 5_2_dplace
+
+# NETLIST FOR EQUIVALENCE
+write_verilog $::build_dir/5_2_dplace.v

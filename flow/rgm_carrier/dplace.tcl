@@ -28,3 +28,6 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
     -digits 1 > $report_dir/5_2_dplace_paths.txt
 
 save_stage 5_2_dplace
+
+# NETLIST FOR EQUIVALENCE
+write_verilog $::build_dir/5_2_dplace.v
