@@ -46,3 +46,14 @@ check-latency-netlist: $(CHECK_DIR)/netlist.f
 # SLVT SHARE
 check-slvt:
 	@$(PYTHON) scripts/check_slvt.py --max-pct $(SLVT_MAX_PCT) $(SLVT_NETLISTS)
+
+# LAYOUT LEGALITY AND SUPPLIES
+# Every instance placed legally and every supply pin on its supply net, at both levels.
+.PHONY: check-layout
+check-layout: build/rgm_carrier/5_2_dplace.odb build/llobregat_rgm/5_2_dplace.odb
+	@mkdir -p $(CHECK_DIR)
+	@for database in $^; do \
+		LAYOUT_DB=$$database $(run_layout) scripts/check_layout.tcl > $(CHECK_DIR)/layout.log 2>&1 \
+			|| { grep -E 'FAIL|rror' $(CHECK_DIR)/layout.log; exit 1; }; \
+		tail -1 $(CHECK_DIR)/layout.log; \
+	done
