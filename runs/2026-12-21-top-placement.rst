@@ -195,6 +195,53 @@ view.
      - 1.57%
      - 0.96 to 1.00
 
+Second pass: M6 pins and registered port closing
+------------------------------------------------
+
+The partition moved every pin to M6 and grew to 153.528 x 199.584 um, and the
+RTL now closes the top's ports by registers one edge after a reset is
+asserted, so no path runs from ``rst_n`` or ``presetn`` to an output. We ran
+the top again on the new views and netlist (10,482 cells)::
+
+   make NAME=llobregat_rgm synth top-dplace top-check
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First pass
+     - Second pass
+   * - Die (um)
+     - 311.256 x 410.130
+     - 323.352 x 426.600
+   * - Spine, channel (um)
+     - 16.200, 7.008
+     - 16.248, 7.776
+   * - Partition pins off the top's tracks
+     - 310 (M4, southern instances)
+     - 0
+   * - clk WNS, TNS (ps)
+     - -2.6, -2.6
+     - -16.3, -29.6
+   * - path delay (reset max delays) WNS (ps)
+     - -3,425.5
+     - -16.3
+   * - Drop estimate VDD, VSS
+     - 1.57%, 1.49%
+     - 1.62%, 2.47%
+
+The worst clk end is again a scan input held to its functional budget across
+the die, now into the north-east partition::
+
+   The worst path runs from scan_in[8] to u_carrier1/scan_in[0], with slack -16.477.
+
+``make top-check`` passed. The layout check (``make check-layout``) found
+every instance placed legally and every supply pin on its net, and the placed
+netlist was proved equal to the RTL with the scan outputs left out. The VSS
+estimate of 2.47% is above the top's 2% share. It rests on the same assumed
+activity and partition power as before, and waits for the workload's power at
+sign-off.
+
 Not run or not judged
 ---------------------
 

@@ -46,6 +46,15 @@ reached does not give.
      - \-
      - \-
      - \-
+   * - `2026-12-21-top-placement.rst`_, second pass
+     - ``llobregat_rgm``
+     - Detailed placement
+     - -16.3 (clk)
+     - -29.6 (clk)
+     - \-
+     - \-
+     - \-
+     - \-
    * - `2026-12-21-carrier-placement.rst`_
      - ``rgm_carrier``
      - Detailed placement
