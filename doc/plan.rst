@@ -462,14 +462,22 @@ outline sized without the scan swap and taps would have started placement at
 about 65%. At 4 lanes (about 47,000 cells) the same arithmetic gives about
 132 x 171 um. The outline is fixed once ``LANES`` is set.
 
+Measured at 8 lanes (run record of the partition's placement), the netlist
+has 62,317 cells, 14,803 of them flops, more than the estimate because the
+corner turn and the lanes were pipelined further for 678 ps. At 62.01% at
+placement start the outline is 153.528 x 199.584 um.
+
 The master is drawn for the north-west place, with the spine on its east
 edge. The four instances are NW R0, NE MY, SW MX and SE R180.
 
 - Pins. The partition has about 310 pins, all on the east edge and all in
-  its southern half (95 um), on M4 and M6. That half faces the centre of the
+  its southern half (95 um), on M6 alone. That half faces the centre of the
   spine in all four instances, so the partitions' pins meet at the middle
   and no wide bus runs the full height. The pin order follows the data flow
   (``lm_``, ``wt_``, ``cfg_`` and strobe, ``beam_``, ``sts_``, ``scan_``).
+  M4 pins of the instances flipped north to south would land half a pitch
+  off the top's M4 tracks, since no outline height mirrors both M4 and M6
+  onto themselves, so every pin is on M6.
 - East strip. Write front end, output formatter and pin registers, next to
   the pins.
 - Bank array. Two column pairs, banks 0 to 7 in the western pair and 8 to
@@ -488,6 +496,7 @@ Over a macro, M1 to M4 are blocked and M5 runs north-south, so east-west
 wires can cross a column only on M6. A column has 134.4 / 0.064 = 2,100 M6
 tracks. One in three is kept for the top, which leaves 1,400, and the M6
 power straps take about 240 of those (estimate), leaving about 1,160 free.
+The placed partition has 233 strap tracks per column, which leaves 1,170.
 
 .. list-table:: M6 use over the bank columns (estimate)
    :header-rows: 1
@@ -533,6 +542,10 @@ From the partition outline (estimate):
 
 - width 2 x 146 + 16 (spine) = 308 um
 - height 2 x 190 + 12 (channel) + 10 (foot) + 10 (head) = 412 um
+
+Measured on the placed partition's view (run record of the top's
+placement), the die is 323.352 x 426.600 um, with a spine of 16.248 um, a
+channel of 7.776 um, a foot of 8.640 um and a head of 11.016 um.
 
 The spine width comes from the bits it carries. The southern half (foot to
 centre) carries the four layer-mapper streams (73 bits each), the shared
@@ -583,7 +596,12 @@ of the pins that they drive.
 
 Each path has the same number of registers for all four carriers. The
 latency is measured on each beat in simulation, including each symbol's
-first beat.
+first beat. The latency check (``make check-latency``, run record of the
+short checks) measured 2 cycles in and 3 cycles out on every carrier, and 3
+cycles from the ``bp_strobe`` input register to each partition's strobe
+register, one more than planned because the merger samples the enables in
+a register of its own. The bench measured ``L_release`` at 33 cycles from
+the strobe to the first beat (run record of the bench).
 The bus plan, a separate hand-off document, will list each bus's stations,
 layers, repeater spacing and feedthroughs with its measured latency.
 
