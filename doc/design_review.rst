@@ -71,8 +71,8 @@ Tests are runs of the top testbench ``llobregat_rgm_tb``, named by their
      - Each half rotates by ``pair mod 8`` in its own channel, and a
        pass-or-swap stage between the pairs feeds the operand register.
        Each half sends 512 bits over one column (about 45%).
-     - ``scripts/check_floorplan`` (M6 per column), partition global route
-       without overflow
+     - ``make carrier-check`` (M6 per column, 88% at most), trial global
+       route of the placed partition without overflow
    * - R7
      - The top's 2% IR share fails with one feed point per bump on the thin
        M9, which gives 2.5 to 5% at the planned power density.
@@ -80,7 +80,9 @@ Tests are runs of the top testbench ``llobregat_rgm_tb``, named by their
      - Each rail is fed along its M9 strap segments under the pads, at a
        pitch derived from the measured density, with M7 straps down to the
        partitions' M6 pins.
-     - Sign-off IR check at both levels, IR sum script (3% per rail)
+     - Sign-off IR check at both levels and a script that adds the two
+       levels' drops per rail against 3%, neither run yet (placement
+       estimates only)
    * - R8
      - The partition cell ceiling (140,000) is above what sign-off fits
        here (about 110,000), and a rule that sets ``LANES`` by cell count
@@ -96,13 +98,13 @@ Tests are runs of the top testbench ``llobregat_rgm_tb``, named by their
      - Minor
      - The 62% counts cells after the scan swap, taps and macros. The
        outline grows to about 146 x 190 um.
-     - ``scripts/check_floorplan`` (utilization at placement start)
+     - ``make carrier-check`` (62.01% at placement start)
    * - R10
      - Stacked weight tables need a core at least 172 um tall, which the
        4-lane outline does not have.
      - Minor
      - The tables stand side by side at the west edge, about 40 x 84 um.
-     - ``scripts/check_floorplan`` (macros inside the core with halos)
+     - ``make carrier-check`` (macros inside the core with halos)
    * - R11
      - Beats that wait in the merger FIFO for the next strobe (up to 960
        cycles) break the 7-cycle output latency, and by a different amount
@@ -110,7 +112,7 @@ Tests are runs of the top testbench ``llobregat_rgm_tb``, named by their
      - Serious
      - The partition holds each symbol until its release, and the merger
        FIFO holds only beats in flight.
-     - ``latency``
+     - ``latency``, ``make check-latency`` (3 cycles on every carrier)
    * - R12
      - Nothing tells the weight source when a table may be written, so a
        source that loads early has almost all entries dropped.
