@@ -117,7 +117,7 @@ minutes of processor time), with six survivors:
 
 Each needs a better test, not a change to the design. Mutants 18 and 19
 change only idle reads and the power of an idle lane, which no port shows.
-They stand in ``tb/pending`` until the bench catches them or they are shown
+They stand in ``signoff/pending`` until the bench catches them or they are shown
 to change no output.
 
 Not run
