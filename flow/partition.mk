@@ -17,14 +17,17 @@ CARRIER_IMAGE = doc/images/rgm_carrier_placed.png
 OPENROAD ?= openroad
 IMAGEMAGICK ?= magick
 
-.PHONY: carrier-floorplan carrier-place carrier-views carrier-check carrier-ir carrier-image
+CARRIER_MEASURE = $(CARRIER_FLOW)/measure.tcl
+
+.PHONY: carrier-floorplan carrier-place carrier-cts carrier-views carrier-check carrier-ir carrier-image
 
 # $(1) stage, $(2) script
 define carrier_stage
 	@mkdir -p $(CARRIER_LOGS)
 	@echo "$(1) of rgm_carrier"
-	@$(run_layout) $(CARRIER_FLOW)/$(2).tcl > $(CARRIER_LOGS)/$(1).log 2>&1 \
-		|| { tail -20 $(CARRIER_LOGS)/$(1).log; exit 1; }
+	@start=$$(date +%s); $(run_layout) $(CARRIER_FLOW)/$(2).tcl > $(CARRIER_LOGS)/$(1).log 2>&1 \
+		|| { tail -20 $(CARRIER_LOGS)/$(1).log; exit 1; }; \
+		echo "$(1) took $$(( $$(date +%s) - start )) s" | tee -a $(CARRIER_LOGS)/$(1).log
 endef
 
 # 2 FLOORPLAN
@@ -62,6 +65,14 @@ $(CARRIER)/5_2_dplace.odb $(CARRIER)/5_2_dplace.def $(CARRIER)/5_2_dplace.v &: $
 	$(call carrier_stage,5_2_dplace,dplace)
 	@cat $(CARRIER)/reports/5_2_dplace.txt
 
+# 6 CLOCK TREE
+$(CARRIER)/6_cts.stamp: $(CARRIER)/5_2_dplace.odb FORCE
+	$(call content_stamp,$< $(CARRIER_SDC) $(CARRIER_COMMON) $(CARRIER_MEASURE) $(CARRIER_FLOW)/cts.tcl,$(CARRIER_SETTINGS))
+
+$(CARRIER)/6_cts.odb $(CARRIER)/6_cts.def &: $(CARRIER)/6_cts.stamp
+	$(call carrier_stage,6_cts,cts)
+	@grep -E '^(slow|fast|port)' $(CARRIER)/reports/6_cts.txt
+
 # VIEWS
 # One session for each corner.
 $(CARRIER)/views.stamp: $(CARRIER)/$(CARRIER_VIEW_SOURCE).odb FORCE
@@ -96,6 +107,7 @@ $(CARRIER)/reports/ir.txt: $(CARRIER)/5_2_dplace.odb $(CARRIER_FLOW)/ir.tcl $(CA
 
 carrier-floorplan: $(CARRIER)/2_floorplan.odb
 carrier-place: $(CARRIER)/5_2_dplace.odb
+carrier-cts: $(CARRIER)/6_cts.odb
 carrier-views: $(CARRIER_VIEWS)
 carrier-check: $(CARRIER)/reports/check_floorplan.txt
 carrier-ir: $(CARRIER)/reports/ir.txt

@@ -10,24 +10,32 @@ proc read_lefs {} {
     }
 }
 
-proc read_libraries {corner} {
+# With several corners in the session, each corner's libraries are read under its own name.
+proc read_libraries {corner {named 0}} {
     set tag [dict get $::corners $corner]
+    set option [expr {$named ? [list -corner $corner] : {}}]
     set lib_dir $::platform_dir/lib/NLDM
     foreach vt $::vt_list {
         foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]
+            read_liberty {*}$option [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]
         }
-        read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
+        read_liberty {*}$option [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
     }
     foreach macro $::macro_masters {
-        read_liberty $lib_dir/$macro.lib
+        read_liberty {*}$option $lib_dir/$macro.lib
     }
 }
 
 # The database holds the LEF views, so a later stage reads Liberty only.
-proc open_stage {stage {corner slow}} {
+proc open_stage {stage {corner_list slow}} {
     set_thread_count $::threads
-    read_libraries $corner
+    set named [expr {[llength $corner_list] > 1}]
+    if {$named} {
+        define_corners {*}$corner_list
+    }
+    foreach corner $corner_list {
+        read_libraries $corner $named
+    }
     read_db $::build_dir/$stage.odb
     read_sdc $::sdc_func
     source $::platform_dir/setRC.tcl

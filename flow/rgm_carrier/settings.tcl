@@ -118,3 +118,7 @@ set place_density 0.62
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 set clock_period 678.0
 set wns_goal -34.0              ;# 5% of the period
+
+# CLOCK TREE AND ROUTING
+set route_threads 8
+set timing_corners {slow fast}
