@@ -3,13 +3,27 @@ TOP_BUILD ?= build/llobregat_rgm
 TOP_FLOW = flow/llobregat_rgm
 TOP_NETLIST ?= $(TOP_BUILD)/1_synth.v
 TOP_SDC ?= constraints/llobregat_rgm.func.sdc
-CARRIER_LEF ?= build/rgm_carrier/views/rgm_carrier.lef
-CARRIER_LIB_SLOW ?= build/rgm_carrier/views/rgm_carrier_slow.lib
+CARRIER_VIEWS ?= build/rgm_carrier/views
+CARRIER_LEF ?= $(CARRIER_VIEWS)/rgm_carrier.lef
+CARRIER_GDS ?= build/rgm_carrier/final.gds
+CARRIER_LIB_SLOW ?= $(TOP_BUILD)/views/rgm_carrier_slow.lib
+CARRIER_LIB_FAST ?= $(TOP_BUILD)/views/rgm_carrier_fast.lib
 TOP_IMAGE = doc/images/llobregat_rgm_placed.png
 
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
-	CARRIER_LEF=$(CARRIER_LEF) CARRIER_LIB_SLOW=$(CARRIER_LIB_SLOW)
+	CARRIER_LEF=$(CARRIER_LEF) CARRIER_LIB_SLOW=$(CARRIER_LIB_SLOW) \
+	CARRIER_LIB_FAST=$(CARRIER_LIB_FAST) THREADS=$(THREADS)
 TOP_COMMON = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/open.tcl $(TOP_SDC) $(CARRIER_LIB_SLOW)
+TOP_CLOCKED = $(TOP_COMMON) $(CARRIER_LIB_FAST)
+
+# PARTITION TIMING VIEWS
+# A view written from the partition before its own tree gives the clock pin the load of the whole
+# unbuffered clock net (4.9 pF), and the top's tree then grows a 2.5 ns delay chain to drive it.
+# The top reads copies whose clock pin is held to the load of the partition's first clock buffer.
+CARRIER_CLOCK_PIN_LIMIT = 5.0
+
+$(TOP_BUILD)/views/rgm_carrier_%.lib: $(CARRIER_VIEWS)/rgm_carrier_%.lib $(TOP_FLOW)/carrier_views.tcl
+	@tclsh $(TOP_FLOW)/carrier_views.tcl $< $@ $(CARRIER_CLOCK_PIN_LIMIT)
 
 # STAGES
 # A stage runs again when the content of one of its inputs changes, not its time stamp: the
@@ -36,13 +50,16 @@ $(eval $(call top_stage,4_scan,$(TOP_BUILD)/3_pdn.odb $(TOP_COMMON) $(TOP_FLOW)/
 $(eval $(call top_stage,5_1_gplace,$(TOP_BUILD)/4_scan.odb $(TOP_COMMON) $(TOP_FLOW)/place.tcl,place))
 $(eval $(call top_stage,5_2_dplace,$(TOP_BUILD)/5_1_gplace.odb $(TOP_COMMON) $(TOP_FLOW)/dplace.tcl,dplace))
 $(TOP_BUILD)/5_2_dplace.v: $(TOP_BUILD)/5_2_dplace.odb ;
+$(eval $(call top_stage,6_cts,$(TOP_BUILD)/5_2_dplace.odb $(TOP_CLOCKED) $(TOP_FLOW)/cts.tcl,cts))
 
-.PHONY: top-floorplan top-pdn top-scan top-gplace top-dplace top-place top-check top-image FORCE
+.PHONY: top-floorplan top-pdn top-scan top-gplace top-dplace top-place top-cts top-check top-image \
+	FORCE
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-scan: $(TOP_BUILD)/4_scan.odb
 top-gplace: $(TOP_BUILD)/5_1_gplace.odb
 top-dplace top-place: $(TOP_BUILD)/5_2_dplace.odb
+top-cts: $(TOP_BUILD)/6_cts.odb
 
 # CHECKS AND PICTURE
 top-check: $(TOP_BUILD)/5_2_dplace.def

@@ -8,26 +8,42 @@ proc read_lefs {} {
     read_lef $::carrier_lef
 }
 
-proc read_libraries {} {
+proc read_libraries {{corner {}}} {
     set lib_dir $::platform_dir/lib/NLDM
+    set tag [expr {$corner eq "fast" ? "FF" : "SS"}]
+    set scene [expr {$corner eq {} ? {} : [list -corner $corner]}]
     foreach vt $::vt_list {
         foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+            read_liberty {*}$scene [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]
         }
-        read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+        read_liberty {*}$scene [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
     }
-    read_liberty $::carrier_lib_slow
+    read_liberty {*}$scene [expr {$corner eq "fast" ? $::carrier_lib_fast : $::carrier_lib_slow}]
 }
 
-# The database holds the LEF views, so a later stage reads Liberty only.
-proc open_stage {stage} {
+# The database holds the LEF views, so a later stage reads Liberty only. From the clock tree on
+# both corners are read, so that hold is repaired at the fast one too. Once the tree stands, port
+# budgets count from the registers' mean clock arrival.
+proc open_stage {stage {corners {}} {tree_built 0}} {
     set_thread_count $::threads
-    read_libraries
+    if {$corners eq {}} {
+        read_libraries
+    } else {
+        define_corners {*}$corners
+        foreach corner $corners {
+            read_libraries $corner
+        }
+    }
+    set ::clock_tree_built $tree_built
     read_db $::build_dir/$stage.odb
     read_sdc $::sdc_func
     source $::platform_dir/setRC.tcl
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     set_dont_use $::dont_use
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+        return
+    }
 
     # Until the top's tree exists its registers are clocked ideally, so each partition's clock pin
     # is taken early by the partition's own insertion delay, as the balanced tree will have it.
@@ -36,6 +52,33 @@ proc open_stage {stage} {
             set_clock_latency [expr {-$::carrier_clock_insertion}] [get_pins $name/clk]
         }
     }
+}
+
+# Setup and hold at both corners, the tree's latency at the registers and at each partition's
+# clock pin.
+proc report_stage {stage} {
+    foreach corner {slow fast} {
+        puts [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+            $stage $corner [worst_slack -max -corner $corner] \
+            [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner] \
+            [total_negative_slack -min -corner $corner]]
+    }
+    report_checks -path_delay max -corner slow -group_path_count 10 -format end
+    report_checks -path_delay min -corner fast -group_path_count 5 -format end
+    if {!$::clock_tree_built} {
+        return
+    }
+    foreach corner {slow fast} {
+        report_clock_latency -corner $corner -digits 1
+        report_clock_skew -corner $corner -digits 1
+        foreach {name place orientation} $::carrier_places {
+            report_arrival -scene $corner -digits 1 $name/clk
+        }
+    }
+}
+
+proc um {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }
 
 # Written under a temporary name first, so that a failed run leaves no stage behind.

@@ -12,6 +12,7 @@ set netlist [input_path TOP_NETLIST $build_dir/1_synth.v]
 set sdc_func [input_path TOP_SDC constraints/llobregat_rgm.func.sdc]
 set carrier_lef [input_path CARRIER_LEF build/rgm_carrier/views/rgm_carrier.lef]
 set carrier_lib_slow [input_path CARRIER_LIB_SLOW build/rgm_carrier/views/rgm_carrier_slow.lib]
+set carrier_lib_fast [input_path CARRIER_LIB_FAST build/rgm_carrier/views/rgm_carrier_fast.lib]
 
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
@@ -20,7 +21,7 @@ set cell_lefs [list \
     $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set vt_list {LVT RVT SLVT}
 
-set threads 4
+set threads [input_path THREADS 4]
 
 # FLOORPLAN
 set top_module llobregat_rgm
@@ -123,3 +124,11 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 set place_density 0.60
 set carrier_clock_insertion 0.0 ;# ps, inside the partition from its clk pin to its registers
 set wns_goal -34.0               ;# ps, 5% of the period
+
+# CLOCK TREE
+# LVT buffers only, as the flops.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_max_skew 20.0            ;# ps, within the 30 ps that port registers may stand from the mean
+set hold_margin 5.0              ;# ps
+

@@ -1,0 +1,34 @@
+source [file join [file dirname [info script]] open.tcl]
+
+open_stage 5_2_dplace {slow fast}
+
+# CLOCK TREE
+# The partitions' clock pins are sinks of the same trees as the top's registers, balanced by the
+# insertion delay that their timing views give.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+
+# PORT BUDGETS
+# The constraints are read again now that the tree stands, so that each port delay counts from
+# the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage tree
+
+# REPAIR
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# LEGALIZATION
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_stage 6_cts
+
+save_stage 6_cts
