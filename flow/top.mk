@@ -51,15 +51,17 @@ $(eval $(call top_stage,5_1_gplace,$(TOP_BUILD)/4_scan.odb $(TOP_COMMON) $(TOP_F
 $(eval $(call top_stage,5_2_dplace,$(TOP_BUILD)/5_1_gplace.odb $(TOP_COMMON) $(TOP_FLOW)/dplace.tcl,dplace))
 $(TOP_BUILD)/5_2_dplace.v: $(TOP_BUILD)/5_2_dplace.odb ;
 $(eval $(call top_stage,6_cts,$(TOP_BUILD)/5_2_dplace.odb $(TOP_CLOCKED) $(TOP_FLOW)/cts.tcl,cts))
+$(eval $(call top_stage,7_grt,$(TOP_BUILD)/6_cts.odb $(TOP_CLOCKED) $(TOP_FLOW)/grt.tcl,grt))
 
-.PHONY: top-floorplan top-pdn top-scan top-gplace top-dplace top-place top-cts top-check top-image \
-	FORCE
+.PHONY: top-floorplan top-pdn top-scan top-gplace top-dplace top-place top-cts top-grt top-check \
+	top-image FORCE
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-scan: $(TOP_BUILD)/4_scan.odb
 top-gplace: $(TOP_BUILD)/5_1_gplace.odb
 top-dplace top-place: $(TOP_BUILD)/5_2_dplace.odb
 top-cts: $(TOP_BUILD)/6_cts.odb
+top-grt: $(TOP_BUILD)/7_grt.odb
 
 # CHECKS AND PICTURE
 top-check: $(TOP_BUILD)/5_2_dplace.def

@@ -132,3 +132,6 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_skew 20.0            ;# ps, within the 30 ps that port registers may stand from the mean
 set hold_margin 5.0              ;# ps
 
+# ROUTING
+set routing_adjustment 0.25
+set reserved_m6_adjustment 0.75  ;# one partition track in three is the top's, less the usual quarter
