@@ -9,7 +9,7 @@ CARRIER_COMMON = $(CARRIER_FLOW)/settings.tcl $(CARRIER_FLOW)/open.tcl
 CARRIER_SDC = constraints/rgm_carrier.func.sdc /opt/signoff/sdc.tcl
 SCAN_SCRIPT = flow/common/scan.tcl
 CARRIER_SETTINGS = "layout=$(LAYOUT_VERSION)" "platform=$(FLOW_HOME)/platforms/asap7"
-CARRIER_VIEW_SOURCE ?= 5_2_dplace
+CARRIER_VIEW_SOURCE ?= final
 CARRIER_CORNERS = slow typical fast
 CARRIER_VIEWS = $(foreach corner,$(CARRIER_CORNERS),$(CARRIER)/views/rgm_carrier_$(corner).lib) \
 	$(CARRIER)/views/rgm_carrier.lef
@@ -18,8 +18,14 @@ OPENROAD ?= openroad
 IMAGEMAGICK ?= magick
 
 CARRIER_MEASURE = $(CARRIER_FLOW)/measure.tcl
+CARRIER_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CARRIER_CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT ?= klayout
 
-.PHONY: carrier-floorplan carrier-place carrier-cts carrier-views carrier-check carrier-ir carrier-image
+.PHONY: carrier-floorplan carrier-place carrier-cts carrier-route carrier-final carrier-gds \
+	carrier-views carrier-check carrier-ir carrier-image
 
 # $(1) stage, $(2) script
 define carrier_stage
@@ -73,6 +79,50 @@ $(CARRIER)/6_cts.odb $(CARRIER)/6_cts.def &: $(CARRIER)/6_cts.stamp
 	$(call carrier_stage,6_cts,cts)
 	@grep -E '^(slow|fast|port)' $(CARRIER)/reports/6_cts.txt
 
+# 7 GLOBAL ROUTE
+$(CARRIER)/7_grt.stamp: $(CARRIER)/6_cts.odb FORCE
+	$(call content_stamp,$< $(CARRIER_SDC) $(CARRIER_COMMON) $(CARRIER_MEASURE) $(CARRIER_FLOW)/grt.tcl,$(CARRIER_SETTINGS))
+
+$(CARRIER)/7_grt.odb $(CARRIER)/7_grt.def &: $(CARRIER)/7_grt.stamp
+	$(call carrier_stage,7_grt,grt)
+	@grep -E '^(slow|fast|port)' $(CARRIER)/reports/7_grt.txt
+
+# 8 DETAILED ROUTE
+$(CARRIER)/8_drt.stamp: $(CARRIER)/7_grt.odb FORCE
+	$(call content_stamp,$< $(CARRIER_SDC) $(CARRIER_COMMON) $(CARRIER_MEASURE) $(CARRIER_FLOW)/drt.tcl,$(CARRIER_SETTINGS))
+
+$(CARRIER)/8_drt.odb $(CARRIER)/8_drt.def &: $(CARRIER)/8_drt.stamp
+	$(call carrier_stage,8_drt,drt)
+	@grep -E '^(slow|fast|port)' $(CARRIER)/reports/8_drt.txt
+
+# 9 FILL AND FINAL DATABASE
+$(CARRIER)/9_fill.stamp: $(CARRIER)/8_drt.odb FORCE
+	$(call content_stamp,$< $(CARRIER_COMMON) $(CARRIER_FLOW)/finish.tcl,$(CARRIER_SETTINGS))
+
+$(CARRIER)/9_fill.odb $(CARRIER)/9_fill.def $(CARRIER)/final.odb $(CARRIER)/final.def \
+		$(CARRIER)/final.v &: $(CARRIER)/9_fill.stamp
+	$(call carrier_stage,9_fill,finish)
+
+# GDS
+# The cells' layouts merged into the routed DEF. The macros have no layout and stay empty.
+# KLayout reads the LEF paths of its technology file relative to the DEF's folder.
+$(CARRIER)/klayout.lyt:
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
+		--lef-files $(CARRIER_LEFS) --reference-dir $(CARRIER)
+
+$(CARRIER)/final.gds: $(CARRIER)/final.def $(CARRIER)/klayout.lyt
+	@mkdir -p $(CARRIER_LOGS)
+	@echo "GDS of rgm_carrier"
+	@GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=rgm_carrier -rd in_def=$< \
+		-rd in_files="$(CARRIER_CELL_GDS)" -rd seal_file="" -rd out_file=$(CARRIER)/final.partial.gds \
+		-rd tech_file=$(CARRIER)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(CARRIER_LOGS)/gds.log 2>&1 \
+		|| { tail -20 $(CARRIER_LOGS)/gds.log; rm -f $(CARRIER)/final.partial.gds; exit 1; }
+	@! grep -q 'ERROR' $(CARRIER_LOGS)/gds.log || { grep ERROR $(CARRIER_LOGS)/gds.log; exit 1; }
+	@mv $(CARRIER)/final.partial.gds $@
+	@ls -l $@
+
 # VIEWS
 # One session for each corner.
 $(CARRIER)/views.stamp: $(CARRIER)/$(CARRIER_VIEW_SOURCE).odb FORCE
@@ -108,6 +158,9 @@ $(CARRIER)/reports/ir.txt: $(CARRIER)/5_2_dplace.odb $(CARRIER_FLOW)/ir.tcl $(CA
 carrier-floorplan: $(CARRIER)/2_floorplan.odb
 carrier-place: $(CARRIER)/5_2_dplace.odb
 carrier-cts: $(CARRIER)/6_cts.odb
+carrier-route: $(CARRIER)/8_drt.odb
+carrier-final: $(CARRIER)/final.def $(CARRIER)/final.v
+carrier-gds: $(CARRIER)/final.gds
 carrier-views: $(CARRIER_VIEWS)
 carrier-check: $(CARRIER)/reports/check_floorplan.txt
 carrier-ir: $(CARRIER)/reports/ir.txt

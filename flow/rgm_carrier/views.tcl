@@ -8,7 +8,13 @@ set source [input_path VIEW_SOURCE 5_2_dplace]
 set view_dir $build_dir/views
 set ::env(NO_PORT_DRIVERS) 1
 
+# Behind the clock tree, clocks are propagated and the port budgets count from the registers'
+# mean clock arrival.
+set ::clock_tree_built [expr {$source ni {5_1_gplace 5_2_dplace}}]
 open_stage $source $corner
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 file mkdir $view_dir
 
 if {[design_is_routed]} {
