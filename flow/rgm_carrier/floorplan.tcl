@@ -80,6 +80,33 @@ proc snap {value step} {
     return [expr {$step * floor($value / $step + 1e-9)}]
 }
 
+# The pins of a bank stand in a column 0.024 um wide at one edge, and where the M5 tracks fall
+# on that column decided how many violations the router left at it: some 1,500 where a track
+# ran along its edge, and also at the western edges (R0) where a track ran through its middle.
+# Each column therefore moves east by up to seven sites, to put an M5 track through the middle
+# of its pins at an eastern edge (MY), and halfway between two tracks at a western edge.
+proc pins_on_m5_track {x orient width} {
+    global site_width
+    set m5_offset 0.012
+    set m5_pitch 0.048
+    if {$orient eq "R0"} {
+        set pin_x [expr {$x + 0.012 - $m5_pitch / 2}]
+    } else {
+        set pin_x [expr {$x + $width - 0.012}]
+    }
+    set best_x $x
+    set best_gap inf
+    for {set sites 0} {$sites < 8} {incr sites} {
+        set phase [expr {fmod($pin_x + $sites * $site_width - $m5_offset, $m5_pitch)}]
+        set gap [expr {min($phase, $m5_pitch - $phase)}]
+        if {$gap < $best_gap - 1e-6} {
+            set best_gap $gap
+            set best_x [expr {$x + $sites * $site_width}]
+        }
+    }
+    return $best_x
+}
+
 proc place_macros {} {
     global block bank_master table_master bank_rows table_channel pair_channel middle_strip
     global east_strip site_width macro_halo array_south_share bank_gap
@@ -121,6 +148,7 @@ proc place_macros {} {
             lassign $column x orient first
             if {$index >= $first && $index < $first + $bank_rows} {
                 set x [expr {$core_lx + [snap [expr {$x - $core_lx}] $site_width]}]
+                set x [pins_on_m5_track $x $orient $bank_width]
                 set y [expr {$column_ly + ($bank_rows - 1 - ($index - $first)) * $bank_step}]
                 $inst setPlacementStatus PLACED
                 place_macro -macro_name [$inst getName] -location [list $x $y] \
