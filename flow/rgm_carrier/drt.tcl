@@ -7,8 +7,26 @@ set_thread_count $route_threads
 file mkdir $report_dir
 
 # DETAILED ROUTE
-# A route that has not closed in 45 minutes is stopped, and its violations are left in the report.
-detailed_route -output_drc $report_dir/8_drt_drc.rpt -droute_time_limit 2700 -verbose 1
+# The router returns once a call stops gaining, and a further call goes on from where it left
+# off. Calls are repeated while the count of violations in its report falls.
+proc violation_count {report} {
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+set drc_report $report_dir/8_drt_drc.rpt
+set last inf
+for {set call 1} {$call <= 8} {incr call} {
+    detailed_route -output_drc $drc_report -droute_time_limit 2700 -verbose 1
+    set count [violation_count $drc_report]
+    puts "drt: call $call leaves $count violations"
+    if {$count == 0 || $count >= $last} {
+        break
+    }
+    set last $count
+}
 
 # The database is saved before extraction, which drops the router's patches.
 save_stage 8_drt
