@@ -4,8 +4,7 @@ TOP_FLOW = flow/llobregat_rgm
 TOP_NETLIST ?= $(TOP_BUILD)/1_synth.v
 TOP_SDC ?= constraints/llobregat_rgm.func.sdc
 CARRIER_VIEWS ?= build/rgm_carrier/views
-CARRIER_LEF ?= $(CARRIER_VIEWS)/rgm_carrier.lef
-CARRIER_GDS ?= build/rgm_carrier/final.gds
+CARRIER_LEF ?= $(TOP_BUILD)/views/rgm_carrier.lef
 CARRIER_LIB_SLOW ?= $(TOP_BUILD)/views/rgm_carrier_slow.lib
 CARRIER_LIB_FAST ?= $(TOP_BUILD)/views/rgm_carrier_fast.lib
 TOP_IMAGE = doc/images/llobregat_rgm_placed.png
@@ -16,14 +15,22 @@ TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
 TOP_COMMON = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/open.tcl $(TOP_SDC) $(CARRIER_LIB_SLOW)
 TOP_CLOCKED = $(TOP_COMMON) $(CARRIER_LIB_FAST)
 
-# PARTITION TIMING VIEWS
+# PARTITION VIEWS
 # A view written from the partition before its own tree gives the clock pin the load of the whole
 # unbuffered clock net (4.9 pF), and the top's tree then grows a 2.5 ns delay chain to drive it.
-# The top reads copies whose clock pin is held to the load of the partition's first clock buffer.
-CARRIER_CLOCK_PIN_LIMIT = 5.0
+# The top reads copies whose clock pin load is held to 50 fF, which leaves a view with the
+# partition's tree (12 fF) as it is.
+CARRIER_CLOCK_PIN_LIMIT = 50.0
 
 $(TOP_BUILD)/views/rgm_carrier_%.lib: $(CARRIER_VIEWS)/rgm_carrier_%.lib $(TOP_FLOW)/carrier_views.tcl
 	@tclsh $(TOP_FLOW)/carrier_views.tcl $< $@ $(CARRIER_CLOCK_PIN_LIMIT)
+
+# The abstract draws each pair of partition tracks on M6 as one strip 0.096 um wide. The spacing
+# table asks 0.072 um from a shape that wide, so a top wire on a reserved track between two strips
+# breaks spacing (34,000 to 48,000 router violations, not converging). The partition's wires there
+# are 0.032 um wide, so the top reads a copy that draws one strip a track.
+$(TOP_BUILD)/views/rgm_carrier.lef: $(CARRIER_VIEWS)/rgm_carrier.lef $(TOP_FLOW)/carrier_abstract.tcl
+	@tclsh $(TOP_FLOW)/carrier_abstract.tcl $< $@ 0.032 0.064
 
 # STAGES
 # A stage runs again when the content of one of its inputs changes, not its time stamp: the
