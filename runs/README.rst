@@ -55,6 +55,15 @@ reached does not give.
      - \-
      - \-
      - \-
+   * - `2026-12-21-top-route.rst`_, routed partition views
+     - ``llobregat_rgm``
+     - Fill and GDS
+     - -193.6 (clk)
+     - -2,154.0 (clk)
+     - 1.5 (fast)
+     - 3,782 (derated capacity)
+     - 0
+     - 125,220 (cells and partitions)
    * - `2026-12-21-carrier-placement.rst`_
      - ``rgm_carrier``
      - Detailed placement
@@ -68,3 +77,4 @@ reached does not give.
 .. _2026-12-21-sizing.rst: 2026-12-21-sizing.rst
 .. _2026-12-21-top-placement.rst: 2026-12-21-top-placement.rst
 .. _2026-12-21-carrier-placement.rst: 2026-12-21-carrier-placement.rst
+.. _2026-12-21-top-route.rst: 2026-12-21-top-route.rst

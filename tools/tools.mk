@@ -11,6 +11,7 @@ check_equivalence = tools/equivalence.sh
 # LAYOUT
 LAYOUT_VERSION = $(shell laypnr --version 2>/dev/null)
 run_layout = laypnr -no_init -no_splash -exit -threads $(THREADS)
+export LAYOUT_STEPS = tools/layout_steps.tcl
 
 # SIMULATION
 SIMULATION_VERSION = $(shell poppy --version 2>/dev/null)
