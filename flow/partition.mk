@@ -89,7 +89,8 @@ $(CARRIER)/7_grt.odb $(CARRIER)/7_grt.def &: $(CARRIER)/7_grt.stamp
 
 # 8 DETAILED ROUTE
 $(CARRIER)/8_drt.stamp: $(CARRIER)/7_grt.odb FORCE
-	$(call content_stamp,$< $(CARRIER_SDC) $(CARRIER_COMMON) $(CARRIER_MEASURE) $(CARRIER_FLOW)/drt.tcl,$(CARRIER_SETTINGS))
+	$(call content_stamp,$< $(CARRIER_SDC) $(CARRIER_COMMON) $(CARRIER_MEASURE) $(CARRIER_FLOW)/drt.tcl \
+		$(LAYOUT_STEPS),$(CARRIER_SETTINGS))
 
 $(CARRIER)/8_drt.odb $(CARRIER)/8_drt.def &: $(CARRIER)/8_drt.stamp
 	$(call carrier_stage,8_drt,drt)

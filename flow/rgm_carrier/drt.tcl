@@ -28,10 +28,21 @@ for {set call 1} {$call <= 8} {incr call} {
     set last $count
 }
 
+# REPAIR ON ROUTED WIRES
+# Nets led round the bank columns are still far longer than their global routes foretold.
+# OpenROAD has no repair on routed wires, so the step is taken from the tool folder where the
+# router offers it, and left out elsewhere.
+set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
+if {[info exists ::env(LAYOUT_STEPS)]} {
+    source $::env(LAYOUT_STEPS)
+    repair_routed_wires $extraction [list -output_drc $drc_report]
+    puts "drt: the repair leaves [violation_count $drc_report] violations"
+}
+
 # The database is saved before extraction, which drops the router's patches.
 save_stage 8_drt
 
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing {*}$extraction
 stage_figures 8_drt
 stage_paths 8_drt
