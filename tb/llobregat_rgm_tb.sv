@@ -412,6 +412,7 @@ module llobregat_rgm_tb;
   int          src_wait [CARRIERS] = '{default: 0};
   int          gap_pct [CARRIERS] = '{default: 0};
   bit          gate_open [CARRIERS] = '{default: 1'b0};
+  longint      gate_cycle [CARRIERS] = '{default: -1};
   logic [3:0]  hold_start = '0;
   bit          src_start [CARRIERS] = '{default: 1'b0};
   bit          src_gated [CARRIERS] = '{default: 1'b0};
@@ -430,7 +431,7 @@ module llobregat_rgm_tb;
   int          case_bp_count [CARRIERS] = '{default: 0};
   int          case_bp_next [CARRIERS] = '{default: 0};
 
-  // RECORD HELPERS
+  // RECORD LOOKUP
   function automatic int complete_bundles(int c, int r);
     int n;
     if (sym[c][r].count >= sym[c][r].total)
@@ -560,8 +561,13 @@ module llobregat_rgm_tb;
   function automatic void lm_take(int c);
     int r;
     int diff;
-    if (lm_symbol_start[c])
+    if (lm_symbol_start[c]) begin
       last_start_cycle[c] = cycle;
+      if (gate_cycle[c] >= 0) begin
+        $display("carrier %0d: symbol %0d taken %0d cycles after the last weight entry", c, lm_symbol_number[c], cycle - gate_cycle[c]);
+        gate_cycle[c] = -1;
+      end
+    end
     if (!enabled[c])
       return;
     if (lm_symbol_start[c]) begin
@@ -663,8 +669,10 @@ module llobregat_rgm_tb;
         loader_addr = (loader_addr + 1) % 256;
       end
     end
-    if (wt_gate >= 0)
+    if (wt_gate >= 0) begin
       gate_open[wt_gate] = 1'b1;
+      gate_cycle[wt_gate] = cycle;
+    end
   endfunction
 
   // STROBE TAKEN
@@ -1540,6 +1548,7 @@ module llobregat_rgm_tb;
   // asserts rst_n between clock edges and releases it the same way; an APB
   // read of ROUND_SHIFT starts in the first pclk cycle after the release
   task automatic core_reset_assert();
+    auto_strobe = 1'b0;
     @(cycle_done);
     #(clk_half * 0.37);
     rst_n = 1'b0;
@@ -1595,6 +1604,7 @@ module llobregat_rgm_tb;
     int lowest;
     int number;
     int diff;
+    auto_strobe = 1'b0;
     hold_start = 4'hF;
     while (src_start[0] || src_start[1] || src_start[2] || src_start[3])
       @(cycle_done);
@@ -2151,12 +2161,29 @@ module llobregat_rgm_tb;
     drain();
     check_all_status("after the framing errors");
 
-    // core reset with the sources running on
-    for (int c = 0; c < CARRIERS; c++)
-      add_slot_symbols(c, 7, 3, 12, 1'b1, 1'b1);
+    // every carrier: a symbol cut while its carrier waits for the next
+    // bundle, a long symbol, a symbol cut before its first bundle
+    for (int c = 0; c < CARRIERS; c++) begin
+      add_symbol(c, 7, 1'b1, 1'b0, 96 * 12);
+      add_symbol(c, 8, 1'b1, 1'b0, 768 + 150, 0, 1'b0, 768 + 100, 3000);
+      add_symbol(c, 9, 1'b1, 1'b0, 96 * 12 + 30);
+      add_symbol(c, 10, 1'b1, 1'b0, 200 + 60 * c);
+      add_symbol(c, 11, 1'b1, 1'b1, 96 * 12);
+      strobe_skip[c][10] = 1'b1;
+    end
     next_strobe = 7;
     auto_strobe = 1'b1;
-    wait_input_of(0, 8, 500);
+    wait_more_released(4);
+    auto_strobe = 1'b0;
+    drain();
+    check_all_status("after the framing errors on every carrier");
+
+    // core reset with the sources running on
+    for (int c = 0; c < CARRIERS; c++)
+      add_slot_symbols(c, 12, 3, 12, 1'b1, 1'b1);
+    next_strobe = 12;
+    auto_strobe = 1'b1;
+    wait_input_of(0, 13, 500);
     core_reset(6);
     wait_landed();
     enable_by_strobe();
@@ -2258,21 +2285,32 @@ module llobregat_rgm_tb;
   // slot's last symbol, and the same entry written just after that beat
   task automatic edge_before_end(int t, int number, int address);
     logic [127:0] entry;
+    longint taken;
+    int distance [7];
+    distance = '{96, 80, 64, 48, 40, 36, 32};
     for (int c = 0; c < CARRIERS; c++) begin
-      entry_head(c, t, address, entry);
-      forever begin
-        @(cycle_done);
-        if (out_active[c] && sym[c][out_sym[c]].number == (number & 15) && sym[c][out_sym[c]].sent > 0 && beats_to_come(c) == 33)
-          break;
+      wt_put(1'b1, header_word(c, t, address - 6));
+      foreach (distance[i]) begin
+        entry = random_entry();
+        wt_put(1'b0, entry[63:0]);
+        forever begin
+          @(cycle_done);
+          if (out_active[c] && sym[c][out_sym[c]].number == (number & 15) && sym[c][out_sym[c]].sent > 0 && beats_to_come(c) == distance[i] + 1)
+            break;
+        end
+        wt_put(1'b0, entry[127:64], DROP);
       end
-      wt_put(1'b0, entry[127:64], DROP);
+      taken = cycle;
+      entry_head(c, t, address, entry);
       entry_head(c, t, address, entry);
       forever begin
         @(cycle_done);
         if (!out_active[c] && out_last_beat[c] == cycle && sym[c][out_sym[c]].number == (number & 15))
           break;
       end
+      $display("carrier %0d: entry dropped %0d cycles before the last beat of symbol %0d", c, cycle - taken, number);
       wt_put(1'b0, entry[127:64], LAND);
+      $display("carrier %0d: entry written %0d cycle after it", c, cycle - out_last_beat[c]);
     end
   endtask
 
@@ -2291,6 +2329,7 @@ module llobregat_rgm_tb;
       wt_put(1'b1, header_word(c, t, address));
       wt_put(1'b0, entry[63:0]);
       wt_put(1'b0, entry[127:64], expect_outcome);
+      $display("carrier %0d: entry %s %0d cycles after the first beat of symbol %0d", c, expect_outcome == DROP ? "dropped" : "written", cycle - sym[c][r].first_cycle, number);
     end
   endtask
 
@@ -2327,10 +2366,10 @@ module llobregat_rgm_tb;
 
     // slot A (parity 0) and B (parity 1)
     edge_before_start(1, 7);
-    edge_before_end(0, 2, 11);
+    edge_before_end(0, 2, 20);
     edge_after_first(1, 3, 7, DROP);
     edge_before_start(0, 12);
-    edge_before_end(1, 4, 13);
+    edge_before_end(1, 4, 28);
 
     // an empty slot of parity 1 between slots C and E: table 0 reloaded whole
     for (int c = 0; c < CARRIERS; c++)
@@ -2463,9 +2502,10 @@ module llobregat_rgm_tb;
     check_all_status("before the weight reset");
 
     // a load of carrier 1 table 0 cut by a core reset between the halves of
-    // entry 100, with the second half held on wt through the reset
+    // entry 10, with the second half held on wt through the reset; entries 0
+    // to 31 are read at these sizes
     wt_put(1'b1, header_word(1, 0, 0));
-    for (int i = 0; i < 100; i++) begin
+    for (int i = 0; i < 10; i++) begin
       entry = random_entry();
       wt_put(1'b0, entry[63:0]);
       wt_put(1'b0, entry[127:64]);
@@ -2482,7 +2522,7 @@ module llobregat_rgm_tb;
     core_reset_release(1);
     while (wt_beats_taken < ticket)
       @(cycle_done);
-    for (int i = 0; i < 40; i++) begin
+    for (int i = 0; i < 30; i++) begin
       entry = random_entry();
       wt_put(1'b0, entry[63:0]);
       wt_put(1'b0, entry[127:64]);
