@@ -15,7 +15,7 @@ global_route -congestion_report_file $report_dir/7_grt_congestion.rpt -verbose
 
 # No repair here. The route leads some nets over the bank columns, where only M5 and M6 are
 # free, or round them, and a repair of those nets followed by a new route left overflow in
-# the channels beside the columns in three tries of five.
+# the channels beside the columns in half of the tries.
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so this is expected to find none.
