@@ -5,6 +5,7 @@ TOP_NETLIST ?= $(TOP_BUILD)/1_synth.v
 TOP_SDC ?= constraints/llobregat_rgm.func.sdc
 CARRIER_VIEWS ?= build/rgm_carrier/views
 CARRIER_LEF ?= $(TOP_BUILD)/views/rgm_carrier.lef
+CARRIER_GDS ?= build/rgm_carrier/final.gds
 CARRIER_LIB_SLOW ?= $(TOP_BUILD)/views/rgm_carrier_slow.lib
 CARRIER_LIB_FAST ?= $(TOP_BUILD)/views/rgm_carrier_fast.lib
 TOP_IMAGE = doc/images/llobregat_rgm_placed.png
@@ -59,9 +60,32 @@ $(eval $(call top_stage,5_2_dplace,$(TOP_BUILD)/5_1_gplace.odb $(TOP_COMMON) $(T
 $(TOP_BUILD)/5_2_dplace.v: $(TOP_BUILD)/5_2_dplace.odb ;
 $(eval $(call top_stage,6_cts,$(TOP_BUILD)/5_2_dplace.odb $(TOP_CLOCKED) $(TOP_FLOW)/cts.tcl,cts))
 $(eval $(call top_stage,7_grt,$(TOP_BUILD)/6_cts.odb $(TOP_CLOCKED) $(TOP_FLOW)/grt.tcl,grt))
+$(eval $(call top_stage,8_drt,$(TOP_BUILD)/7_grt.odb $(TOP_CLOCKED) $(TOP_FLOW)/drt.tcl,drt))
+$(eval $(call top_stage,9_fill,$(TOP_BUILD)/8_drt.odb $(TOP_CLOCKED) $(TOP_FLOW)/fill.tcl,fill))
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/9_fill.odb ;
 
-.PHONY: top-floorplan top-pdn top-scan top-gplace top-dplace top-place top-cts top-grt top-check \
-	top-image FORCE
+# GDS
+# The partition's GDS is merged where it exists. Until then the partition stays an empty cell, which
+# the merge reports, and any other cell without a layout fails it, except the SRAMs, whose layouts
+# in the kit are empty. The partition's GDS is no prerequisite, so that the top's GDS never starts
+# the partition's own flow.
+TOP_GDS_EMPTY = fakeram_256x128 fakeregfile_128x64
+TOP_GDS_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(CARRIER_LEF)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_FLOW)/gds.py
+	@echo "top: final.gds"
+	@klayout -zz -rd def=$< -rd out=$@.partial -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd "lefs=$(TOP_LEFS)" -rd "gds=$(TOP_GDS_CELLS) $(CARRIER_GDS)" \
+		-rd "allow_empty=$(TOP_GDS_EMPTY) $(if $(wildcard $(CARRIER_GDS)),,rgm_carrier)" \
+		-r $(TOP_FLOW)/gds.py > $(TOP_BUILD)/logs/final_gds.log 2>&1 || \
+		{ cat $(TOP_BUILD)/logs/final_gds.log; rm -f $@.partial; exit 1; }
+	@cat $(TOP_BUILD)/logs/final_gds.log
+	@mv $@.partial $@
+
+.PHONY: top-floorplan top-pdn top-scan top-gplace top-dplace top-place top-cts top-grt top-drt \
+	top-fill top-route top-gds top-check top-image FORCE
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-scan: $(TOP_BUILD)/4_scan.odb
@@ -69,6 +93,9 @@ top-gplace: $(TOP_BUILD)/5_1_gplace.odb
 top-dplace top-place: $(TOP_BUILD)/5_2_dplace.odb
 top-cts: $(TOP_BUILD)/6_cts.odb
 top-grt: $(TOP_BUILD)/7_grt.odb
+top-drt: $(TOP_BUILD)/8_drt.odb
+top-fill top-route: $(TOP_BUILD)/9_fill.odb
+top-gds: $(TOP_BUILD)/final.gds
 
 # CHECKS AND PICTURE
 top-check: $(TOP_BUILD)/5_2_dplace.def
