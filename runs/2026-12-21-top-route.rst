@@ -210,6 +210,11 @@ and make then ran the partition's own flow from its floorplan to its GDS
 (22 minutes) before the top's merge. The partition's GDS is now read only in
 the recipe, so the top's GDS never starts the partition's flow.
 
+The final netlist was proved equal to the RTL, with the scan outputs left
+out::
+
+   make NAME=llobregat_rgm NETLIST=build/llobregat_rgm/final.v REMOVE_PORTS=scan_out equiv
+
 The cells grew from 124,717 to 125,220 um2 over the core (both figures with
 the partitions), with 366,605 filler cells. Wire length is 311,001 um, of
 which 89,902 um on M7 and 74,111 um on M5.
@@ -233,5 +238,4 @@ Not run or not judged
 - The placement stages still assume no partition insertion delay
   (``carrier_clock_insertion`` is 0), so placement was timed 125 ps short on
   the routed views.
-- Equivalence of ``final.v`` with the RTL was not checked in this run.
 - Decap cells were not placed.
