@@ -58,17 +58,19 @@ both corners loaded.
 On the routed views the tree clocks the four partition pins at about 163 ps
 (the mean of early and late arrival, slow corner) and the top's registers
 some 300 ps later, to match the partition's internal tree. After detailed
-routing and extraction the latest top register is reached at 566 ps, so the
-top's registers now stand about 100 ps behind the partition's flops. That
-offset comes from the routed clock wires and is not yet repaired.
+routing and extraction the top's registers are reached at 540 ps on average
+(the reference of the port budgets) and the latest at 566 ps. The partition's
+flops stand at 163 ps plus 257 to 327 ps inside, so the top's registers are
+about 100 ps behind them. That offset comes from the routed clock wires and
+is not yet repaired.
 
 Global route
 ------------
 
 The first global route failed. About 1,273 nets had to leave the southern
 spine (x 152.8 to 169.9 um, y 9.1 to 158.5 um) over 1,270 tracks, and the
-route ended with 19,481 tracks of overflow, 176% of the routable demand at the
-tightest gcell. M7 over the partitions stayed empty, because a net can only
+route ended with 19,481 tracks of overflow. The tightest gcell asked 176% of
+what detailed routing can fill. M7 over the partitions stayed empty, because a net can only
 reach it over a horizontal layer, and the global router closes the whole M6
 layer of every gcell that holds any part of the partitions' M6 obstruction.
 The reserved tracks between the strips were invisible to it.
