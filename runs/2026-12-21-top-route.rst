@@ -217,6 +217,14 @@ out::
 
    make NAME=llobregat_rgm NETLIST=build/llobregat_rgm/final.v REMOVE_PORTS=scan_out equiv
 
+A trial outside the flow evened out the routed tree of the final run's
+``8_drt`` database in two rounds, rerouting and extracting after each. The
+clk skew, as the tree builder measures it with the partitions' insertion,
+fell from 116.5 to 71.8 ps, slow-corner setup from -193.6 to -163.2 ps, and
+fast-corner setup from -11.7 to +7.0 ps, with no router violation. Hold at
+the fast corner then missed by 0.5 ps, so the step was not added to the
+flow.
+
 The cells grew from 124,717 to 125,220 um2 over the core (both figures with
 the partitions), with 366,605 filler cells. Wire length is 311,001 um, of
 which 89,902 um on M7 and 74,111 um on M5.
@@ -236,7 +244,8 @@ Not run or not judged
   194 ps. They need the partition's view to drop its ``scan_in`` arcs in
   functional mode, or a constraint with a written reason.
 - The tree reaches the top's registers about 100 ps after the partition's
-  flops once routed. It was not rebalanced.
+  flops once routed, and its skew is 116.5 ps. It was not rebalanced in the
+  flow.
 - The placement stages still assume no partition insertion delay
   (``carrier_clock_insertion`` is 0), so placement was timed 125 ps short on
   the routed views.
