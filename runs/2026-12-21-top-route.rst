@@ -237,8 +237,9 @@ Not run or not judged
   The sign-off configuration names the partition's own LEF, which still
   draws 0.096 um strips, so its routing check will find the same spacing
   faults until the partition's abstract draws one strip a track.
-- The GDS merges the partition's ``final.gds``, which is newer than its views
-  and may not match them.
+- The GDS merges the partition's ``final.gds`` that the partition's flow
+  wrote when the first GDS target started it. It is newer than the
+  partition's views and may not match them.
 - Global overflow against the derated capacity is 3,782 tracks, not zero.
 - Functional-mode scan inputs into the partitions fail setup by up to
   194 ps. They need the partition's view to drop its ``scan_in`` arcs in
