@@ -7,8 +7,7 @@ set_thread_count $route_threads
 file mkdir $report_dir
 
 # DETAILED ROUTE
-# The router returns once a call stops gaining, and a further call goes on from where it left
-# off. Calls are repeated while the count of violations in its report falls.
+# A route that has not closed in 45 minutes is stopped, and its violations are left in the report.
 proc violation_count {report} {
     set file [open $report]
     set count [regexp -all -line {^violation type:} [read $file]]
@@ -17,26 +16,34 @@ proc violation_count {report} {
 }
 
 set drc_report $report_dir/8_drt_drc.rpt
-set last inf
-for {set call 1} {$call <= 8} {incr call} {
-    detailed_route -output_drc $drc_report -droute_time_limit 2700 -verbose 1
-    set count [violation_count $drc_report]
-    puts "drt: call $call leaves $count violations"
-    if {$count == 0 || $count >= $last} {
-        break
-    }
-    set last $count
-}
+set route_options [list -output_drc $drc_report -droute_time_limit 2700 -verbose 1]
+detailed_route {*}$route_options
+set count [violation_count $drc_report]
+puts "drt: the first call leaves $count violations"
 
 # REPAIR ON ROUTED WIRES
 # Nets led round the bank columns are still far longer than their global routes foretold.
 # OpenROAD has no repair on routed wires, so the step is taken from the tool folder where the
-# router offers it, and left out elsewhere.
+# router offers it. The repair goes on routing as it works, and must follow the first call
+# directly, because after several calls that stopped gaining it found the route too far from
+# closing and repaired nothing.
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
 if {[info exists ::env(LAYOUT_STEPS)]} {
     source $::env(LAYOUT_STEPS)
     repair_routed_wires $extraction [list -output_drc $drc_report]
     puts "drt: the repair leaves [violation_count $drc_report] violations"
+} else {
+    # The router returns once a call stops gaining, and a further call goes on from there.
+    set last $count
+    for {set call 2} {$call <= 8 && $count > 0} {incr call} {
+        detailed_route {*}$route_options
+        set count [violation_count $drc_report]
+        puts "drt: call $call leaves $count violations"
+        if {$count >= $last} {
+            break
+        }
+        set last $count
+    }
 }
 
 # The database is saved before extraction, which drops the router's patches.
