@@ -73,8 +73,18 @@ reached does not give.
      - 0 (trial global route)
      - \-
      - 19,062 (cells and macros)
+   * - `2026-12-21-carrier-route.rst`_
+     - ``rgm_carrier``
+     - Detailed route
+     - -248.1
+     - -13,584
+     - +1.1 (fast)
+     - 0
+     - 68
+     - 19,518 (cells and macros, after the tree)
 
 .. _2026-12-21-sizing.rst: 2026-12-21-sizing.rst
 .. _2026-12-21-top-placement.rst: 2026-12-21-top-placement.rst
 .. _2026-12-21-carrier-placement.rst: 2026-12-21-carrier-placement.rst
 .. _2026-12-21-top-route.rst: 2026-12-21-top-route.rst
+.. _2026-12-21-carrier-route.rst: 2026-12-21-carrier-route.rst
