@@ -1,5 +1,3 @@
-# Figures of a stage at each timing corner, written as "corner name value" lines. The clock
-# figures are taken at the register clock pins, without macros and clock gates.
 proc port_registers {} {
     set ports [all_inputs -no_clocks]
     set ports [lsearch -all -inline -not -regexp [lmap port $ports {get_full_name $port}] {^scan_(en|mode)$}]
@@ -15,10 +13,15 @@ proc port_registers {} {
     return $registers
 }
 
+# One line per corner and figure. Clock figures are taken at the register clock pins, without
+# macros and clock gates.
 proc stage_figures {stage} {
     set text ""
     set arrivals [::clock_arrival::sinks clk]
     set port_registers [port_registers]
+    if {[dict size $port_registers] == 0} {
+        error "no registers found at the ports"
+    }
     foreach corner $::timing_corners {
         set scene [sta::find_scene $corner]
         set lines [list \
@@ -26,23 +29,24 @@ proc stage_figures {stage} {
             setup_tns_ps [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
             hold_wns_ps [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
             hold_tns_ps [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-        if {[dict exists $arrivals $corner]} {
-            set pins [dict get $arrivals $corner]
-            set latencies [dict values $pins]
-            set mean [::clock_arrival::mean $pins]
-            set port_offset 0.0
-            dict for {pin latency} $pins {
-                if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
-                    set port_offset [expr {max($port_offset, abs($latency - $mean))}]
-                }
-            }
-            lappend lines \
-                clock_sinks [dict size $pins] \
-                clock_latency_mean_ps $mean \
-                clock_latency_min_ps [tcl::mathfunc::min {*}$latencies] \
-                clock_latency_max_ps [tcl::mathfunc::max {*}$latencies] \
-                port_register_offset_ps $port_offset
+        if {![dict exists $arrivals $corner]} {
+            error "no clock arrivals at the $corner corner"
         }
+        set pins [dict get $arrivals $corner]
+        set latencies [dict values $pins]
+        set mean [::clock_arrival::mean $pins]
+        set port_offset 0.0
+        dict for {pin latency} $pins {
+            if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+                set port_offset [expr {max($port_offset, abs($latency - $mean))}]
+            }
+        }
+        lappend lines \
+            clock_sinks [dict size $pins] \
+            clock_latency_mean_ps $mean \
+            clock_latency_min_ps [tcl::mathfunc::min {*}$latencies] \
+            clock_latency_max_ps [tcl::mathfunc::max {*}$latencies] \
+            port_register_offset_ps $port_offset
         foreach {name value} $lines {
             append text [format "%-6s %-24s %.1f\n" $corner $name $value]
         }
