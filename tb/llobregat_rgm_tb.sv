@@ -826,7 +826,8 @@ module llobregat_rgm_tb;
     logic [79:0] wanted;
     if (!checks_on)
       return;
-    if (out_active[c] && out_stop[c] >= 0 && cycle > out_stop[c] + (l_release >= 0 ? l_release : RELEASE_LIMIT)) begin
+    if (out_active[c] && out_stop[c] >= 0 && cycle >= out_stop[c] + (l_release >= 0 ? l_release : RELEASE_LIMIT)) begin
+      $display("carrier %0d: disabled at the strobe of cycle %0d, last beat %0d cycles after it", c, out_stop[c], out_last_beat[c] - out_stop[c]);
       sym[c][out_sym[c]].finished = 1'b1;
       sym[c][out_sym[c]].last_cycle = out_last_beat[c];
       out_finished_cycle[c] = out_last_beat[c];
@@ -1982,7 +1983,7 @@ module llobregat_rgm_tb;
     cfg_write(carrier_addr(2, ROUND_SHIFT_REG), 11);
     set_write_parity(1'b0);
     for (int c = 0; c < CARRIERS; c++)
-      add_slot_symbols(c, last_plan_number(c) + 1, 8, c == 1 ? 9 : n_prb[c], 1'b1, 1'b1);
+      add_slot_symbols(c, last_plan_number(c) + 1, 12, c == 1 ? 9 : n_prb[c], 1'b1, 1'b1);
     $display("core reset after %0d writes", apb_writes);
     wait_cycles(3000);
     while (bp_strobe !== 1'b1)
@@ -1993,7 +1994,15 @@ module llobregat_rgm_tb;
     check_config_readback("after the second core reset");
     enable_by_strobe();
     check_all_status("after the second core reset");
-    wait_more_released(3);
+    wait_more_released(2);
+
+    // a reset that spans a single clock edge while the lanes mix
+    wait_output_of(0, sym[0][out_sym[0]].number, 300);
+    core_reset(1, 0);
+    wait_landed();
+    enable_by_strobe();
+    check_all_status("after the one-edge core reset");
+    wait_more_released(2);
     auto_strobe = 1'b0;
     drain();
     check_all_status("core_reset end");
@@ -2168,22 +2177,24 @@ module llobregat_rgm_tb;
       add_symbol(c, 8, 1'b1, 1'b0, 768 + 150, 0, 1'b0, 768 + 100, 3000);
       add_symbol(c, 9, 1'b1, 1'b0, 96 * 12 + 30);
       add_symbol(c, 10, 1'b1, 1'b0, 200 + 60 * c);
-      add_symbol(c, 11, 1'b1, 1'b1, 96 * 12);
+      add_symbol(c, 11, 1'b1, 1'b0, 768);
+      add_symbol(c, 12, 1'b1, 1'b0, 96 * 12);
+      add_symbol(c, 13, 1'b1, 1'b1, 96 * 12);
       strobe_skip[c][10] = 1'b1;
     end
     next_strobe = 7;
     auto_strobe = 1'b1;
-    wait_more_released(4);
+    wait_more_released(6);
     auto_strobe = 1'b0;
     drain();
     check_all_status("after the framing errors on every carrier");
 
     // core reset with the sources running on
     for (int c = 0; c < CARRIERS; c++)
-      add_slot_symbols(c, 12, 3, 12, 1'b1, 1'b1);
-    next_strobe = 12;
+      add_slot_symbols(c, 14, 3, 12, 1'b1, 1'b1);
+    next_strobe = 14;
     auto_strobe = 1'b1;
-    wait_input_of(0, 13, 500);
+    wait_input_of(0, 15, 500);
     core_reset(6);
     wait_landed();
     enable_by_strobe();
@@ -2250,7 +2261,18 @@ module llobregat_rgm_tb;
     next_strobe = 12;
     strobe_ok_since = -1;
     auto_strobe = 1'b1;
+
+    // carrier 3 comes back at strobe 12 and sends symbol 13 with the others
+    cut_plan(3);
+    cfg_write(ENABLE_ADDR, 32'hF);
+    for (int c = 0; c < CARRIERS; c++)
+      add_symbol(c, 13, 1'b0, 1'b1, 960, 0, c == 3);
     wait_released(0, 11);
+    wait_cycles(60);
+    if (enabled[3] !== 1'b1)
+      fail("bench: carrier 3 not enabled at strobe 12");
+    gate_open[3] = 1'b1;
+    wait_released(3, released_total[3] + 1);
     check_all_status("after the early strobe");
 
     // after a core reset carriers 2 and 3 pick up an older symbol than 0 and 1
@@ -2557,6 +2579,8 @@ module llobregat_rgm_tb;
   end
 
   // MAIN
+  bit started = 1'b0;
+
   initial begin
     int seed;
     for (int c = 0; c < CARRIERS; c++) begin
@@ -2584,20 +2608,12 @@ module llobregat_rgm_tb;
     void'(rand64());
     $display("test %s, seed %0d", test_name, seed);
 
-    case (test_name)
-      "workload":    test_workload();
-      "stalls":      test_stalls();
-      "apb":         test_apb();
-      "core_reset":  test_core_reset();
-      "apb_reset":   test_apb_reset();
-      "framing":     test_framing();
-      "carriers":    test_carriers();
-      "slot_switch": test_slot_switch();
-      "nprb_sweep":  test_nprb_sweep();
-      "latency":     test_latency();
-      default:       fail($sformatf("unknown test %s", test_name));
-    endcase
+    started = 1'b1;
+  end
 
+  // One process for each run keeps each translated sequence small, which
+  // keeps the simulator's build short.
+  task automatic finish_run();
     if (l_release >= 0)
       $display("L_release %0d cycles", l_release);
     $display("%0d cycles, %0d strobes, %0d weight beats, %0d beam-port beats checked, %0d status reads compared",
@@ -2607,6 +2623,102 @@ module llobregat_rgm_tb;
     else
       $display("BENCH FAIL (%0d errors in %s)", errors, test_name);
     $finish;
+  endtask
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "stalls") begin
+      test_stalls();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "apb") begin
+      test_apb();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "apb_reset") begin
+      test_apb_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "framing") begin
+      test_framing();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "carriers") begin
+      test_carriers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "slot_switch") begin
+      test_slot_switch();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "nprb_sweep") begin
+      test_nprb_sweep();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "latency") begin
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    string names [10];
+    bit known;
+    wait (started);
+    names = '{"workload", "stalls", "apb", "core_reset", "apb_reset", "framing", "carriers", "slot_switch", "nprb_sweep", "latency"};
+    known = 1'b0;
+    foreach (names[i])
+      if (names[i] == test_name)
+        known = 1'b1;
+    if (!known) begin
+      $display("ERROR unknown test %s", test_name);
+      $display("BENCH FAIL (unknown test)");
+      $finish;
+    end
   end
 
 endmodule
