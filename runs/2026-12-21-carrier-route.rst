@@ -298,6 +298,23 @@ where the flow's own extraction put the corner turn first (-418 ps). Hold
 misses by 1.2 ps at one lane-to-lane register at the fast corner, in both
 modes, and four beam data outputs miss their budget by up to 21 ps.
 
+On pass D, the final database in ``build/rgm_carrier``, with ``--only
+slack,electrical --out build/signoff/rgm_carrier.partial_repair``:
+
+.. code-block:: text
+
+    FAIL  electrical   7 of 13 items passed
+          fail slew/func/SS: 196 pins over; worst rebuffer4138/A 0.5812 ns (at most 0.32)
+    FAIL  slack        32 of 36 items passed
+          fail setup/func/SS: -0.2162 ns (at least 0), u_grid_banks.bank_data[907]$_DFF_P_/QN to u_corner_turn.rotated[971]$_DFF_P_/D; 208 of 31081 endpoints miss, by 8.651 ns in all
+          fail output_setup/func/SS: -0.021779 ns (at least 0), u_out_format.beam_data[12]$_DFF_P_/QN to beam_data[12]; 4 of 119 endpoints miss, by 0.04247 ns in all
+          fail hold/func/FF: -0.001228 ns (at least 0), g_lane[6].u_lane.next_command_buffer$_DFF_P_/QN to g_lane[7].u_lane.next_command_buffer$_DFF_P_/D; 1 of 31081 endpoints miss, by 0.001228 ns in all
+    figures: period_ns=0.678 setup_slack_ns=-0.2162 hold_slack_ns=-0.001228
+
+The repair took sign-off's setup miss from -313 to -216 ps and the slew
+misses from 487 to 196 pins. The clocks and routing checks were not run on
+pass D.
+
 The floorplan check passed on pass C, its abstract item with all 1,039
 reserved M6 tracks open in the routed LEF view. Its M6 estimate over the
 columns, west to east, was 73%, 79%, 57% and 84% of the free tracks.
@@ -305,9 +322,13 @@ columns, west to east, was 73%, 79%, 57% and 84% of the free tracks.
 Open
 ----
 
-- Setup at the slow corner after routing, and the slew limits, on the
-  corner-turn nets that cross the bank columns. The repair on routed wires
-  halves the miss but does not close it. Pin registers and a placement that
+- Setup at the slow corner after routing (-216 ps at sign-off), and the slew
+  limits, on the corner-turn and bank-read nets that cross the bank columns.
+  The repair on routed wires narrows the miss but does not close it.
+- Hold misses by 1.2 ps at one lane-to-lane register at the fast corner, and
+  four beam data outputs miss their 407 ps budget by up to 22 ps. Both passed
+  in the flow's own figures, so the hold margin after the tree should rise
+  above 10 ps. Pin registers and a placement that
   keeps each corner-turn register on the side of the column it feeds are the
   next things to try, at placement, where the routes' detours can be read.
 - Router violations left at the bank pins, most of them at the eastern
