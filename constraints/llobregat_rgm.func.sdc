@@ -53,6 +53,11 @@ budget_inputs $core 300 [get_ports {scan_en scan_mode}]
 budget_inputs $core 300 [delete_from_list [get_ports scan_in*] [get_ports {scan_in[35]}]]
 budget_outputs $core 340 [delete_from_list [get_ports scan_out*] [get_ports {scan_out[35]}]]
 
+# The partition's timing view keeps the setup arc of each chain's scan input. Inside the partition
+# that input reaches only the scan flops' SI pins, which scan_en at 0 never selects in this mode,
+# so the arc is false here. Hold stays checked.
+set_false_path -setup -to [get_pins {u_carrier*/scan_in[*]}]
+
 # pclk: APB
 set apb [at_mean_arrival pclk]
 budget_inputs $apb 4000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]

@@ -122,7 +122,9 @@ set scan_place_density 0.6
 # PLACEMENT
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 set place_density 0.60
-set carrier_clock_insertion 0.0 ;# ps, inside the partition from its clk pin to its registers
+# The partition's insertion delay at the slow corner, from its routed run record. Until the top's
+# tree exists its registers are ideal, so the partitions' clock pins are taken early by this much.
+set carrier_clock_insertion 304.0 ;# ps, inside the partition from its clk pin to its registers
 set wns_goal -34.0               ;# ps, 5% of the period
 
 # CLOCK TREE
