@@ -242,6 +242,47 @@ estimate of 2.47% is above the top's 2% share. It rests on the same assumed
 activity and partition power as before, and waits for the workload's power at
 sign-off.
 
+Third pass: routed partition views
+----------------------------------
+
+The partition's views are now written from its routed database, with its own
+clock tree inside (304 ps of insertion at the slow corner, from the
+partition's routing record). Placed on them with ideal clocks, the top read
+-125.3 ps, since nothing stood for the tree that will bring the top's
+registers level with the partitions' flops. We set the placement's
+``carrier_clock_insertion`` to 304 ps, so that the partitions' clock pins are
+taken early by that much, as the balanced tree will have them. The worst ends
+were then the partitions' scan inputs, at -427 ps:
+
+   u_carrier1/scan_in[7] (rgm_carrier)    92.58  519.88 -427.31 (VIOLATED)
+
+The view keeps the setup arc from each chain's scan input, which inside the
+partition reaches only SI pins that ``scan_en`` at 0 never selects. The
+functional constraints now hold that arc false for setup, with the reason
+above the exception, and keep its hold check. The only other misses were the
+north reset synchronizer's recovery from ``rst_n`` (-40.8 ps), which repair
+closed in the next run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - clk WNS (ps)
+     - clk TNS (ps)
+   * - Routed views, no insertion
+     - -125.3
+     - -813.0
+   * - Insertion of 304 ps
+     - -427.3 (scan inputs)
+     - -8,161.6
+   * - Insertion and the scan-input exception
+     - +0.4
+     - 0.0
+
+``make top-check`` passed and ``signoff run --early`` on the placed DEF gave
+SIGNOFF PARTIAL with lock, placement, constrained, exceptions and sdc
+passing.
+
 Not run or not judged
 ---------------------
 

@@ -64,6 +64,15 @@ reached does not give.
      - 3,782 (derated capacity)
      - 0
      - 125,220 (cells and partitions)
+   * - `2026-12-21-top-placement.rst`_, third pass
+     - ``llobregat_rgm``
+     - Detailed placement
+     - +0.4 (clk)
+     - 0.0 (clk)
+     - \-
+     - \-
+     - \-
+     - \-
    * - `2026-12-21-carrier-placement.rst`_
      - ``rgm_carrier``
      - Detailed placement
