@@ -124,6 +124,6 @@ signoff-design:
 ci:
 	scripts/ci.sh
 
-# HELPERS
+# PRINTING VARIABLES
 print-%:
 	@echo $($*)

@@ -26,7 +26,7 @@ module rgm_out_format #(
 );
 
   // PAIR FIELDS
-  // A pair's fields arrive when it is issued and take effect with its port 0.
+  // A pair's fields arrive when it is launched and take effect with its port 0.
   logic [5:0] pending_bundle;
   logic [3:0] pending_symbol;
   logic       pending_start;

@@ -1,4 +1,4 @@
-// Region sequencer: symbol release, pair issue and the lane schedule.
+// Region sequencer: symbol release, pair launch and the lane schedule.
 module rgm_read_control #(
   parameter int LANES = 8
 ) (
@@ -58,7 +58,7 @@ module rgm_read_control #(
   localparam int SCHEDULE = 8 * PORTS_PER_LANE;
   localparam int LAST_LANE = 31 - LANES * (PORTS_PER_LANE - 1);
 
-  // Cycles from a pair's issue until its last beat has left the partition,
+  // Cycles from a pair's launch until its last beat has left the partition,
   // plus one, so that a strobe finds the carrier busy while any beat of the
   // previous symbol is still to be sent.
   localparam int DRAIN = SCHEDULE + LAST_LANE + 19;
@@ -124,7 +124,7 @@ module rgm_read_control #(
   logic       discard;
   logic       fetch;
   logic       fetch_next;
-  logic       issue;
+  logic       launch;
   logic       load_bundle;
 
   assign age = last_strobe - head_symbol;
@@ -163,7 +163,7 @@ module rgm_read_control #(
     end
   end
 
-  // PAIR ISSUE
+  // PAIR LAUNCH
   logic [5:0] pair;
   logic [5:0] gap;
   logic       next_buffer;
@@ -174,7 +174,7 @@ module rgm_read_control #(
   logic       phase_valid;
   logic       schedule_idle;
 
-  assign issue = enabled && active && have_bundle && gap == 6'd0;
+  assign launch = enabled && active && have_bundle && gap == 6'd0;
   assign pair_last = pair == bundle_pairs - 6'd1;
   assign region_base = (bundle_region == 2'd0) ? 7'd0 : (bundle_region == 2'd1) ? 7'd48 : 7'd96;
   assign schedule_idle = !phase_valid && !grid_read_valid;
@@ -234,7 +234,7 @@ module rgm_read_control #(
         end
       end
 
-      if (issue) begin
+      if (launch) begin
         gap <= 6'(SCHEDULE - 1);
         drain <= 7'(DRAIN);
         next_buffer <= ~next_buffer;
@@ -282,8 +282,8 @@ module rgm_read_control #(
       grid_read_valid <= 1'b0;
       pair_valid <= 1'b0;
     end else begin
-      grid_read_valid <= issue;
-      pair_valid <= issue;
+      grid_read_valid <= launch;
+      pair_valid <= launch;
     end
   end
 

@@ -106,7 +106,7 @@ minutes of processor time), with six survivors:
      - Carrier 0 lane 0's clock-gate enable stuck at 1
      - A lane clocked while idle, which changes only power
    * - 90 (control)
-     - ``issue`` inverted on ``end_pending`` (``rgm_read_control``)
+     - The pair launch condition inverted on ``end_pending`` (``rgm_read_control``)
      - The end of a symbol with a slot end at a symbol boundary
    * - 92 (control)
      - ``start_beat`` stuck at 0 on ``held`` (``rgm_write_front``)
