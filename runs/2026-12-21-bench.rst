@@ -120,6 +120,14 @@ change only idle reads and the power of an idle lane, which no port shows.
 They stand in ``signoff/pending`` until the bench catches them or they are shown
 to change no output.
 
+Later tests
+-----------
+
+Tests added afterwards for the survivors (the test plan, Mutants) catch
+partition mutants 29 and 109 and top mutants 10, 92 and 96 in the bench's own
+mutant runs. Partition mutants 2 and 28 and top mutants 18, 19 and 90 still
+survive, with the reasons given in the test plan.
+
 Not run
 -------
 
