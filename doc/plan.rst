@@ -600,8 +600,8 @@ first beat. The latency check (``make check-latency``, run record of the
 short checks) measured 2 cycles in and 3 cycles out on every carrier, and 3
 cycles from the ``bp_strobe`` input register to each partition's strobe
 register, one more than planned because the merger samples the enables in
-a register of its own. The bench measured ``L_release`` at 33 cycles from
-the strobe to the first beat (run record of the bench).
+a register of its own. The bench measures ``L_release`` at 34 cycles from
+the strobe to the first beat (the test plan, Results).
 The bus plan, a separate hand-off document, will list each bus's stations,
 layers, repeater spacing and feedthroughs with its measured latency.
 
