@@ -278,8 +278,14 @@ closed in the next run.
    * - Insertion and the scan-input exception
      - +0.4
      - 0.0
+   * - The same, from a clean checkout (``make ci``)
+     - -16.4
+     - -34.1
 
-``make top-check`` passed and ``signoff run --early`` on the placed DEF gave
+The clean checkout builds the partition's views from its own routed
+database, which differs slightly from the one in the working build, and the
+top then reads -16.4 ps, still within the goal. ``make top-check`` passed and
+``signoff run --early`` on the placed DEF gave
 SIGNOFF PARTIAL with lock, placement, constrained, exceptions and sdc
 passing.
 

@@ -67,8 +67,8 @@ reached does not give.
    * - `2026-12-21-top-placement.rst`_, third pass
      - ``llobregat_rgm``
      - Detailed placement
-     - +0.4 (clk)
-     - 0.0 (clk)
+     - -16.4 (clk, clean checkout)
+     - -34.1 (clk, clean checkout)
      - \-
      - \-
      - \-
