@@ -282,9 +282,9 @@ closed in the next run.
      - -16.4
      - -34.1
 
-The clean checkout builds the partition's views from its own routed
-database, which differs slightly from the one in the working build, and the
-top then reads -16.4 ps, still within the goal. ``make top-check`` passed and
+The clean checkout reads -16.4 ps, still within the goal, against +0.4 ps in
+the working build. The two builds take the partition's views from different
+runs of the partition's routing, and the difference was not traced further. ``make top-check`` passed and
 ``signoff run --early`` on the placed DEF gave
 SIGNOFF PARTIAL with lock, placement, constrained, exceptions and sdc
 passing.
