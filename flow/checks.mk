@@ -57,3 +57,19 @@ check-layout: build/rgm_carrier/5_2_dplace.odb build/llobregat_rgm/5_2_dplace.od
 			|| { grep -E 'FAIL|rror' $(CHECK_DIR)/layout.log; exit 1; }; \
 		tail -1 $(CHECK_DIR)/layout.log; \
 	done
+
+# BUS PLAN
+# Stations, wire by layer, repeaters and passes over the partitions of every bus, read from the
+# routed top, with the figures of the latency check. The database is only read, never rebuilt
+# from here, so it is no prerequisite.
+BUS_PLAN_DB ?= build/llobregat_rgm/final.odb
+BUS_PLAN_SCRIPT = scripts/bus_plan.tcl
+
+.PHONY: bus-plan
+bus-plan: THREADS = 2
+bus-plan:
+	@mkdir -p $(CHECK_DIR)
+	@BUS_PLAN_DB=$(BUS_PLAN_DB) BUS_PLAN_LATENCY=$(CHECK_DIR)/latency.log BUS_PLAN_OUT=$(CHECK_DIR)/bus_plan.txt \
+		$(run_layout) $(BUS_PLAN_SCRIPT) > $(CHECK_DIR)/bus_plan.log 2>&1 \
+		|| { grep -E 'rror|bus plan' $(CHECK_DIR)/bus_plan.log; exit 1; }
+	@sed -n '/^bus  /,$$p' $(CHECK_DIR)/bus_plan.log
