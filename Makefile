@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/$(NAME).mk
 include flow/top.mk
 include flow/checks.mk
+include flow/flat.mk
 include flow/partition.mk
 
 # A LANES trial builds beside the real level, never over it.
