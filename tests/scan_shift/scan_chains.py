@@ -367,9 +367,11 @@ def write_fault(netlist, chains, fault, path):
             or len(numbers) != (2 if words[0] == "cut" else 3):
         fail(f"fault '{fault}': give 'cut CHAIN POSITION' or 'swap CHAIN POSITION POSITION'")
     kind, chain, positions = words[0], numbers[0], numbers[1:]
-    members = chains.get(chain, {}).get("members", [])
+    if chain not in chains:
+        fail(f"fault '{fault}': the report has chains {min(chains)} to {max(chains)} only")
+    members = chains[chain]["members"]
     if any(position >= len(members) for position in positions):
-        fail(f"fault '{fault}': chain {chain} of the report has {len(members)} flops")
+        fail(f"fault '{fault}': chain {chain} has {len(members)} flops")
     names = [members[position] for position in positions]
     spans = [netlist.pin_spans[name]["SI"] for name in names]
     nets = [netlist.text[start:end] for start, end in spans]
