@@ -69,8 +69,8 @@ proc scan_open_clock_gates {enable_port} {
         set pin [$inst findITerm SE]
         set net [$pin getNet]
         set driver ""
-        if {$net ne "NULL" && [$net getDrivingITerm] ne "NULL"} {
-            set driver [[[[$net getDrivingITerm] getInst] getMaster] getName]
+        if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+            set driver [[[[$net getFirstOutput] getInst] getMaster] getName]
         }
         if {$net eq "NULL" || [string match TIE* $driver]} {
             $pin disconnect
@@ -208,13 +208,17 @@ proc scan_stitch {flops in_ports out_ports avoid_last gate report_file} {
         [$gate_inst findITerm B] connect [[$block findBTerm $enable_port] getNet]
         [$gate_inst findITerm Y] connect $out_net
         $out_term connect $out_net
+        # The old net keeps the port's name, so a driver left on it would show in a netlist
+        # written from the layout as a second driver of the port.
         if {$old_net ne "NULL" && [$old_net getBTermCount] == 0} {
-            set driver [$old_net getDrivingITerm]
+            set driver [$old_net getFirstOutput]
             if {$driver eq "NULL" && [$old_net getITermCount] == 0} {
                 odb::dbNet_destroy $old_net
             } elseif {$driver ne "NULL" && [$old_net getITermCount] == 1} {
                 odb::dbInst_destroy [$driver getInst]
                 odb::dbNet_destroy $old_net
+            } else {
+                $old_net rename scan_out_tie_$chain
             }
         }
     }
