@@ -10,6 +10,11 @@ set fillers [lmap vt {L R SL} {list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
 filler_placement [concat {*}$fillers]
 global_connect
 check_placement -verbose
+
+# ROUTER CHECK
+# The violations left after fill, counted afresh, are the figure that the checks read.
+set_thread_count $route_threads
+detailed_route -check_only -output_drc $report_dir/9_fill_violations.rpt
 save_stage 9_fill
 
 # FINAL VIEWS

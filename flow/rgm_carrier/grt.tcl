@@ -13,9 +13,16 @@ file mkdir $report_dir
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file $report_dir/7_grt_congestion.rpt -verbose
 
-# No repair here. The route leads some nets over the bank columns, where only M5 and M6 are
-# free, or round them, and a repair of those nets followed by a new route left overflow in
-# the channels beside the columns in half of the tries.
+# REPAIR ON GLOBAL ROUTES
+# Slew and load first, because most misses here are weak drivers on long routes. The route is
+# then updated for the changed nets alone.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 50
+repair_timing -hold -hold_margin 10.0
+detailed_placement
+global_route -end_incremental
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so this is expected to find none.

@@ -45,12 +45,17 @@ set height_grid {0.192 0.096}
 
 set macro_halo 1.08             ;# rows kept back from every macro edge
 set bank_rows 4                 ;# macros in one column
-set bank_gap 0.192              ;# between macros of a column, which must not abut
+# A street between the banks of a column lets M2 and M4 cross it, where only M5 and M6 pass
+# over a bank. Without them, nets that crossed a column near its middle were led round its end
+# (a single-fanout net of 30 fF), and global routing timed 540 ps short.
+set bank_gap 4.32               ;# between macros of a column, 16 rows
 set array_south_share 0.5       ;# of the rows' height beside the bank array, left south of it
 set table_channel 6.48          ;# between the two weight tables, both facing it
-set pair_channel 10.8           ;# between the two columns of a bank pair
+set pair_channel 13.5           ;# between the two columns of a bank pair
 set middle_strip 23.76          ;# between the pairs: last rotator stage, operands, selects
-set east_strip 10.8             ;# between the eastern pair and the spine edge
+# The eastern strip holds only the port registers, so it is kept narrow. Wider, it filled with
+# corner-turn logic whose nets crossed the eastern column.
+set east_strip 5.4              ;# between the eastern pair and the spine edge
 
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
