@@ -4,7 +4,7 @@ TOP_FLOW = flow/llobregat_rgm
 TOP_NETLIST ?= $(TOP_BUILD)/1_synth.v
 TOP_SDC ?= constraints/llobregat_rgm.func.sdc
 CARRIER_VIEWS ?= build/rgm_carrier/views
-CARRIER_LEF ?= $(TOP_BUILD)/views/rgm_carrier.lef
+CARRIER_LEF ?= $(CARRIER_VIEWS)/rgm_carrier.lef
 CARRIER_GDS ?= build/rgm_carrier/final.gds
 CARRIER_LIB_SLOW ?= $(TOP_BUILD)/views/rgm_carrier_slow.lib
 CARRIER_LIB_FAST ?= $(TOP_BUILD)/views/rgm_carrier_fast.lib
@@ -25,13 +25,6 @@ CARRIER_CLOCK_PIN_LIMIT = 50.0
 
 $(TOP_BUILD)/views/rgm_carrier_%.lib: $(CARRIER_VIEWS)/rgm_carrier_%.lib $(TOP_FLOW)/carrier_views.tcl
 	@tclsh $(TOP_FLOW)/carrier_views.tcl $< $@ $(CARRIER_CLOCK_PIN_LIMIT)
-
-# The abstract draws each pair of partition tracks on M6 as one strip 0.096 um wide. The spacing
-# table asks 0.072 um from a shape that wide, so a top wire on a reserved track between two strips
-# breaks spacing (34,000 to 48,000 router violations, not converging). The partition's wires there
-# are 0.032 um wide, so the top reads a copy that draws one strip a track.
-$(TOP_BUILD)/views/rgm_carrier.lef: $(CARRIER_VIEWS)/rgm_carrier.lef $(TOP_FLOW)/carrier_abstract.tcl
-	@tclsh $(TOP_FLOW)/carrier_abstract.tcl $< $@ 0.032 0.064
 
 # STAGES
 # A stage runs again when the content of one of its inputs changes, not its time stamp: the

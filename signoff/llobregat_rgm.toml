@@ -31,7 +31,7 @@ model = ["rtl/macro_models/fakeram_256x128.sv"]
 [[macro]]
 name = "rgm_carrier"
 lef = "build/rgm_carrier/views/rgm_carrier.lef"
-gds = "build/rgm_carrier/views/rgm_carrier.gds"
+gds = "build/rgm_carrier/final.gds"
 lib = { slow = "build/rgm_carrier/views/rgm_carrier_slow.lib", typical = "build/rgm_carrier/views/rgm_carrier_typical.lib", fast = "build/rgm_carrier/views/rgm_carrier_fast.lib" }
 
 # CROSSINGS

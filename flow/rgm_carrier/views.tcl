@@ -27,7 +27,9 @@ file rename -force $view_dir/${design}_$corner.lib.partial $view_dir/${design}_$
 
 # ABSTRACT
 # Every layer in use is blocked over the whole die, and M6 is then opened again on the top's
-# tracks: its obstruction becomes one strip over the two partition tracks of each group.
+# tracks. Its obstruction becomes one strip a partition track, as wide as a wire, because the
+# spacing table asks 0.072 um from a wider shape and a top wire on a reserved track stands
+# 0.032 um from its neighbours.
 if {$corner eq "slow"} {
     set lef $view_dir/$design.lef
     write_abstract_lef -bloat_occupied_layers $lef.partial
@@ -44,9 +46,12 @@ if {$corner eq "slow"} {
     }
     set half_width [expr {$m6_strap_width / 2}]
     set strips $layer
-    for {set group 0} {1} {incr group} {
-        set low [expr {$m6_offset + 3 * $group * $m6_pitch - $half_width}]
-        set high [expr {$low + $m6_pitch + 2 * $half_width}]
+    for {set track 0} {1} {incr track} {
+        if {$track % 3 == $m6_reserved_phase} {
+            continue
+        }
+        set low [expr {$m6_offset + $track * $m6_pitch - $half_width}]
+        set high [expr {$low + 2 * $half_width}]
         if {$low >= $die_height} {
             break
         }
