@@ -57,12 +57,21 @@ proc open_stage {stage {corners {}} {tree_built 0}} {
 # Setup and hold at both corners, the tree's latency at the registers and at each partition's
 # clock pin.
 proc report_stage {stage} {
+    file mkdir $::build_dir/reports
+    set figures [open $::build_dir/reports/$stage.txt w]
     foreach corner {slow fast} {
+        set setup_wns [worst_slack -max -corner $corner]
+        set setup_tns [total_negative_slack -max -corner $corner]
+        set hold_wns [worst_slack -min -corner $corner]
+        set hold_tns [total_negative_slack -min -corner $corner]
         puts [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
-            $stage $corner [worst_slack -max -corner $corner] \
-            [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner] \
-            [total_negative_slack -min -corner $corner]]
+            $stage $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+        foreach {name value} [list setup_wns_ps $setup_wns setup_tns_ps $setup_tns \
+                hold_wns_ps $hold_wns hold_tns_ps $hold_tns] {
+            puts $figures [format "%-6s %-24s %.1f" $corner $name $value]
+        }
     }
+    close $figures
     report_checks -path_delay max -corner slow -group_path_count 10 -format end
     report_checks -path_delay min -corner fast -group_path_count 5 -format end
     if {!$::clock_tree_built} {
