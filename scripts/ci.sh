@@ -28,11 +28,20 @@ step lock signoff lock
 step model python3 -m pytest -q -p no:cacheprovider model/
 step cases python3 model/gen_cases.py --check
 
-# SOURCES, BENCH AND MUTANTS
+# SOURCES, BENCH, MUTANTS AND COVERAGE
+# These need no layout, so they run beside it and are collected at the end.
+mkdir -p build/ci
 for level in rgm_carrier llobregat_rgm; do
-    step "signoff-sources-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants \
-        --out "build/signoff/$level.ci"
+    rm -f "build/ci/signoff-$level.rc"
 done
+(
+    for level in rgm_carrier llobregat_rgm; do
+        signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage \
+            --out "build/signoff/$level.ci" > "build/ci/signoff-$level.log" 2>&1
+        echo $? > "build/ci/signoff-$level.rc"
+    done
+) &
+sources=$!
 
 # SYNTHESIS
 for level in rgm_carrier llobregat_rgm; do
@@ -40,25 +49,37 @@ for level in rgm_carrier llobregat_rgm; do
 done
 
 # PARTITION LAYOUT
-# The top reads the partition's views, so the partition is placed first.
-step carrier-layout make --no-print-directory carrier-place carrier-views carrier-check
+# The top reads the partition's views, which come from its routed database.
+step carrier-layout make --no-print-directory carrier-gds carrier-views carrier-check
 step signoff-early-rgm_carrier signoff run signoff/rgm_carrier.toml --early build/rgm_carrier/5_2_dplace.def
+step route-rgm_carrier python3 scripts/check_route.py --level rgm_carrier \
+    --figures build/rgm_carrier/reports/8_drt.txt --violations build/rgm_carrier/reports/9_fill_violations.rpt
 
 # TOP LAYOUT
-step top-layout make --no-print-directory NAME=llobregat_rgm top-dplace top-check
+step top-layout make --no-print-directory NAME=llobregat_rgm top-gds top-check
 step signoff-early-llobregat_rgm signoff run signoff/llobregat_rgm.toml \
     --early build/llobregat_rgm/5_2_dplace.def
+step route-llobregat_rgm python3 scripts/check_route.py --level llobregat_rgm \
+    --figures build/llobregat_rgm/reports/final.txt --violations build/llobregat_rgm/reports/9_fill_violations.rpt
 step check-layout make --no-print-directory check-layout
 
 # EQUIVALENCE
-# The last netlist of the flow, scan stitched, against the RTL.
+# The last netlist of the flow against the RTL, with the scan outputs left out.
 for level in rgm_carrier llobregat_rgm; do
     step "equiv-$level" make --no-print-directory "equiv-$level" \
-        NETLIST="build/$level/5_2_dplace.v" REMOVE_PORTS=scan_out
+        NETLIST="build/$level/final.v" REMOVE_PORTS=scan_out
 done
 
 # OWN CHECKS
 step checks make --no-print-directory checks
+
+# COLLECTED
+wait $sources
+for level in rgm_carrier llobregat_rgm; do
+    echo "=== signoff-sources-$level"
+    cat "build/ci/signoff-$level.log"
+    step "signoff-sources-$level" test "$(cat "build/ci/signoff-$level.rc" 2> /dev/null)" = 0
+done
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"
