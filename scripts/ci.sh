@@ -72,6 +72,8 @@ done
 
 # OWN CHECKS
 step checks make --no-print-directory checks
+step scan-rgm_carrier make --no-print-directory check-scan-carrier
+step scan-llobregat_rgm make --no-print-directory check-scan-top
 
 # COLLECTED
 wait $sources
