@@ -2,6 +2,13 @@ source [file join [file dirname [info script]] open.tcl]
 
 open_stage 5_2_dplace {slow fast}
 
+# The partitions' clock pins lose the early latency that placement gave them, because the tree
+# builder balances them by the insertion delay of their timing views. Left on, it hid the tree
+# from the timer and read 434 ps of hold misses.
+foreach {name place orientation} $carrier_places {
+    unset_clock_latency [get_pins $name/clk]
+}
+
 # CLOCK TREE
 # The partitions' clock pins are sinks of the same trees as the top's registers, balanced by the
 # insertion delay that their timing views give.

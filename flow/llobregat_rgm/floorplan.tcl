@@ -328,6 +328,54 @@ foreach {edge ports y} [list south $south_ports 0 north $north_ports $die_height
         [um [expr {$x - $pin_pitch}]]]
 }
 
+# PORT REGISTERS
+# The input registers of each side's two carriers are fenced in the foot under their pins, since
+# the 300 ps input budget leaves room for a short path only. A fence reaches from the inner end of
+# its pins away from the spine until it holds its registers at the stations' fill.
+set foot_top [expr {($south_y - [dbu $carrier_halo]) / $row_height * $row_height}]
+foreach {side places} $port_register_groups {
+    set members {}
+    set pin_xs {}
+    foreach place $places {
+        set c [place_index $place]
+        set pattern [string map [list "{c}" $c] $port_register_pattern]
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+                lappend members $inst
+            }
+        }
+        foreach port [carrier_inputs $c] {
+            lassign [[$block findBTerm $port] getFirstPinLocation] ok x y
+            lappend pin_xs $x
+        }
+    }
+    if {$members eq {}} {
+        error "no port register of the $side side matches $port_register_pattern"
+    }
+    set area 0
+    foreach inst $members {
+        set master [$inst getMaster]
+        incr area [expr {[$master getWidth] * [$master getHeight]}]
+    }
+    set width [expr {max([tcl::mathfunc::max {*}$pin_xs] - [tcl::mathfunc::min {*}$pin_xs], \
+        round($area / ($foot_top * $station_fill)))}]
+    if {$side eq "west"} {
+        set right [expr {[tcl::mathfunc::max {*}$pin_xs] / $site_width * $site_width}]
+        set left [expr {$right - [snap_up $width $site_width]}]
+    } else {
+        set left [snap_up [tcl::mathfunc::min {*}$pin_xs] $site_width]
+        set right [expr {$left + [snap_up $width $site_width]}]
+    }
+    set region [odb::dbRegion_create $block ${side}_port_registers]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $left 0 $right $foot_top
+    foreach inst $members {
+        $region addInst $inst
+    }
+    puts [format "fence: %s port registers %d cells, %.1f um2, x %.3f to %.3f, y 0 to %.3f" $side \
+        [llength $members] [expr {$area / 1e6}] [um $left] [um $right] [um $foot_top]]
+}
+
 set unplaced {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {

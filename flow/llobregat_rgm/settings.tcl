@@ -64,6 +64,12 @@ set station_groups {
     beam {{u_merger.g_carrier\[{c}\].station_*}} {pins beam_*}
     beam_fifo {{u_merger.g_carrier\[{c}\].fifo_*}} {between beam north}
 }
+# Input port registers, fenced in the foot under their pins by side: side, places.
+set port_register_groups {
+    west {NW SW}
+    east {NE SE}
+}
+set port_register_pattern {u_input_dist.g_carrier\[{c}\].u_port_register.*}
 # Registers that serve the whole head or foot: name, instance patterns, edge.
 set edge_groups {
     north_reset {{u_north_reset_sync.*}} north
@@ -124,7 +130,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 set place_density 0.60
 # The partition's insertion delay at the slow corner, from its routed run record. Until the top's
 # tree exists its registers are ideal, so the partitions' clock pins are taken early by this much.
-set carrier_clock_insertion 304.0 ;# ps, inside the partition from its clk pin to its registers
+set carrier_clock_insertion 297.6 ;# ps, inside the partition from its clk pin to its registers
 set wns_goal -34.0               ;# ps, 5% of the period
 
 # CLOCK TREE
