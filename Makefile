@@ -121,6 +121,13 @@ equiv: $(EQUIV_DIR)/verdict
 signoff-design:
 	signoff run signoff/$(NAME).toml --only lock,design --out build/signoff/$(NAME).design
 
+# WHOLE SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command on each, and the project's own
+# checks. Its failures are the next work.
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
+
 # CI
 ci:
 	scripts/ci.sh

@@ -96,3 +96,23 @@ check-scan-carrier: $(CELL_MODELS)
 
 check-scan-top: $(CELL_MODELS)
 	@$(run_scan_check) top
+
+# IR DROP OVER THE LEVELS
+# Each rail's static drop in the partition and at the top add up, against the whole limit.
+IR_RUNS ?= build/signoff/rgm_carrier build/signoff/llobregat_rgm
+IR_LIMIT_PCT = 3.0
+
+.PHONY: ir-sum
+ir-sum:
+	@$(PYTHON) scripts/ir_sum.py --limit-pct $(IR_LIMIT_PCT) $(IR_RUNS)
+
+# ROUTED SLACK AND ROUTER VIOLATIONS
+# Each level's last figures against the open items.
+.PHONY: check-route-rgm_carrier check-route-llobregat_rgm
+check-route-rgm_carrier:
+	@$(PYTHON) scripts/check_route.py --level rgm_carrier --figures build/rgm_carrier/reports/8_drt.txt \
+		--violations build/rgm_carrier/reports/9_fill_violations.rpt
+
+check-route-llobregat_rgm:
+	@$(PYTHON) scripts/check_route.py --level llobregat_rgm --figures build/llobregat_rgm/reports/final.txt \
+		--violations build/llobregat_rgm/reports/9_fill_violations.rpt

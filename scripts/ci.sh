@@ -52,15 +52,13 @@ done
 # The top reads the partition's views, which come from its routed database.
 step carrier-layout make --no-print-directory carrier-gds carrier-views carrier-check
 step signoff-early-rgm_carrier signoff run signoff/rgm_carrier.toml --early build/rgm_carrier/5_2_dplace.def
-step route-rgm_carrier python3 scripts/check_route.py --level rgm_carrier \
-    --figures build/rgm_carrier/reports/8_drt.txt --violations build/rgm_carrier/reports/9_fill_violations.rpt
+step route-rgm_carrier make --no-print-directory check-route-rgm_carrier
 
 # TOP LAYOUT
 step top-layout make --no-print-directory NAME=llobregat_rgm top-gds top-check
 step signoff-early-llobregat_rgm signoff run signoff/llobregat_rgm.toml \
     --early build/llobregat_rgm/5_2_dplace.def
-step route-llobregat_rgm python3 scripts/check_route.py --level llobregat_rgm \
-    --figures build/llobregat_rgm/reports/final.txt --violations build/llobregat_rgm/reports/9_fill_violations.rpt
+step route-llobregat_rgm make --no-print-directory check-route-llobregat_rgm
 step check-layout make --no-print-directory check-layout
 
 # EQUIVALENCE
