@@ -478,13 +478,15 @@ edge. The four instances are NW R0, NE MY, SW MX and SE R180.
   M4 pins of the instances flipped north to south would land half a pitch
   off the top's M4 tracks, since no outline height mirrors both M4 and M6
   onto themselves, so every pin is on M6.
-- East strip. Write front end, output formatter and pin registers, next to
-  the pins.
+- East strip. The pin registers, next to the pins, in a strip of 5.4 um.
+  The write front end and the output formatter stand south of the array,
+  beside the strip.
 - Bank array. Two column pairs, banks 0 to 7 in the western pair and 8 to
-  15 in the eastern one. A column is four macros, 4 x 33.60 = 134.4 um tall,
-  which leaves about 55 um of rows north and south of the array. The two
-  columns of a pair face a shared channel (one column flipped) that holds the
-  bank read registers and the three rotator stages of that half. A strip
+  15 in the eastern one. A column is four macros with a street of 4.32 um
+  between neighbours, 4 x 33.60 + 3 x 4.32 = 147.4 um tall, which leaves
+  about 25 um of rows north and south of the array. The two columns of a
+  pair face a shared channel of 13.5 um (one column flipped) that holds the
+  bank read registers and the rotator of that half. A strip of 23.76 um
   between the pairs holds the pass-or-swap stage, the operand register and
   the element selects.
 - West. The lanes, next to the weight tables at the west edge. The tables
@@ -493,7 +495,8 @@ edge. The four instances are NW R0, NE MY, SW MX and SE R180.
   outline does not have.
 
 Over a macro, M1 to M4 are blocked and M5 runs north-south, so east-west
-wires can cross a column only on M6. A column has 134.4 / 0.064 = 2,100 M6
+wires can cross a bank only on M6, or on M2 and M4 in the streets between
+banks. A column has 134.4 / 0.064 = 2,100 M6
 tracks. One in three is kept for the top, which leaves 1,400, and the M6
 power straps take about 240 of those (estimate), leaving about 1,160 free.
 The placed partition has 233 strap tracks per column, which leaves 1,170.
