@@ -22,7 +22,7 @@ define flat_run
 		$(run_layout) flow/flat/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 \
 		|| echo $(1)_$(2) >> $(FLAT_DIR)/failed
 	@if [ -s $(FLAT_DIR)/$(1)_$(2).txt ]; then cat $(FLAT_DIR)/$(1)_$(2).txt; \
-		else echo "$(1) $(2): no summary, see $(FLAT_DIR)/$(1)_$(2).log"; tail -2 $(FLAT_DIR)/$(1)_$(2).log; fi
+		else echo "$(1) $(2): no summary, see $(FLAT_DIR)/$(1)_$(2).log"; tail -1 $(FLAT_DIR)/$(1)_$(2).log; fi
 	@grep -qs ', met$$' $(FLAT_DIR)/$(1)_$(2).txt || echo $(1)_$(2) >> $(FLAT_DIR)/failed
 
 endef
