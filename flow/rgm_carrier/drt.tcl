@@ -28,9 +28,10 @@ puts "drt: the first call leaves $count violations"
 # directly, because after several calls that stopped gaining it found the route too far from
 # closing and repaired nothing.
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
+set hold_margin 5.0             ;# ps, since hold inside a block reads a few ps worse when timed flat
 if {[info exists ::env(LAYOUT_STEPS)]} {
     source $::env(LAYOUT_STEPS)
-    repair_routed_wires $extraction [list -output_drc $drc_report]
+    repair_routed_wires $extraction [list -output_drc $drc_report] $hold_margin
     puts "drt: the repair leaves [violation_count $drc_report] violations"
 } else {
     # The router returns once a call stops gaining, and a further call goes on from there.

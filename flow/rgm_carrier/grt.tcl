@@ -15,12 +15,12 @@ global_route -congestion_report_file $report_dir/7_grt_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
 # Slew and load first, because most misses here are weak drivers on long routes. The route is
-# then updated for the changed nets alone.
+# then updated for the changed nets alone. Hold is left to the repair on the routed wires: its
+# 1,442 buffers here added 100 router violations in the crowded western pair channel.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 50
-repair_timing -hold -hold_margin 10.0
 detailed_placement
 global_route -end_incremental
 
