@@ -14,7 +14,7 @@ detailed_route -output_drc $drc_report -droute_time_limit $route_time_limit
 if {[info exists ::env(LAYOUT_STEPS)]} {
     source $::env(LAYOUT_STEPS)
     repair_routed_wires [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-        [list -output_drc $drc_report]
+        [list -output_drc $drc_report] $hold_margin
 }
 save_stage 8_drt
 
