@@ -498,10 +498,12 @@ others at the next strobe that finds its symbol ready. After a core reset the
 carriers may pick up different symbols. The strobe's number then releases only
 the matching ones, and all carriers send the same symbol at every strobe.
 
-A carrier that is disabled at a strobe stops at once: the beat in flight, the
-rest of the symbol and every bundle it holds are discarded, its lane of
-``bp`` stays low, and its tables are no longer in use. When it is enabled at a
-later strobe it is out of step until the next symbol start.
+A carrier that is disabled at a strobe stops sending. Beats of its current
+symbol that are already on their way still leave, in their usual order, but
+no beat of that carrier leaves on ``bp`` more than 7 cycles after the strobe
+cycle. The rest of the symbol and every bundle it holds are discarded, its
+lane of ``bp`` then stays low, and its tables are no longer in use. When it is
+enabled at a later strobe it is out of step until the next symbol start.
 
 ``SYMBOL_COUNT`` counts the symbols that each carrier has released.
 
@@ -655,7 +657,7 @@ Where requests meet
    * - Strobe with a carrier not ready or busy
      - ``LATE`` set, that symbol discarded when it arrives
    * - Strobe with a carrier disabled
-     - Carrier flushed, nothing sent
+     - Carrier flushed, its lane stopped (`Release of symbols`_)
    * - Symbol start before the expected end
      - Complete bundles sent, open bundle discarded, ``FRAMING_ERROR``
    * - ``N_PRB`` or ``ROUND_SHIFT`` written during a symbol

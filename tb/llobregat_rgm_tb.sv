@@ -24,6 +24,7 @@ module llobregat_rgm_tb;
   localparam int QUIET = 600;
 
   localparam int RELEASE_LIMIT = 40;
+  localparam int STOP_LIMIT = 7;            // last beat after a disabling strobe
   localparam int READY_RISE_LIMIT = 220;
   localparam int WT_READY_LIMIT = 16;
   localparam int GAP_MARGIN = 64;
@@ -339,6 +340,7 @@ module llobregat_rgm_tb;
   longint      out_last_beat [CARRIERS] = '{default: -1000};
   longint      out_finished_cycle [CARRIERS] = '{default: -1000};
   longint      out_stop [CARRIERS] = '{default: -1};
+  longint      out_stopped [CARRIERS] = '{default: -1000000};
   longint      out_last_seen [CARRIERS] = '{default: 0};
   int          l_release = -1;
   int          beats_checked = 0;
@@ -826,8 +828,9 @@ module llobregat_rgm_tb;
     logic [79:0] wanted;
     if (!checks_on)
       return;
-    if (out_active[c] && out_stop[c] >= 0 && cycle >= out_stop[c] + (l_release >= 0 ? l_release : RELEASE_LIMIT)) begin
+    if (out_active[c] && out_stop[c] >= 0 && cycle > out_stop[c] + STOP_LIMIT) begin
       $display("carrier %0d: disabled at the strobe of cycle %0d, last beat %0d cycles after it", c, out_stop[c], out_last_beat[c] - out_stop[c]);
+      out_stopped[c] = out_stop[c];
       sym[c][out_sym[c]].finished = 1'b1;
       sym[c][out_sym[c]].last_cycle = out_last_beat[c];
       out_finished_cycle[c] = out_last_beat[c];
@@ -859,6 +862,10 @@ module llobregat_rgm_tb;
     end
     if (core_in_reset)
       return;
+    if (!out_active[c] && cycle - out_stopped[c] <= RELEASE_LIMIT) begin
+      fail($sformatf("carrier %0d: beat %0d cycles after the strobe that disabled it, more than %0d", c, cycle - out_stopped[c], STOP_LIMIT));
+      return;
+    end
     if (!out_active[c]) begin
       fail($sformatf("carrier %0d: beat that no released symbol explains (bundle %0d port %0d number %0d)", c, bp_bundle[6*c +: 6], bp_port[5*c +: 5], bp_symbol_number[4*c +: 4]));
       return;
@@ -2298,6 +2305,22 @@ module llobregat_rgm_tb;
     wait_released(2, released_total[2] + 6);
     wait_released(0, target);
     auto_strobe = 1'b0;
+    drain();
+    check_all_status("after the core reset");
+
+    // carrier 0 disabled at an early strobe while it sends symbol 20
+    for (int c = 0; c < CARRIERS; c++)
+      for (int k = 20; k <= 21; k++)
+        add_symbol(c, k, 1'b0, k == 21, 960);
+    strobe_min_period = 10 * 192 + 192;
+    auto_strobe = 1'b1;
+    wait_released(0, released_total[0] + 1);
+    cfg_write(ENABLE_ADDR, 32'hE);
+    wait_output_of(0, 20, 600);
+    auto_strobe = 1'b0;
+    manual_number = 21;
+    manual_strobe = 1'b1;
+    wait_cycles(4);
     drain();
     check_all_status("carriers end");
   endtask
