@@ -2196,12 +2196,28 @@ module llobregat_rgm_tb;
     drain();
     check_all_status("after the framing errors on every carrier");
 
+    // every carrier: nine symbols cut inside their first bundle while
+    // symbol 14 waits for its strobe, more than the read side has tags
+    for (int c = 0; c < CARRIERS; c++) begin
+      add_symbol(c, 14, 1'b0, 1'b0, 96 * 12);
+      for (int k = 0; k < 9; k++)
+        add_symbol(c, 14, 1'b0, 1'b0, 2 + k);
+      add_symbol(c, 15, 1'b0, 1'b1, 96 * 12);
+    end
+    next_strobe = 14;
+    strobe_extra = 800;
+    auto_strobe = 1'b1;
+    wait_more_released(2);
+    auto_strobe = 1'b0;
+    drain();
+    check_all_status("after the cuts behind a held symbol");
+
     // core reset with the sources running on
     for (int c = 0; c < CARRIERS; c++)
-      add_slot_symbols(c, 14, 3, 12, 1'b1, 1'b1);
-    next_strobe = 14;
+      add_slot_symbols(c, 16, 3, 12, 1'b1, 1'b1);
+    next_strobe = 16;
     auto_strobe = 1'b1;
-    wait_input_of(0, 15, 500);
+    wait_input_of(0, 17, 500);
     core_reset(6);
     wait_landed();
     enable_by_strobe();
