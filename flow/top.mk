@@ -3,8 +3,8 @@ TOP_BUILD ?= build/llobregat_rgm
 TOP_FLOW = flow/llobregat_rgm
 TOP_NETLIST ?= $(TOP_BUILD)/1_synth.v
 TOP_SDC ?= constraints/llobregat_rgm.func.sdc
-CARRIER_VIEWS ?= build/rgm_carrier/views
-CARRIER_LEF ?= $(CARRIER_VIEWS)/rgm_carrier.lef
+CARRIER_VIEW_DIR ?= build/rgm_carrier/views
+CARRIER_LEF ?= $(CARRIER_VIEW_DIR)/rgm_carrier.lef
 CARRIER_GDS ?= build/rgm_carrier/final.gds
 CARRIER_LIB_SLOW ?= $(TOP_BUILD)/views/rgm_carrier_slow.lib
 CARRIER_LIB_FAST ?= $(TOP_BUILD)/views/rgm_carrier_fast.lib
@@ -23,7 +23,7 @@ TOP_CLOCKED = $(TOP_COMMON) $(CARRIER_LIB_FAST)
 # partition's tree (12 fF) as it is.
 CARRIER_CLOCK_PIN_LIMIT = 50.0
 
-$(TOP_BUILD)/views/rgm_carrier_%.lib: $(CARRIER_VIEWS)/rgm_carrier_%.lib $(TOP_FLOW)/carrier_views.tcl
+$(TOP_BUILD)/views/rgm_carrier_%.lib: $(CARRIER_VIEW_DIR)/rgm_carrier_%.lib $(TOP_FLOW)/carrier_views.tcl
 	@tclsh $(TOP_FLOW)/carrier_views.tcl $< $@ $(CARRIER_CLOCK_PIN_LIMIT)
 
 # STAGES
