@@ -1,0 +1,75 @@
+Partition budgets
+=================
+
+Each ``rgm_carrier`` pin is registered on both sides of the boundary, so
+every path across it runs from a register in one level to a register in the
+other. The period of 678 ps is split between the two levels, and both levels
+count their share from the mean clock arrival at their own registers. The
+top's clock tree is balanced so that the partitions' registers and the top's
+registers are clocked together.
+
+Boundary timing split
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - Partition share (pin to register, register to pin)
+     - Top share (external delay at the partition pin)
+   * - Functional
+     - Every data, control, configuration and status pin
+     - 271 ps (40%)
+     - 407 ps (60%), minimum 0
+   * - Scan shift (100 MHz)
+     - Every pin
+     - 4 ns
+     - 6 ns, minimum 0
+
+The partition's constraints put the top's share on its pins as input and
+output delay. The driver at each input is a ``BUFx4_ASAP7_75t_L`` and the
+load at each output 10 fF, and both are left out when the timing views are
+written, because a timing model counts the driving cell into every arc.
+
+In functional mode ``scan_en`` and ``scan_mode`` are held at 0. The views
+keep the setup arc of ``scan_in``, which only shift mode uses. The top's
+functional constraints therefore set a setup false path to the partitions'
+``scan_in`` pins, with its reason in the constraints. Hold stays timed.
+
+Clock insertion delay
+---------------------
+
+The partition's tree is built from its ``clk`` pin. Its insertion delay,
+from the pin to the mean register, is fixed here and the top balances its
+tree to it. Figures are from the partition's routed database with extracted
+wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean (ps)
+     - Registers, earliest to latest (ps)
+   * - Slow (SS)
+     - 297.6
+     - 284.9 to 332.7
+   * - Fast (FF)
+     - 172.7
+     - 165.0 to 190.6
+
+The registers at the pins must lie within 30 ps of the mean in both levels.
+The partition's port registers are within 13.1 ps of it at the slow corner
+and 6.2 ps at the fast one.
+
+The top's placement takes each partition's clock pin early by the slow-corner
+mean, as the balanced tree will have it. Once the tree is built, that
+latency is removed and the tree builder balances the pins by the insertion
+delay of the timing views.
+
+IR drop shares
+--------------
+
+The specification allows 3% of the supply per rail over both levels. The
+partition has 1%, fed at its M6 pins, and the top 2%, fed at the bumps.
+``make ir-sum`` adds each rail's drop over the two sign-off runs.
