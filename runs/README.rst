@@ -91,9 +91,29 @@ reached does not give.
      - 0
      - 68
      - 19,518 (cells and macros, after the tree)
+   * - `2026-12-21-carrier-streets.rst`_
+     - ``rgm_carrier``
+     - Fill and GDS
+     - +3.5
+     - 0
+     - +5.3 (fast)
+     - 0
+     - 307
+     - 19,543 (cells and macros)
+   * - `2026-12-21-top-second-route.rst`_
+     - ``llobregat_rgm``
+     - Fill and GDS
+     - +1.0 (clk)
+     - 0
+     - +5.5 (fast)
+     - 4,258 (derated capacity)
+     - 0
+     - 125,382 (cells and partitions)
 
 .. _2026-12-21-sizing.rst: 2026-12-21-sizing.rst
 .. _2026-12-21-top-placement.rst: 2026-12-21-top-placement.rst
 .. _2026-12-21-carrier-placement.rst: 2026-12-21-carrier-placement.rst
 .. _2026-12-21-top-route.rst: 2026-12-21-top-route.rst
 .. _2026-12-21-carrier-route.rst: 2026-12-21-carrier-route.rst
+.. _2026-12-21-carrier-streets.rst: 2026-12-21-carrier-streets.rst
+.. _2026-12-21-top-second-route.rst: 2026-12-21-top-second-route.rst

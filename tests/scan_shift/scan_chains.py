@@ -139,7 +139,8 @@ class Netlist:
             if master.startswith(("BUF", "HB")) and pin == "Y":
                 net = self.pins[name].get("A", "")
                 continue
-            if master.startswith("INV") and pin == "Y":
+            # Repair also uses the clock inverters as data inverters.
+            if master.startswith(("INV", "CKINVDC")) and pin == "Y":
                 inversions += 1
                 net = self.pins[name].get("A", "")
                 continue
