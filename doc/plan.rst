@@ -605,8 +605,8 @@ cycles from the ``bp_strobe`` input register to each partition's strobe
 register, one more than planned because the merger samples the enables in
 a register of its own. The bench measures ``L_release`` at 34 cycles from
 the strobe to the first beat (the test plan, Results).
-The bus plan, a separate hand-off document, will list each bus's stations,
-layers, repeater spacing and feedthroughs with its measured latency.
+The bus plan lists each bus's stations, layers, repeater spacing and
+feedthroughs with its measured latency.
 
 Budgets
 -------
@@ -620,7 +620,8 @@ top gets 60% (407 ps) for the wire from its station. The partition's
 constraints therefore put 407 ps of input and output delay on all data
 pins, the held configuration and status pins included. The partition's clock
 insertion delay is fixed in its budget when its first clock tree is built,
-and the top's tree is balanced to it.
+and the top's tree is balanced to it. The partition budgets document gives
+the split and the insertion delay as built.
 
 About 1,560 driven macro inputs per partition each need 50 ps of hold time
 (before derating). The halos and channels leave room for hold buffers at
@@ -704,6 +705,10 @@ The project's own scripts cover what the command does not measure.
    * - Partition and top IR drop added per rail, at most 3%
      - Top
      - IR sum script
+   * - Routed slack and router violations, each either met or listed as
+       open
+     - Both
+     - Route check
    * - SLVT share at most 32%
      - Both
      - Threshold count
