@@ -33,6 +33,7 @@ $(foreach level,$(LEVELS),equiv-$(level)): equiv-%:
 # the sequential cells are read in LVT alone. The SRAMs have a typical view only, in ns and pF,
 # and come last.
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 VTS = LVT RVT SLVT
