@@ -84,3 +84,10 @@ reason = "flops are swapped to scan flops after the floorplan and stitched by lo
 [power]
 macro_mw.fakeregfile_128x64 = 1.6
 macro_mw.fakeram_256x128 = 2.4
+
+# UNREAD INPUTS
+# The widest writable register field is N_PRB (bits 8:0); every other bit ignores writes.
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB write data bits 31 to 9 are ignored, since no register has a writable field above bit 8 (interface specification, APB registers)"
