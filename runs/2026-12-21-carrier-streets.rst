@@ -158,4 +158,6 @@ Open
 - A trial with only the slew and load repair on the global routes (F) ended
   with 28 router violations but -45.5 ps of setup and -4.5 ps of fast hold.
   A second routed repair on it, with more rounds and 5 ps of hold margin,
-  was started and not finished in this run.
+  undid all three of its rounds (each brought violations or lost a met
+  check) and ended at 25 violations, -53.3 ps of setup and -4.7 ps of fast
+  hold, so it was not taken.

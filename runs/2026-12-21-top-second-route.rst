@@ -64,7 +64,9 @@ Setup and hold in ps from the stage reports, slow and fast corners.
 Before the repair on routed wires was added, the same routed top read
 -9.2 ps of setup and -0.2 ps of fast hold.
 
-The design area is 125,382 um2, partitions included. The GDS merges the
+The top's synthesis gave 10,492 cells of its own (SLVT 0.7%), ten more
+than in the placement record from the same RTL. The design area is
+125,382 um2, partitions included. The GDS merges the
 partition's ``final.gds``.
 
 Open
