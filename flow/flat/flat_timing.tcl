@@ -58,6 +58,10 @@ foreach instance $instances {
 # With the tree marked as built, the port budgets count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $sdc
+set flat_sdc constraints/$top.$mode.flat.sdc
+if {[file exists $flat_sdc]} {
+    read_sdc $flat_sdc
+}
 
 # The top holds no SRAM of its own, so its constraints give the partitions' typical-only SRAMs
 # the cells' 5% derate. They get the partition's own 10% here.
