@@ -279,9 +279,11 @@ cycles from the south-edge port register to the partition's pin register and
 3 cycles from the partition's output register to the north-edge output
 register, on every carrier, against limits of 5 and 7. The strobe takes 3
 cycles from the ``bp_strobe`` input register to each partition's strobe
-register. The stations of this database hold as many registers as those of
-the first routed top, whose netlist was proved equal to the RTL (top's
-routing run record). The output register drives the ``bp`` ports, so ``bp``
+register. The final netlist of this database was proved equal to the RTL
+by the equivalence check (``make equiv-llobregat_rgm
+NETLIST=build/llobregat_rgm/final.v REMOVE_PORTS=scan_out``, in CI) and by
+sign-off's equiv and rtl checks (whole sign-off run record), so the RTL's
+latency holds for it. The output register drives the ``bp`` ports, so ``bp``
 adds no cycle to the beam rows.
 
 No simulation times the weight, configuration, status, reset and scan paths
@@ -319,7 +321,6 @@ Not measured or not judged
 
 - The weight, configuration, status, reset and scan paths have no latency
   measured in simulation.
-- The netlist of this database has not been proved equal to the RTL.
 - The unbuffered run is the routed length of a net, which overstates the run
   to a near load on a net with several loads. The text file gives the
   straight distance from the driver to the farthest load beside it.
