@@ -161,3 +161,9 @@ Open
   undid all three of its rounds (each brought violations or lost a met
   check) and ended at 25 violations, -53.3 ps of setup and -4.7 ps of fast
   hold, so it was not taken.
+- The result of the routed repair depends on the machine's load, because
+  its routing stops at a wall-clock limit (1,200 s for all its calls). Two
+  clean-checkout builds of the same commit gave met setup in one and
+  -5.7 ps with 247 router violations in the other, which ran beside a whole
+  sign-off run. The route check lists this under its own key. A repair that
+  stops by rounds rather than time would make the build repeat.
