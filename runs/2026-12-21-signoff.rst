@@ -71,3 +71,52 @@ Mutants, bench and coverage passed with the present test plan: the
 partition's draw left no survivor. The rtl check's proof left 1,176 of
 47,142 compare points to 20,000 random cycles, all in the lanes' multiplier
 registers.
+
+Top
+---
+
+The top's whole run read the partition's views, LEF and GDS of the run
+above. Its checks so far:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  bench        14 of 14 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  structure    5 of 6 items passed
+         fail unread_input: 23 unread inputs not listed under [[allow]] what = "unread_input": apb_pwdata[10], ...
+   FAIL  electrical   10 of 13 items passed
+         fail slew/func/SS: 31 pins over; worst load_slew7354/A 0.3302 ns (at most 0.32), carrier_reset_n[2]$_DFF_P_/SE 0.3298 ns
+         fail slew/shift/SS: 31 pins over; ...
+         fail port_buffers: 43 ports meet logic with no buffer or pad between: apb_paddr[10], ...
+   FAIL  constrained  17 of 19 items passed
+         fail endpoints/func: 32 endpoints are unconstrained: scan_out[0], scan_out[10], ...
+         fail endpoints/shift: 32 endpoints are unconstrained: scan_out[0], scan_out[10], ...
+
+- structure: APB write data bits 31 to 9 are ignored by the registers
+  (interface specification, APB registers). They are now listed under
+  ``[[allow]]`` with that reason, and a run of the check alone
+  (``--only structure --out build/signoff/llobregat_rgm.structure``) passed,
+  7 of 7.
+- electrical: the slew misses (up to 10 ps over) are on the top's scan-enable
+  and reset nets, and the top's placement buffers no port. Both need a flow
+  step and a new top run.
+- constrained: the partition's timing views have no arc from ``clk`` to
+  ``scan_out``, because they are written under the functional case
+  analysis, which holds the scan-out gates low. The views must be written
+  with the scan controls free.
+
+Flat timing and IR drop
+-----------------------
+
+``make flat-timing FLAT_TOP_DIR=build/signoff/llobregat_rgm`` on the two
+whole runs failed in all four sessions, only on paths at the top's ports
+(flat timing README): functional setup -56.9 ps at the north-edge outputs
+(188 ends) and hold -22.4 ps (slow) and -38.1 ps (fast) at the south-edge
+input registers (299 and 653 ends). Nothing inside the partitions or between
+the levels fails flat. Flat, the mean clock arrival that sets the port delays
+also counts the partitions' registers, about 60 ps earlier than the top's.
