@@ -1,0 +1,14 @@
+name,figure,value
+rgm_carrier,bench_cycles_per_subcarrier,16
+rgm_carrier,cell_area_um2,12032.2
+rgm_carrier,core_area_um2,29874.3
+rgm_carrier,die_area_um2,30641.7
+rgm_carrier,excepted_endpoints,0
+rgm_carrier,exceptions,2
+rgm_carrier,hold_slack_ns,0.004754
+rgm_carrier,period_ns,0.678
+rgm_carrier,power_mw,235.744
+rgm_carrier,setup_slack_ns,0.015328
+rgm_carrier,synth_cells,62317
+rgm_carrier,timed_endpoints,62408
+rgm_carrier,wire_length_um,729582
