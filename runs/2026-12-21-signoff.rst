@@ -75,8 +75,10 @@ registers.
 Top
 ---
 
-The top's whole run read the partition's views, LEF and GDS of the run
-above. Its checks so far:
+``SIGNOFF FAIL llobregat_rgm (not signed off): 22 passed; failed: structure,
+power, ir, drc, electrical, constrained, levels``, in 101 minutes, most of
+them in DRC. The run read the partition's views, LEF and GDS of the run
+above.
 
 .. code-block:: text
 
@@ -97,6 +99,30 @@ above. Its checks so far:
          fail endpoints/func: 32 endpoints are unconstrained: scan_out[0], scan_out[10], ...
          fail endpoints/shift: 32 endpoints are unconstrained: scan_out[0], scan_out[10], ...
 
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed
+         error run: power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero
+   FAIL  drc          3 of 7 items passed
+         fail rule/M4.S.2: 4 of 'Min. horizontal spacing between M4 : 40nm' at (71.31, 71.99) in llobregat_rgm, ...
+         fail rule/V5.S.1-2-3: 6 of 'Min. spacing between V5 : 33nm' at (84.95, 90.45) in llobregat_rgm, ...
+   FAIL  levels       0 of 1 items passed
+         fail rgm_carrier: build/signoff/rgm_carrier/report.json says FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, hold slack
+     - +0.5 ps, +6.6 ps
+   * - Clock latency, skew, port register skew (top registers)
+     - 513.0 ps, 23.9 ps, 14.0 ps
+   * - Cells placed at the top, in both levels
+     - 20,897 and 259,606
+   * - Die, wire length
+     - 137,942 um2, 334,849 um
+
 - structure: APB write data bits 31 to 9 are ignored by the registers
   (interface specification, APB registers). They are now listed under
   ``[[allow]]`` with that reason, and a run of the check alone
@@ -105,6 +131,17 @@ above. Its checks so far:
 - electrical: the slew misses (up to 10 ps over) are on the top's scan-enable
   and reset nets, and the top's placement buffers no port. Both need a flow
   step and a new top run.
+- power and ir: the top's locked limits give ``power.macro_mw`` to the two
+  SRAM masters, which stand inside the partitions and are no macros of the
+  top's layout, so both checks stop. The IR drop summed over the levels
+  (``make ir-sum``) therefore has no top figure. The flow's estimate after
+  the top's placement, with the partitions at an assumed 3 W/mm2, reads
+  VDD 1.81% and VSS 5.93% of 0.63 V, the VSS worst at the foot's bottom row,
+  where the input port registers now stand.
+- drc: the 16 errors lie inside the partition instances, at the mirrored
+  places of the partition's own router faults. The deck ran on 284 of the
+  die's 1,419 windows.
+- levels: the partition's run says FAIL.
 - constrained: the partition's timing views have no arc from ``clk`` to
   ``scan_out``, because they are written under the functional case
   analysis, which holds the scan-out gates low. The views must be written
