@@ -129,7 +129,7 @@ above.
   (``--only structure --out build/signoff/llobregat_rgm.structure``) passed,
   7 of 7.
 - electrical: the slew misses (up to 10 ps over) are on the top's scan-enable
-  and reset nets, and the top's placement buffers no port. Both need a flow
+  and reset nets, and the top has no port buffering step. Both need a flow
   step and a new top run.
 - power and ir: the top's locked limits give ``power.macro_mw`` to the two
   SRAM masters, which stand inside the partitions and are no macros of the
