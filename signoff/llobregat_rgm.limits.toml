@@ -81,3 +81,7 @@ ir_drop_pct = 2.0
 [[goal]]
 figure = "bench_cycles_per_subcarrier"
 max = 16.05
+
+[[goal]]
+figure = "die_area_um2"
+max = 137942

@@ -31,3 +31,7 @@ macro_mw.fakeram_256x128 = 2.4
 [[goal]]
 figure = "bench_cycles_per_subcarrier"
 max = 16.05
+
+[[goal]]
+figure = "die_area_um2"
+max = 30642
