@@ -80,11 +80,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched by location after global placement"
 
-# POWER
-[power]
-macro_mw.fakeregfile_128x64 = 1.6
-macro_mw.fakeram_256x128 = 2.4
-
 # UNREAD INPUTS
 # The widest writable register field is N_PRB (bits 8:0); every other bit ignores writes.
 [[allow]]
