@@ -5,7 +5,7 @@ file mkdir $build_dir/reports
 
 # DETAILED ROUTE
 set drc_report $build_dir/reports/8_drt_violations.rpt
-detailed_route -output_drc $drc_report -droute_time_limit $route_time_limit
+detailed_route -output_drc $drc_report -droute_end_iter $route_iterations
 
 # REPAIR ON ROUTED WIRES
 # The last setup and hold misses are mended on the extracted wires by the router's own repair,

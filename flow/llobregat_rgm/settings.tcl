@@ -144,4 +144,4 @@ set hold_margin 5.0              ;# ps
 set routing_adjustment 0.25
 set reserved_m6_adjustment 0.75  ;# one partition track in three is the top's, less the usual quarter
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-set route_time_limit 1500        ;# s, a run that needs longer is not converging
+set route_iterations 64          ;# the router's own bound; no wall-clock limit, so that runs repeat

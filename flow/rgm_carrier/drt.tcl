@@ -7,7 +7,8 @@ set_thread_count $route_threads
 file mkdir $report_dir
 
 # DETAILED ROUTE
-# A route that has not closed in 45 minutes is stopped, and its violations are left in the report.
+# Every call is bounded by iterations and rounds, never by wall time, so that a build repeats
+# at the pinned thread count whatever the machine's load.
 proc violation_count {report} {
     set file [open $report]
     set count [regexp -all -line {^violation type:} [read $file]]
@@ -16,7 +17,7 @@ proc violation_count {report} {
 }
 
 set drc_report $report_dir/8_drt_drc.rpt
-set route_options [list -output_drc $drc_report -droute_time_limit 2700 -verbose 1]
+set route_options [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_options
 set count [violation_count $drc_report]
 puts "drt: the first call leaves $count violations"
