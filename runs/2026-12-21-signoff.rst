@@ -131,9 +131,11 @@ above.
 - electrical: the slew misses (up to 10 ps over) are on the top's scan-enable
   and reset nets, and the top has no port buffering step. Both need a flow
   step and a new top run.
-- power and ir: the top's locked limits give ``power.macro_mw`` to the two
-  SRAM masters, which stand inside the partitions and are no macros of the
-  top's layout, so both checks stop. The IR drop summed over the levels
+- power and ir: the top's own configuration gave ``power.macro_mw`` to the
+  two SRAM masters, which stand inside the partitions and are no macros of
+  the top's layout, so both checks stop. (This record first laid the table
+  to the locked limits; it stood in ``signoff/llobregat_rgm.toml`` and has
+  since been removed, so each partition instance takes its own run's power.) The IR drop summed over the levels
   (``make ir-sum``) therefore has no top figure. The flow's estimate after
   the top's placement, with the partitions at an assumed 3 W/mm2, reads
   VDD 1.81% and VSS 5.93% of 0.63 V, the VSS worst at the foot's bottom row,

@@ -34,12 +34,6 @@ def listed(keys, level, check, item=None):
     return None
 
 
-def own_key(keys, level, kind):
-    """A row of this check's own, for a flow figure that sign-off does not judge the same way."""
-    key = f"routed_{level}_{kind}"
-    return key if key in keys else None
-
-
 def figures(path):
     found = {}
     for line in pathlib.Path(path).read_text().splitlines():
@@ -72,7 +66,7 @@ def main():
         value = values[(corner, name)]
         if value != value:
             sys.exit(f"route: FAIL {args.level}: {corner} {name} is not a number")
-        key = (listed(keys, args.level, "slack", item) or own_key(keys, args.level, kind)) if value < 0 else None
+        key = listed(keys, args.level, "slack", item) if value < 0 else None
         state = "met" if value >= 0 else (f"open ({key})" if key else "NOT LISTED")
         print(f"route: {args.level} {corner} {kind} WNS {value:.1f} ps: {state}")
         if value < 0 and not key:
@@ -82,7 +76,7 @@ def main():
     count = len(re.findall(r"^violation type:", report, flags=re.M))
     if report.strip() and count == 0:
         sys.exit(f"route: FAIL {args.level}: {args.violations} is not empty but holds no violation lines")
-    key = (listed(keys, args.level, "routing") or own_key(keys, args.level, "violations")) if count else None
+    key = listed(keys, args.level, "routing") if count else None
     state = "none" if count == 0 else (f"open ({key})" if key else "NOT LISTED")
     print(f"route: {args.level} router violations {count}: {state}")
     if count and not key:
