@@ -28,20 +28,44 @@ step lock signoff lock
 step model python3 -m pytest -q -p no:cacheprovider model/
 step cases python3 model/gen_cases.py --check
 
-# SOURCES, BENCH, MUTANTS AND COVERAGE
-# These need no layout, so they run beside it and are collected at the end.
+# BACKGROUND STEPS
+# A step that needs no later result runs beside the layout. Its log and exit code are kept and
+# collected at the end, in the order the steps were started.
 mkdir -p build/ci
-for level in rgm_carrier llobregat_rgm; do
-    rm -f "build/ci/signoff-$level.rc"
-done
-(
-    for level in rgm_carrier llobregat_rgm; do
-        signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage \
-            --out "build/signoff/$level.ci" > "build/ci/signoff-$level.log" 2>&1
-        echo $? > "build/ci/signoff-$level.rc"
+background=()
+
+later() {
+    local name=$1
+    shift
+    rm -f "build/ci/$name.rc"
+    ( "$@" > "build/ci/$name.log" 2>&1; echo $? > "build/ci/$name.rc" ) &
+    background+=("$name")
+}
+
+# Steps that share a folder run one after another, each with its own log and exit code.
+later_in_turn() {
+    local names=()
+    while [ $# -gt 0 ] && [ "$1" != "--" ]; do
+        names+=("$1")
+        rm -f "build/ci/$1.rc"
+        background+=("$1")
+        shift
     done
-) &
-sources=$!
+    shift
+    (
+        for name in "${names[@]}"; do
+            bash -c "$1" > "build/ci/$name.log" 2>&1
+            echo $? > "build/ci/$name.rc"
+            shift
+        done
+    ) &
+}
+
+# SOURCES, BENCH, MUTANTS AND COVERAGE
+for level in rgm_carrier llobregat_rgm; do
+    later "signoff-sources-$level" signoff run "signoff/$level.toml" \
+        --only lock,design,bench,mutants,coverage --out "build/signoff/$level.ci"
+done
 
 # SYNTHESIS
 for level in rgm_carrier llobregat_rgm; do
@@ -49,36 +73,34 @@ for level in rgm_carrier llobregat_rgm; do
 done
 
 # PARTITION LAYOUT
-# The top reads the partition's views, which come from its routed database.
+# The top reads the partition's views, which come from its routed database. The partition's own
+# checks then run beside the top's layout, one after another, since the simulations share a folder.
 step carrier-layout make --no-print-directory carrier-gds carrier-views carrier-check
-step signoff-early-rgm_carrier signoff run signoff/rgm_carrier.toml --early build/rgm_carrier/5_2_dplace.def
-step route-rgm_carrier make --no-print-directory check-route-rgm_carrier
+later signoff-early-rgm_carrier signoff run signoff/rgm_carrier.toml --early build/rgm_carrier/5_2_dplace.def
+later route-rgm_carrier make --no-print-directory check-route-rgm_carrier
+later_in_turn equiv-rgm_carrier checks scan-rgm_carrier -- \
+    "make --no-print-directory equiv-rgm_carrier NETLIST=build/rgm_carrier/final.v REMOVE_PORTS=scan_out" \
+    "make --no-print-directory checks" \
+    "make --no-print-directory check-scan-carrier"
+carrier_checks=$!
 
 # TOP LAYOUT
 step top-layout make --no-print-directory NAME=llobregat_rgm top-gds top-check
-step signoff-early-llobregat_rgm signoff run signoff/llobregat_rgm.toml \
+later signoff-early-llobregat_rgm signoff run signoff/llobregat_rgm.toml \
     --early build/llobregat_rgm/5_2_dplace.def
 step route-llobregat_rgm make --no-print-directory check-route-llobregat_rgm
 step check-layout make --no-print-directory check-layout
-
-# EQUIVALENCE
-# The last netlist of the flow against the RTL, with the scan outputs left out.
-for level in rgm_carrier llobregat_rgm; do
-    step "equiv-$level" make --no-print-directory "equiv-$level" \
-        NETLIST="build/$level/final.v" REMOVE_PORTS=scan_out
-done
-
-# OWN CHECKS
-step checks make --no-print-directory checks
-step scan-rgm_carrier make --no-print-directory check-scan-carrier
+step equiv-llobregat_rgm make --no-print-directory equiv-llobregat_rgm \
+    NETLIST=build/llobregat_rgm/final.v REMOVE_PORTS=scan_out
+wait $carrier_checks
 step scan-llobregat_rgm make --no-print-directory check-scan-top
 
 # COLLECTED
-wait $sources
-for level in rgm_carrier llobregat_rgm; do
-    echo "=== signoff-sources-$level"
-    cat "build/ci/signoff-$level.log"
-    step "signoff-sources-$level" test "$(cat "build/ci/signoff-$level.rc" 2> /dev/null)" = 0
+wait
+for name in "${background[@]}"; do
+    echo "=== $name"
+    cat "build/ci/$name.log"
+    step "$name" test "$(cat "build/ci/$name.rc" 2> /dev/null)" = 0
 done
 
 if [ $failed -gt 0 ]; then
