@@ -9,7 +9,7 @@ SLVT_NETLISTS ?= build/rgm_carrier/1_synth.v build/llobregat_rgm/1_synth.v
 CELL_MODELS = $(CHECK_DIR)/asap7_cells.v
 run_check = SIMULATE=$(run_simulation) THREADS=$(CHECK_THREADS) tests/run_check.sh
 
-.PHONY: checks check-reset-x check-reset-x-netlist check-latency check-latency-netlist check-slvt
+.PHONY: checks check-reset-x check-reset-x-netlist check-latency check-latency-netlist check-latency-final check-slvt
 
 checks: check-reset-x check-latency check-slvt
 
@@ -42,6 +42,22 @@ check-latency: $(CHECK_DIR)/rtl.f
 
 check-latency-netlist: $(CHECK_DIR)/netlist.f
 	@SEED=$(LATENCY_SEED) $(run_check) tests/latency/rgm_latency_tb.sv $< $(CHECK_DIR)/latency.netlist.log
+
+# LATENCY ON THE FINAL NETLISTS
+# The routed netlists of both levels, as the bus plan measures them. Fill and tap cells have no
+# logic model, so they get empty modules.
+FINAL_NETLISTS ?= build/llobregat_rgm/final.v build/rgm_carrier/final.v
+
+$(CHECK_DIR)/final.f: $(CELL_MODELS) FORCE
+	@for netlist in $(FINAL_NETLISTS); do \
+		test -f $$netlist || { echo "$$netlist is missing: run make top-gds"; exit 1; }; \
+	done
+	@grep -ho '^ *\(TAPCELL\|FILLER\|DECAP\)[A-Za-z0-9_]*' $(FINAL_NETLISTS) | sort -u \
+		| awk '{ print "module " $$1 "();"; print "endmodule" }' > $(CHECK_DIR)/physical_cells.v
+	@printf '%s\n' $(FINAL_NETLISTS) $(CHECK_DIR)/physical_cells.v $(SIM_MODELS) $(CELL_MODELS) > $@
+
+check-latency-final: $(CHECK_DIR)/final.f
+	@SEED=$(LATENCY_SEED) $(run_check) tests/latency/rgm_latency_tb.sv $< $(CHECK_DIR)/latency.final.log
 
 # SLVT SHARE
 check-slvt:
