@@ -76,8 +76,8 @@ check-layout: build/rgm_carrier/5_2_dplace.odb build/llobregat_rgm/5_2_dplace.od
 
 # BUS PLAN
 # Stations, wire by layer, repeaters and passes over the partitions of every bus, read from the
-# routed top, with the figures of the latency check. The database is only read, never rebuilt
-# from here, so it is no prerequisite.
+# routed top, with the figures of the latency check on the final netlists. The database is only
+# read, never rebuilt from here, so it is no prerequisite.
 BUS_PLAN_DB ?= build/llobregat_rgm/final.odb
 BUS_PLAN_SCRIPT = scripts/bus_plan.tcl
 
@@ -85,7 +85,7 @@ BUS_PLAN_SCRIPT = scripts/bus_plan.tcl
 bus-plan: THREADS = 2
 bus-plan:
 	@mkdir -p $(CHECK_DIR)
-	@BUS_PLAN_DB=$(BUS_PLAN_DB) BUS_PLAN_LATENCY=$(CHECK_DIR)/latency.log BUS_PLAN_OUT=$(CHECK_DIR)/bus_plan.txt \
+	@BUS_PLAN_DB=$(BUS_PLAN_DB) BUS_PLAN_LATENCY=$(CHECK_DIR)/latency.final.log BUS_PLAN_OUT=$(CHECK_DIR)/bus_plan.txt \
 		$(run_layout) $(BUS_PLAN_SCRIPT) > $(CHECK_DIR)/bus_plan.log 2>&1 \
 		|| { grep -E 'rror|bus plan' $(CHECK_DIR)/bus_plan.log; exit 1; }
 	@sed -n '/^bus  /,$$p' $(CHECK_DIR)/bus_plan.log

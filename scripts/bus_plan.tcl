@@ -6,7 +6,7 @@ proc setting {name default} {
 }
 
 set database [setting BUS_PLAN_DB build/llobregat_rgm/final.odb]
-set latency_log [setting BUS_PLAN_LATENCY build/checks/latency.log]
+set latency_log [setting BUS_PLAN_LATENCY build/checks/latency.final.log]
 set text_out [setting BUS_PLAN_OUT build/checks/bus_plan.txt]
 set table_out [file rootname $text_out].rst
 
@@ -97,7 +97,7 @@ if {![file isfile $database]} {
     error "bus plan: $database is missing"
 }
 if {![file isfile $latency_log]} {
-    error "bus plan: $latency_log is missing (make check-latency writes it)"
+    error "bus plan: $latency_log is missing (make check-latency-final writes it)"
 }
 set written [clock format [file mtime $database] -format {%Y-%m-%d %H:%M} -timezone :UTC]
 
