@@ -67,6 +67,22 @@ mean, as the balanced tree will have it. Once the tree is built, that
 latency is removed and the tree builder balances the pins by the insertion
 delay of the timing views.
 
+Flat timing
+-----------
+
+Flat timing keeps the meaning of both levels' budgets. In the flat netlist the
+partitions' registers sit on the top's tree, so the top's budgets are counted
+from the mean over the top's own registers alone, as at the top's sign-off,
+where the partitions are macros. A mean over every register would take in
+the 59,284 partition registers with the 3,151 of the top, and at the slow
+corner it would fall from 513.0 ps to 443.9 ps on the whole sign-off runs
+(flat timing run record). Every input budget of the top would then launch
+69.1 ps early, and every output budget end as much early.
+
+The same run shows the balance above only in part. The partitions' registers
+are reached 72.8 ps before the top's at the slow corner and 50.7 ps at the
+fast one. Every path between the levels still meets.
+
 IR drop shares
 --------------
 

@@ -4,6 +4,7 @@
 FLAT_TOP_DIR ?= build/signoff/llobregat_rgm.flat
 FLAT_PARTITION_DIR ?= build/signoff/rgm_carrier
 FLAT_DIR = $(CHECK_DIR)/flat
+FLAT_SDC_DIR ?= constraints
 FLAT_MODES = func shift
 FLAT_CORNERS = slow fast
 
@@ -18,7 +19,7 @@ FLAT_LIBS_fast = $(call flat_libs,FF)
 define flat_run
 	@rm -f $(FLAT_DIR)/$(1)_$(2).*
 	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_PARTITION_DIR=$(FLAT_PARTITION_DIR) \
-		FLAT_LIBS="$(FLAT_LIBS_$(2))" FLAT_SUMMARY=$(FLAT_DIR)/$(1)_$(2).txt \
+		FLAT_SDC_DIR=$(FLAT_SDC_DIR) FLAT_LIBS="$(FLAT_LIBS_$(2))" FLAT_SUMMARY=$(FLAT_DIR)/$(1)_$(2).txt \
 		$(run_layout) flow/flat/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 \
 		|| echo $(1)_$(2) >> $(FLAT_DIR)/failed
 	@if [ -s $(FLAT_DIR)/$(1)_$(2).txt ]; then cat $(FLAT_DIR)/$(1)_$(2).txt; \

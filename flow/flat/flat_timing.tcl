@@ -27,7 +27,8 @@ set top_netlist [input_file $top_dir/layout/final.v]
 set partition_netlist [input_file $partition_dir/layout/final.v]
 set top_spef [input_file $top_dir/parasitics/$spef_corner.spef]
 set partition_spef [input_file $partition_dir/parasitics/$spef_corner.spef]
-set sdc [input_file constraints/$top.$mode.sdc]
+set sdc_dir [setting FLAT_SDC_DIR]
+set sdc [input_file $sdc_dir/$top.$mode.sdc]
 set failures {}
 
 # LIBRARIES
@@ -46,6 +47,15 @@ if {![llength $instances]} {
     error "$top holds no instance of $partition"
 }
 
+proc instance_of {pin} {
+    foreach instance $::instances {
+        if {[string first $instance/ [get_full_name $pin]] == 0} {
+            return $instance
+        }
+    }
+    return ""
+}
+
 # PARASITICS
 # Read ahead of the constraints, so that the mean clock arrival behind the port budgets is
 # measured on extracted wires, as at sign-off.
@@ -54,11 +64,71 @@ foreach instance $instances {
     read_spef -path $instance $partition_spef
 }
 
+# PORT REFERENCE
+# The top's sign-off times the instances as macros, so its port budgets count from the mean clock
+# arrival over the top's own registers. The flat netlist also holds the instances' registers, which
+# the tree reaches earlier, so here the mean is taken over the registers outside the instances.
+proc top_port_reference {name} {
+    set clock [get_clocks $name]
+    set_propagated_clock $clock
+    set arrivals {}
+    set partition_arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        set gate 0
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            if {[get_property $output is_clock]} {
+                set gate 1
+            }
+        }
+        if {$gate} {
+            continue
+        }
+        set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+        if {[instance_of $pin] eq ""} {
+            dict set arrivals $pin $arrival
+        } else {
+            lappend partition_arrivals $arrival
+        }
+    }
+    if {![dict size $arrivals]} {
+        error "no register of the top is clocked by $name"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set ranked [lmap {pin arrival} $arrivals { list [expr {abs($arrival - $mean)}] [get_full_name $pin] $pin $arrival }]
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset reference pin arrival
+    set partition_mean [expr {[llength $partition_arrivals] ?
+        [format %.1f [expr {[tcl::mathop::+ {*}$partition_arrivals] / [llength $partition_arrivals]}]] : "-"}]
+    puts [format "port reference %s: %d top registers, mean arrival %.1f ps, %d partition registers, mean %s ps,\
+reference %s at %.1f ps" $name [dict size $arrivals] $mean [llength $partition_arrivals] $partition_mean \
+        $reference $arrival]
+    lappend ::port_references "$name $reference"
+    return [list -clock $clock -reference_pin $pin]
+}
+
 # CONSTRAINTS
-# With the tree marked as built, the port budgets count from the registers' mean clock arrival.
+# The top's constraints are read with every at_mean_arrival call turned into top_port_reference.
+# The copy is kept beside the reports.
 set ::clock_tree_built 1
-read_sdc $sdc
-set flat_sdc constraints/$top.$mode.flat.sdc
+set handle [open $sdc]
+set sdc_text [read $handle]
+close $handle
+set calls [regsub -all {\[at_mean_arrival\s} $sdc_text {[top_port_reference } flat_text]
+if {!$calls} {
+    error "$sdc sets no port budget against at_mean_arrival"
+}
+set handle [open $report_base.sdc w]
+puts -nonewline $handle $flat_text
+close $handle
+set port_references {}
+read_sdc $report_base.sdc
+if {[llength $port_references] != $calls} {
+    error "$sdc asks for $calls port references, but [llength $port_references] were taken"
+}
+set flat_sdc $sdc_dir/$top.$mode.flat.sdc
 if {[file exists $flat_sdc]} {
     read_sdc $flat_sdc
 }
@@ -162,22 +232,13 @@ proc violations {side args} {
 }
 
 proc worst_path {side args} {
-    set ends [find_timing_paths -path_delay $side {*}$args]
+    set ends [find_timing_paths -path_delay $side {*}$args -sort_by_slack]
     if {![llength $ends]} {
         return {- - -}
     }
     set end [lindex $ends 0]
     list [format %.1f [get_property $end slack]] \
         [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
-}
-
-proc instance_of {pin} {
-    foreach instance $::instances {
-        if {[string first $instance/ [get_full_name $pin]] == 0} {
-            return $instance
-        }
-    }
-    return ""
 }
 
 # Failing ends by where their paths start and end, with "within" for those inside one instance.
@@ -200,13 +261,53 @@ foreach {side check} {max setup min hold} {
     set wns [worst_slack -$side]
     set tns [total_negative_slack -$side]
     set failing [violations $side]
-    dict set figures $check [format "WNS %.1f ps TNS %.1f ps (%d ends)" $wns $tns [llength $failing]]
+    set worst [expr {$wns > 1e20 ? "none" : [format "%.1f ps" $wns]}]
+    dict set figures $check [format "WNS %s TNS %.1f ps (%d ends)" $worst $tns [llength $failing]]
     puts "failing $check ends: [places $failing]"
     if {$wns < 0} {
         lappend failures "$check WNS [format %.1f $wns] ps"
     }
     report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
         -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_base.$check.rpt
+    set handle [open $report_base.$check.rpt]
+    set paths [regexp -all -line {^\s*-?[\d.]+\s+slack \((?:MET|VIOLATED)\)$} [read $handle]]
+    close $handle
+    if {!$paths} {
+        lappend failures "no $check path in the report"
+    }
+}
+
+# PATH CLASSES
+# The worst path of each class, by where it starts and ends, for comparison with the top's sign-off.
+foreach instance $instances {
+    set pin [get_pins $instance/clk]
+    puts [format "clock at %s: %.1f to %.1f ps" [get_full_name $pin] \
+        [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+
+set top_registers {}
+set partition_registers {}
+foreach cell [all_registers -cells] {
+    if {[instance_of $cell] eq ""} {
+        lappend top_registers $cell
+    } else {
+        lappend partition_registers $cell
+    }
+}
+set data_inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+foreach {label from to} [list \
+    "input ports to top registers" $data_inputs $top_registers \
+    "top registers to output ports" $top_registers $outputs \
+    "top registers to top registers" $top_registers $top_registers \
+    "top registers to partitions" $top_registers $partition_registers \
+    "partitions to top registers" $partition_registers $top_registers \
+    "input ports to partitions" $data_inputs $partition_registers \
+    "partitions to output ports" $partition_registers $outputs] {
+    foreach {side check} {max setup min hold} {
+        lassign [worst_path $side -from $from -to $to] slack start end
+        puts "class $check, $label: $slack ps from $start to $end"
+    }
 }
 
 # Paths that start and end inside one partition, for comparison with its own sign-off.
