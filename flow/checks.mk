@@ -11,7 +11,7 @@ run_check = SIMULATE=$(run_simulation) THREADS=$(CHECK_THREADS) tests/run_check.
 
 .PHONY: checks check-reset-x check-reset-x-netlist check-latency check-latency-netlist check-slvt
 
-checks: check-reset-x check-latency check-slvt
+checks: check-reset-x check-latency check-port-compare check-slvt
 
 # FILE LISTS
 $(CHECK_DIR)/rtl.f: FORCE
@@ -42,6 +42,17 @@ check-latency: $(CHECK_DIR)/rtl.f
 
 check-latency-netlist: $(CHECK_DIR)/netlist.f
 	@SEED=$(LATENCY_SEED) $(run_check) tests/latency/rgm_latency_tb.sv $< $(CHECK_DIR)/latency.netlist.log
+
+# IDLE ENABLES
+# The bench runs on two copies of the top, one with a table's chip enable or a lane's clock-gate
+# enable forced, and every port and the status must stay equal. PORT_FAULTS=table_low or gate_low
+# stops the table or the lane, which the ports must show.
+PORT_FAULTS ?= table_high gate_high
+
+.PHONY: check-port-compare
+check-port-compare:
+	@PYTHON=$(PYTHON) SIMULATE=$(run_simulation) THREADS=$(CHECK_THREADS) CHECK_DIR=$(CHECK_DIR) \
+		FILES="$(TOP_RTL) $(SIM_MODELS)" tests/port_compare/run.sh $(PORT_FAULTS)
 
 # SLVT SHARE
 check-slvt:
