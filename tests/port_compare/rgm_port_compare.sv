@@ -230,9 +230,28 @@ module rgm_port_compare (
     register_differs <= register_differs + longint'(!registers_equal);
   end
 
+  // LOADS WITHOUT A READ
+  // A lane of partition 2 that loads the entry register two cycles after no table read, which
+  // only a disabling strobe in the middle of the lane schedule can cause.
+  logic [1:0] read_delay;
+  logic [7:0] unread_load;
+  longint     unread_loads = 0;
+
+  always @(posedge clk) begin
+    read_delay <= {read_delay[0], reference.u_carrier2.table_read_valid === 1'b1};
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    assign unread_load[lane] = reference.u_carrier2.g_lane[lane].u_lane.load_entry[0] === 1'b1 && !read_delay[1];
+  end
+
+  always @(posedge clk) begin
+    unread_loads <= unread_loads + longint'($countones(unread_load));
+  end
+
   final begin
-    $display("port_compare: pin high in %0d cycles of the reference and %0d of the mutated copy, registers behind it differ in %0d",
-             reference_high, mutated_high, register_differs);
+    $display("port_compare: pin high in %0d cycles of the reference and %0d of the mutated copy, registers behind it differ in %0d, %0d lane loads of partition 2 without a read",
+             reference_high, mutated_high, register_differs, unread_loads);
     if (mismatches == 0)
       $display("port_compare: PASS, fault %s, %0d clock edges with equal ports and status", fault, edges);
     else
