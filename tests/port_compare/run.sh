@@ -23,7 +23,7 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # BENCH COPY
-# The testbench drives the pair of tops in place of its own. Its source is not changed.
+# A copy of the testbench drives the pair of tops in place of the top. Its source is not changed.
 sed 's/^  llobregat_rgm dut (/  rgm_port_compare dut (/' "$bench" > "$work/llobregat_rgm_tb.sv"
 [ "$(grep -c '^  rgm_port_compare dut (' "$work/llobregat_rgm_tb.sv")" = 1 ] \
     || fail "the testbench's instance of the top was not found"
