@@ -43,7 +43,6 @@ check-latency: $(CHECK_DIR)/rtl.f
 check-latency-netlist: $(CHECK_DIR)/netlist.f
 	@SEED=$(LATENCY_SEED) $(run_check) tests/latency/rgm_latency_tb.sv $< $(CHECK_DIR)/latency.netlist.log
 
-<<<<<<< HEAD
 # LATENCY ON THE FINAL NETLISTS
 # The routed netlists of both levels, as the bus plan measures them. Fill and tap cells have no
 # logic model, so they get empty modules.
@@ -59,7 +58,7 @@ $(CHECK_DIR)/final.f: $(CELL_MODELS) FORCE
 
 check-latency-final: $(CHECK_DIR)/final.f
 	@SEED=$(LATENCY_SEED) $(run_check) tests/latency/rgm_latency_tb.sv $< $(CHECK_DIR)/latency.final.log
-=======
+
 # IDLE ENABLES
 # The bench runs on two copies of the top, one with a table's chip enable or a lane's clock-gate
 # enable forced, and every port and the status must stay equal. PORT_FAULTS=table_low or gate_low
@@ -70,7 +69,6 @@ PORT_FAULTS ?= table_high gate_high
 check-port-compare:
 	@PYTHON=$(PYTHON) SIMULATE=$(run_simulation) THREADS=$(CHECK_THREADS) CHECK_DIR=$(CHECK_DIR) \
 		FILES="$(TOP_RTL) $(SIM_MODELS)" tests/port_compare/run.sh $(PORT_FAULTS)
->>>>>>> wt-bench
 
 # SLVT SHARE
 check-slvt:
