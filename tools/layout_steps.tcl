@@ -6,3 +6,10 @@ proc repair_routed_wires {extraction route_options {hold_margin 0.0}} {
     repair_routed_timing -rounds 3 -extract_args $extraction -hold_margin $hold_margin \
         -route_args $route_options
 }
+
+# EXTRACTION OF A LAYOUT WITH OPEN FAULTS
+# The router's extraction stops on opens and shorts, and the partition's stand open. The
+# hand-off SPEF keeps the result, with the faults as warnings in its log.
+proc extract_despite_faults {rules} {
+    extract_parasitics -ext_model_file $rules -allow_connection_faults
+}
