@@ -11,6 +11,7 @@ include flow/top.mk
 include flow/checks.mk
 include flow/flat.mk
 include flow/partition.mk
+include flow/handoff.mk
 
 # A LANES trial builds beside the real level, never over it.
 BUILD = build/$(NAME)$(if $(LANES),.lanes$(LANES))

@@ -1,0 +1,142 @@
+# HAND-OFF VIEWS
+# What chip integration receives of each level, from its final routed database, in
+# build/LEVEL/handoff/. The partition's LEF and Liberty are its own views, copied.
+HANDOFF_FLOW = flow/handoff
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func shift
+HANDOFF_LEVELS = rgm_carrier llobregat_rgm
+HANDOFF_SCRIPTS = $(HANDOFF_FLOW)/open.tcl
+
+# $(1) level
+handoff_dir = build/$(1)/handoff
+handoff_views = $(addprefix build/$(1)/handoff/$(1),.gds .lef .v .pg.v \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),.$(mode).$(corner).sdc)))
+
+# $(1) level, $(2) script, $(3) log name, $(4) more settings
+define handoff_session
+	@mkdir -p build/$(1)/handoff/logs
+	@echo "hand-off of $(1): $(3)"
+	@HANDOFF_LEVEL=$(1) $(4) $(run_layout) $(HANDOFF_FLOW)/$(2).tcl \
+		> build/$(1)/handoff/logs/$(3).log 2>&1 \
+		|| { tail -20 build/$(1)/handoff/logs/$(3).log; exit 1; }
+endef
+
+# PARASITICS AND CONSTRAINTS
+# $(1) level, $(2) corner, $(3) the level's libraries at that corner
+define handoff_timing
+build/$(1)/handoff/$(1)_$(2).spef build/$(1)/handoff/$(1).func.$(2).sdc &: build/$(1)/final.odb \
+		constraints/$(1).func.sdc $(HANDOFF_FLOW)/timing.tcl $(HANDOFF_SCRIPTS) $(LAYOUT_STEPS) $(3)
+	$$(call handoff_session,$(1),timing,func_$(2),HANDOFF_CORNER=$(2) HANDOFF_MODE=func)
+
+build/$(1)/handoff/$(1).shift.$(2).sdc: build/$(1)/handoff/$(1)_$(2).spef \
+		constraints/$(1).shift.sdc $(HANDOFF_FLOW)/timing.tcl $(HANDOFF_SCRIPTS) $(3)
+	$$(call handoff_session,$(1),timing,shift_$(2),HANDOFF_CORNER=$(2) HANDOFF_MODE=shift)
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,rgm_carrier,$(corner),)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,llobregat_rgm,$(corner),\
+	$(CARRIER)/views/rgm_carrier_$(corner).lib)))
+
+# PARTITION
+HANDOFF_CARRIER = $(call handoff_dir,rgm_carrier)
+
+$(HANDOFF_CARRIER)/rgm_carrier.gds: $(CARRIER)/final.gds
+$(HANDOFF_CARRIER)/rgm_carrier.v: $(CARRIER)/final.v
+$(HANDOFF_CARRIER)/rgm_carrier.lef: $(CARRIER)/views/rgm_carrier.lef
+$(HANDOFF_CARRIER)/rgm_carrier.pg.v: $(HANDOFF_CARRIER)/parts/rgm_carrier.pg.v
+$(addprefix $(HANDOFF_CARRIER)/rgm_carrier,.gds .v .lef .pg.v):
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_CARRIER)/rgm_carrier_%.lib: $(CARRIER)/views/rgm_carrier_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_CARRIER)/parts/rgm_carrier.pg.v: $(CARRIER)/final.odb $(HANDOFF_FLOW)/physical.tcl $(HANDOFF_SCRIPTS)
+	$(call handoff_session,rgm_carrier,physical,physical)
+
+# TOP
+# The netlists carry the partition as a module, appended to the top's own.
+HANDOFF_TOP = $(call handoff_dir,llobregat_rgm)
+
+$(HANDOFF_TOP)/llobregat_rgm.gds: $(TOP_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TOP)/parts/llobregat_rgm.pg.v $(HANDOFF_TOP)/llobregat_rgm.lef &: $(TOP_BUILD)/final.odb \
+		$(TOP_FLOW)/settings.tcl $(HANDOFF_FLOW)/physical.tcl $(HANDOFF_SCRIPTS)
+	$(call handoff_session,llobregat_rgm,physical,physical)
+
+$(HANDOFF_TOP)/llobregat_rgm.v: $(TOP_BUILD)/final.v $(CARRIER)/final.v
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+$(HANDOFF_TOP)/llobregat_rgm.pg.v: $(HANDOFF_TOP)/parts/llobregat_rgm.pg.v $(HANDOFF_CARRIER)/parts/rgm_carrier.pg.v
+	cat $^ > $@
+
+# One corner a session, from the SPEF of that corner.
+$(HANDOFF_TOP)/llobregat_rgm_%.lib: $(HANDOFF_TOP)/llobregat_rgm_%.spef $(CARRIER)/views/rgm_carrier_%.lib \
+		constraints/llobregat_rgm.func.sdc $(HANDOFF_FLOW)/model.tcl $(HANDOFF_SCRIPTS)
+	$(call handoff_session,llobregat_rgm,model,model_$*,HANDOFF_CORNER=$*)
+
+.PHONY: views $(addprefix views-,$(HANDOFF_LEVELS))
+$(foreach level,$(HANDOFF_LEVELS),$(eval views-$(level): $(call handoff_views,$(level))))
+views: $(addprefix views-,$(HANDOFF_LEVELS))
+
+# CHECKS
+# Each view is held to the final database or netlist of its level. The SDC is read by the timer
+# alone, as another team's flow reads it, and then timed again against the project's constraints.
+HANDOFF_CHECK_DIR = $(CHECK_DIR)/handoff
+HANDOFF_CHECK_LIBS = $(call flat_libs,SS)
+STA ?= sta
+
+# In the functional mode scan_en and scan_mode are held at 0, and every scan_out is gated low by
+# scan_mode, so these ports carry no arcs in a model of that mode. APB write data bits 31 to 9
+# are read by no register. The resets have no early check, since they are cut for hold.
+HANDOFF_NO_ARCS = scan_en scan_mode scan_out* $(foreach bit,$(shell seq 9 31),apb_pwdata[$(bit)])
+HANDOFF_LATE_ONLY = rst_n presetn
+
+# On the netlist with the partition as a module, the functional mode's setup cut at the
+# partitions' scan_in pins names no endpoint, since those pins are then hierarchical. It stands
+# open (signoff/pending) and is shown here as a listed miss.
+HANDOFF_SDC_KNOWN = ^Warning 1551: .* 'u_carrier[0-3]/scan_in\[[0-7]\]' is not a valid endpoint\.$$
+
+.PHONY: check-views check-views-lef check-views-liberty check-views-sdc check-views-timing
+check-views: check-views-lef check-views-liberty check-views-sdc check-views-timing
+
+check-views-lef: $(foreach level,$(HANDOFF_LEVELS),build/$(level)/handoff/$(level).lef build/$(level)/final.def)
+	@for level in $(HANDOFF_LEVELS); do \
+		$(PYTHON) scripts/check_lef_pins.py build/$$level/handoff/$$level.lef build/$$level/final.def || exit 1; \
+	done
+
+check-views-liberty: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
+	@for level in $(HANDOFF_LEVELS); do \
+		$(PYTHON) scripts/check_liberty_ports.py --netlist build/$$level/handoff/$$level.v --top $$level \
+			--no-arcs $(HANDOFF_NO_ARCS) --late-only $(HANDOFF_LATE_ONLY) \
+			-- $(foreach corner,$(HANDOFF_CORNERS),build/$$level/handoff/$${level}_$(corner).lib) || exit 1; \
+	done
+
+# $(1) level, $(2) SDC
+define handoff_sdc_check
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@CHECK_SDC=$(2) CHECK_LIBS="$(HANDOFF_CHECK_LIBS)" CHECK_NETLIST=build/$(1)/handoff/$(1).v CHECK_TOP=$(1) \
+		CHECK_KNOWN="$(HANDOFF_SDC_KNOWN)" $(STA) -no_init -no_splash -exit scripts/check_handoff_sdc.tcl \
+		> $(HANDOFF_CHECK_DIR)/$(notdir $(2)).log 2>&1 \
+		|| { grep -E '^FAIL|rror' $(HANDOFF_CHECK_DIR)/$(notdir $(2)).log; exit 1; }
+	@tail -1 $(HANDOFF_CHECK_DIR)/$(notdir $(2)).log
+
+endef
+
+check-views-sdc: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+		$(call handoff_sdc_check,$(level),build/$(level)/handoff/$(level).$(mode).$(corner).sdc))))
+
+check-views-timing: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@for level in $(HANDOFF_LEVELS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+		log=$(HANDOFF_CHECK_DIR)/timing.$$level.$$mode.$$corner.log; \
+		HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+			$(run_layout) scripts/check_handoff_timing.tcl > $$log 2>&1 || { grep FAIL $$log | head; tail -1 $$log; exit 1; }; \
+		tail -1 $$log; \
+	done; done; done
