@@ -1,6 +1,6 @@
 source flow/handoff/open.tcl
 
-# The hand-off SDC, read without the flow's helpers, must time every port as the project's own
+# The hand-off SDC, read without the sign-off command's procedures, must time every port as the project's own
 # constraints did in the session that wrote it.
 set mode $::env(HANDOFF_MODE)
 set sdc [input_path CHECK_SDC $handoff_dir/$level.$mode.$corner.sdc]
