@@ -1,0 +1,545 @@
+Integration notes
+=================
+
+``llobregat_rgm`` is a hard block in ASAP7 that
+assembles the beam-domain resource grid of four 100 MHz carriers. It takes
+four layer-mapper streams and a weight stream on its south edge, sends one
+256-bit beam-port bus from its north edge, and is configured over APB. Inside
+it, four ``rgm_carrier`` partitions stand as two mirrored pairs beside a
+central spine. These notes are for the team that places the block in the
+SoC. The function at the ports is given in the interface specification, and
+the design in the design plan.
+
+The block is not signed off. Both levels reach GDS, and their timing is met
+level by level, but the partition's routing, DRC and LVS fail over its
+western bank pair and flat timing misses at the top's ports. Every open item
+is listed at the end, and the views carry these faults as they are.
+
+Outline
+-------
+
+The block is one macro of class BLOCK with its origin at the lower left
+corner. It routes its signals on M1 to M7 and carries power on M8 and M9.
+The abstract blocks M1 to M8 over the whole die and the M9 straps between
+the bumps. The SoC reaches the block at its edge pins and its bumps, and can
+route over it only on M9, between the straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Die
+     - 323.352 x 426.600 um (137,942 um2)
+     - top placement run record
+   * - Partition outline
+     - 153.528 x 199.584 um
+     - partition placement run record
+   * - Spine, channel, foot, head
+     - 16.248, 7.776, 8.640 and 11.016 um
+     - top placement run record
+   * - ``u_carrier0`` (carrier 0)
+     - NW, R0, at (0, 216.000) um
+     - hand-off views run record
+   * - ``u_carrier1`` (carrier 1)
+     - NE, mirrored east to west (MY), at (169.776, 216.000) um
+     - hand-off views run record
+   * - ``u_carrier2`` (carrier 2)
+     - SW, mirrored north to south (MX), at (0, 8.640) um
+     - hand-off views run record
+   * - ``u_carrier3`` (carrier 3)
+     - SE, R180, at (169.776, 8.640) um
+     - hand-off views run record
+   * - Cells placed at the top, in both levels
+     - 20,897 and 259,606, with 72 SRAM macros
+     - whole sign-off run record
+
+Pins
+----
+
+All 847 signal pins are on M5, 0.024 um wide and 0.084 um deep, at a pitch
+of 0.144 um (three M5 tracks), and centred on the spine. Each bus stands in
+ascending bit order from west to east, and each carrier's inputs stand on
+the side of its partition. Figures are from the hand-off abstract (hand-off
+views run record).
+
+.. list-table:: South edge, west to east (518 pins)
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - x (um)
+   * - ``lm2_*`` (carrier 2, SW)
+     - 73
+     - 124.428 to 134.796
+   * - ``lm0_*`` (carrier 0, NW)
+     - 73
+     - 134.940 to 145.308
+   * - ``wt_*``
+     - 67
+     - 145.452 to 154.956
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 74
+     - 155.100 to 165.612
+   * - ``clk``, ``rst_n``, ``pclk``, ``presetn``
+     - 4
+     - 165.756 to 166.188
+   * - ``apb_*``
+     - 81
+     - 166.332 to 177.852
+   * - ``lm1_*`` (carrier 1, NE)
+     - 73
+     - 177.996 to 188.364
+   * - ``lm3_*`` (carrier 3, SE)
+     - 73
+     - 188.508 to 198.876
+
+Within a layer-mapper group the order is ``valid``, ``ready``,
+``symbol_start``, ``symbol_number``, ``slot_parity``, ``slot_end`` and
+``data``.
+
+.. list-table:: North edge, west to east (329 pins)
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - x (um)
+   * - Lane of carrier 0 (NW)
+     - 81
+     - 138.012 to 149.532
+   * - Lane of carrier 2 (SW)
+     - 81
+     - 149.676 to 161.196
+   * - ``bp_strobe``, ``bp_strobe_symbol``
+     - 5
+     - 161.340 to 161.916
+   * - Lane of carrier 3 (SE)
+     - 81
+     - 162.060 to 173.580
+   * - Lane of carrier 1 (NE)
+     - 81
+     - 173.724 to 185.244
+
+A lane holds ``bp_valid[c]``, ``bp_symbol_start[c]`` and then carrier
+``c``'s bits of ``bp_symbol_number``, ``bp_port``, ``bp_bundle`` and
+``bp_data``, each in ascending order.
+
+Inside the block, each partition has its 310 pins on M6 on its spine edge,
+in the half of that edge that faces the die centre. In the partition's own
+frame they run from y 4.112 to 95.504 um, bottom to top in the groups
+``lm_``, ``wt_``, ``rst_n`` and ``cfg_``, ``beam_strobe`` and ``clk``,
+``beam_``, ``sts_`` and ``scan_``, every bus in ascending bit order. The
+southern instances are mirrored north to south, so there the same order runs
+from north to south and every partition bus lies in descending bit order
+along the spine. The top's stations place their bits in the order of the
+pins that they meet (bus plan), so the reversal stays inside the block. The
+SoC sees ascending order on every port and needs no knowledge of the
+mirroring.
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at the slow
+corner. It is fed from flip-chip bumps over the die. Each rail's bumps stand
+on a square grid of 45 um, and the two rails are offset by half a pitch in
+both directions, so the columns alternate between the rails every 22.5 um.
+Every column has an M9 strap of 1.6 um under it, and the abstract's supply
+pins are the pieces of those straps under the bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - Columns, x (um)
+     - Rows, y (um)
+   * - ``VDD``
+     - 70
+     - 15.426 + 45k, k = 0 to 6
+     - 8.0 + 45n, n = 0 to 9
+   * - ``VSS``
+     - 63
+     - 37.926 + 45k, k = 0 to 6
+     - 30.5 + 45n, n = 0 to 8
+
+Each supply pin is 1.6 x 16 um on M9, centred on its bump. The bump pad is
+16 um square. Below M9 the grid has M8 straps of 1.6 um every 11.25 um, M7
+straps of 0.544 um every 5.4 um, and M7 straps over the partitions that feed
+their M6 supply pins (design plan, Static IR drop).
+
+The specification allows a static drop of 3% per rail, counted from the
+bumps, and the block takes all of it: 1% in the partitions and 2% at the top
+(partition budgets, IR drop shares). Nothing of it is left to the SoC, so
+the SoC's package, bumps and redistribution must deliver the supply at the
+bump pins themselves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Partition static drop, ``VDD`` and ``VSS``
+     - 0.90% and 0.40% (share 1%)
+     - whole sign-off run record
+   * - Top static drop
+     - not measured at sign-off; flow estimate after placement, with the
+       partitions at an assumed 3 W/mm2, ``VDD`` 1.81% and ``VSS`` 5.93%
+       (share 2%)
+     - whole sign-off run record
+   * - Partition power on the workload, typical corner
+     - 235.7 mW, of which 167.7 mW in the SRAMs (estimate)
+     - whole sign-off run record
+   * - Top power
+     - not measured
+     - whole sign-off run record
+
+The ``VSS`` estimate at the top is nearly three times its share, worst at
+the foot's bottom row under the input port registers. Until the top's drop
+is measured at sign-off, the SoC should plan for the block exceeding its
+3% on ``VSS``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Scan shift
+     - Uncertainty (setup, hold)
+   * - ``clk``
+     - 1,474.56 MHz (678 ps)
+     - 100 MHz
+     - 20 ps, 8 ps
+   * - ``pclk``
+     - 100 MHz, asynchronous to ``clk``
+     - 100 MHz
+     - 20 ps, 8 ps
+
+``clk`` must be exactly twelve times the 122.88 MHz sample clock and taken
+from the same reference. The block has no sample clock of its own. Its
+symbols are released by ``bp_strobe``, which the SoC raises for one ``clk``
+cycle once per symbol period, 52,608 cycles for a normal cyclic prefix and
+53,376 for a long one. A 273-PRB symbol leaves in 52,416 cycles, only 192
+fewer than a normal symbol period (design plan, Rates and throughput), and a
+strobe that comes while the previous symbol is still leaving finds the
+carrier late, so that symbol is lost (interface specification, Release of
+symbols). The strobe must therefore keep to the symbol period of the same
+reference. The first beat of a released symbol leaves 34 cycles after its
+strobe on every carrier (test plan, Results).
+
+Timing is given with 5% on-chip variation (derates of 0.95 and 1.05 on cell
+and net delays) and, on the SRAMs, which have a typical view only, 10%. The
+SoC's tree must balance the block's ``clk`` pin against its own registers by
+the clock tree path of the top's timing model:
+
+.. list-table:: Clock insertion inside the block, from the pin to the registers (hand-off views run record)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, early to late (ps)
+     - ``pclk``, early to late (ps)
+     - ``clk`` pin capacitance (fF)
+   * - Slow (SS)
+     - 393.3 to 518.6
+     - 159.9 to 170.3
+     - 12.0
+   * - Typical (TT)
+     - 301.1 to 402.1
+     - 123.5 to 131.2
+     - 12.2
+   * - Fast (FF)
+     - 248.6 to 335.2
+     - 102.1 to 108.7
+     - 12.4
+
+The figures are the model's values at zero input slew. Sign-off measured a
+mean clock latency of 513.0 ps at the top's own registers and 296.8 ps inside
+the partition at the slow corner (whole sign-off run record).
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released
+synchronously inside the block, each through its own synchronizer. The SoC
+may therefore drive them from any clock. They are independent: either can be
+asserted alone, at any time and in the middle of traffic, and they may be
+released in either order. ``clk`` must run while ``rst_n`` is asserted, and
+``pclk`` while ``presetn`` is asserted, because the ports are closed by
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``rst_n`` (core)
+     - ``lm<c>_ready``, ``wt_ready`` and ``bp_valid`` are low from the first
+       ``clk`` edge. The grid and all data in flight are lost, and the status
+       flags and counters clear. The weight tables keep their contents. The
+       APB side keeps running.
+     - ``lm<c>_ready`` stays low until the configuration has been copied
+       into the core, at most one crossing period (120 ns). ``wt_ready``
+       rises within 16 cycles, and entry beats are discarded until the first
+       header. Every carrier is disabled until the first strobe.
+   * - ``presetn`` (APB)
+     - ``apb_pready`` is low from the first ``pclk`` edge. The core keeps
+       running on the configuration it last received.
+     - The APB side fetches the core's copy of the configuration, with
+       ``apb_pready`` low for at most one crossing period. An access started
+       in the first cycle after the release completes after the fetch.
+
+The interface specification, Resets of one domain alone, gives the full
+behaviour.
+
+In functional mode ``scan_en`` and ``scan_mode`` must be held at 0, which the
+functional constraints assume by case analysis. Every ``scan_out`` is then
+0.
+
+Port budgets
+------------
+
+A budget is the external delay that the block was closed against, from the
+SoC's register to the pin (input) or from the pin to the SoC's register
+(output). It counts from the mean clock arrival at the block's own
+registers, so the SoC's registers at these ports must be clocked at that
+arrival within the skew that its own budget allows. Every minimum delay is
+0. Each input is driven by a ``BUFx4_ASAP7_75t_L`` and each output loaded
+with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - Functional (ps)
+     - Scan shift (ps)
+   * - ``lm<c>_valid``, ``lm<c>_data``, ``lm<c>_symbol_*``, ``lm<c>_slot_*``
+     - in
+     - ``clk``
+     - 300
+     - 4,000
+   * - ``lm<c>_ready``
+     - out
+     - ``clk``
+     - 340
+     - 4,000
+   * - ``wt_valid``, ``wt_data``, ``wt_header``
+     - in
+     - ``clk``
+     - 270
+     - 4,000
+   * - ``wt_ready``
+     - out
+     - ``clk``
+     - 340
+     - 4,000
+   * - ``bp_strobe``, ``bp_strobe_symbol``
+     - in
+     - ``clk``
+     - 300
+     - 4,000
+   * - ``bp_valid``, ``bp_data``, ``bp_port``, ``bp_bundle``,
+       ``bp_symbol_start``, ``bp_symbol_number``
+     - out
+     - ``clk``
+     - 340
+     - 4,000
+   * - ``scan_en``, ``scan_mode``, ``scan_in[34:0]``
+     - in
+     - ``clk``
+     - 300
+     - 4,000
+   * - ``scan_out[34:0]``
+     - out
+     - ``clk``
+     - 340
+     - 4,000
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - in
+     - ``pclk``
+     - 4,000
+     - 4,000
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - ``pclk``
+     - 4,000
+     - 4,000
+   * - ``scan_in[35]``
+     - in
+     - ``pclk``
+     - 300
+     - 4,000
+   * - ``scan_out[35]``
+     - out
+     - ``pclk``
+     - 340
+     - 4,000
+   * - ``rst_n``, ``presetn``
+     - in
+     - none
+     - at most 678 to the synchronizer, not timed for hold
+     - held at 1
+
+Sign-off times these budgets at the slow and fast corners with setup and
+hold met (whole sign-off run record). Flat timing of both levels misses at
+the same ports, by up to 56.9 ps of setup at the north-edge outputs and
+38.1 ps of hold at the south-edge input registers, because flat the mean
+arrival also counts the partitions' registers (open item ``flat_timing``).
+
+Scan
+----
+
+The block has 36 scan chains, each in one clock domain. In scan shift both
+clocks run at 100 MHz, ``scan_en`` and ``scan_mode`` are 1, and both resets
+must be held at 1. Each chain joins the inverted output of one scan flop to
+the scan input of the next, so a chain inverts at every flop.
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - Ports
+     - Chains
+     - Clock
+     - Flops each
+   * - ``scan_in[8c+7:8c]``, ``scan_out[8c+7:8c]``
+     - 8 in carrier ``c``
+     - ``clk``
+     - 1,850 or 1,851 (14,803 a partition)
+   * - ``scan_in[34:32]``, ``scan_out[34:32]``
+     - 3 at the top
+     - ``clk``
+     - 1,047, 1,047 and 1,048
+   * - ``scan_in[35]``, ``scan_out[35]``
+     - 1 at the top
+     - ``pclk``
+     - 329
+
+The lengths are those of the final netlists, and a shift through every
+chain showed each pattern after exactly its length (``make check-scan-carrier
+check-scan-top``, hand-off views run record). No ATPG patterns exist for the
+block.
+
+Views
+-----
+
+``make views`` builds the views of both levels from their final routed
+databases into ``build/rgm_carrier/handoff/`` and
+``build/llobregat_rgm/handoff/``, and ``make check-views`` holds them to the
+databases and netlists that they came from. The hand-off views README in the
+flow tells how each view is made and checked. The SoC needs only the top's
+views. The partition's are delivered for flat analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Top (``llobregat_rgm``)
+   * - GDS
+     - ``llobregat_rgm.gds``, the final GDS with the partitions' GDS merged
+       in. The SRAMs have no layout in the kit and stay empty cells.
+   * - LEF
+     - ``llobregat_rgm.lef``, the abstract described under Outline, Pins and
+       Supply
+   * - Liberty
+     - ``llobregat_rgm_slow.lib``, ``_typical.lib`` and ``_fast.lib``, the
+       functional mode only
+   * - Netlist
+     - ``llobregat_rgm.v`` and ``llobregat_rgm.pg.v`` (with supply
+       connections), the partition appended as module ``rgm_carrier``. Both
+       hold the filler and tap cells.
+   * - SPEF
+     - ``llobregat_rgm_slow.spef``, ``_typical.spef`` and ``_fast.spef``,
+       the partitions as macros. The partition's own SPEF of each corner goes
+       under each instance's path.
+   * - SDC
+     - ``llobregat_rgm.func.CORNER.sdc`` and ``llobregat_rgm.shift.CORNER.sdc``
+
+The SDC stands alone. It reads no other file, and each port delay that our
+constraints count from the mean clock arrival is written as a number against
+the ideal clock, with the clocks propagated. Because that arrival differs
+between corners, the SDC is written once for each mode and corner, and must
+be read at its own corner. On the top's netlist with the partition as a
+module, the functional SDC's setup cut at the partitions' ``scan_in`` pins
+has no effect (open item ``handoff_sdc_hierarchical_scan_in``). Flat timing
+of that netlist needs the cut at the ``scan_in`` ports instead.
+
+What the timing views stand for
+-------------------------------
+
+The timing views are estimates in these respects:
+
+- The SRAMs have a typical view only, read at every corner with a 10%
+  derate, so every path through them, the partitions' timing models and the
+  top's model built on them are estimates at the slow and fast corners.
+- The platform has one set of extraction rules, so the three SPEF files of
+  a level hold the same parasitics and the corners differ in their cells
+  only.
+- The top's model is built on the partitions' models, not on their netlists,
+  and its clock tree path includes the partitions' model arcs.
+- The timing models leave out exceptions given with ``-through`` or
+  ``-to``, such as the top's setup cut at the partitions' ``scan_in`` pins,
+  so their arcs at those pins can be tighter than the block's own timing.
+- The partition's fast model was written in a session that read two
+  releases of one fast-corner cell library, and took the later release's
+  delays for 56 RVT cells. The top's views read the named earlier release.
+- No model has shift-mode arcs, and none has an arc to ``scan_out``, which
+  is held at 0 in the functional mode (open items ``llobregat_rgm:constrained:endpoints/func``
+  and ``/shift``).
+- The partition's SPEF and models were extracted from a layout with router
+  faults over its western bank pair (open item ``rgm_carrier:routing``).
+
+Open items
+----------
+
+Every open item of the block stands in ``signoff/pending``. For integration
+they fall into these groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Effect on integration
+   * - ``rgm_carrier:routing``, ``rgm_carrier:lvs:shorts``,
+       ``rgm_carrier:drc:rule/*``, ``llobregat_rgm:drc:rule/*``,
+       ``llobregat_rgm:levels``
+     - The partition's routing leaves 307 router violations over its western
+       bank pair, which show as 80 LVS shorts and 18 DRC errors in the
+       partition's GDS and as 16 DRC errors in the partition instances of the
+       top's GDS. The GDS is not clean.
+   * - ``routed_rgm_carrier_setup``
+     - The partition's routed setup slack depends on the build: +3.5 ps in
+       the build that was signed off, -5.7 ps in a clean-checkout build.
+   * - ``llobregat_rgm:electrical:slew/func/SS``, ``/shift/SS``
+     - 31 pins on the top's scan-enable and reset nets exceed the 320 ps
+       slew limit by up to 10 ps.
+   * - ``llobregat_rgm:electrical:port_buffers``
+     - 43 top ports, the APB address among them, meet logic without a
+       buffer, so their input load is that of the logic.
+   * - ``llobregat_rgm:constrained:endpoints/func``, ``/shift``
+     - The 32 ``scan_out`` ports of the partitions' chains are unconstrained
+       at the top, because the partition's models have no arc to
+       ``scan_out``.
+   * - ``llobregat_rgm:power``, ``llobregat_rgm:ir``, ``ir_sum``,
+       ``top_ir_estimate``
+     - The top's power and static drop are not measured at sign-off, so the
+       drop summed over the levels is unknown. The top's estimate reads
+       ``VSS`` at 5.93% against its 2% share.
+   * - ``flat_timing``
+     - Flat timing misses at the top's ports (under Port budgets).
+   * - ``top_global_overflow``
+     - The top's global route overflows the derated capacity by 4,258
+       tracks. Detailed routing is clean, so this has no effect on the
+       views.
+   * - ``mutant_survivors_top``
+     - Two mutants of the top survive the bench. They change only an idle
+       table read and an idle lane's clock, which no port shows.
+   * - ``handoff_sdc_hierarchical_scan_in``
+     - The top's functional SDC on the netlist with the partition as a
+       module (under Views).
