@@ -147,7 +147,7 @@ both directions, so the columns alternate between the rails every 22.5 um.
 Every column has an M9 strap of 1.6 um under it, and the abstract's supply
 pins are the pieces of those straps under the bumps.
 
-.. list-table::
+.. list-table:: Bumps (hand-off views run record)
    :header-rows: 1
 
    * - Rail
@@ -411,7 +411,7 @@ the scan input of the next, so a chain inverts at every flop.
    * - ``scan_in[8c+7:8c]``, ``scan_out[8c+7:8c]``
      - 8 in carrier ``c``
      - ``clk``
-     - 1,850 or 1,851 (14,803 a partition)
+     - 1,850 or 1,851 (14,803 flops a partition, design plan, Partition)
    * - ``scan_in[34:32]``, ``scan_out[34:32]``
      - 3 at the top
      - ``clk``
