@@ -131,8 +131,8 @@ frame they run from y 4.112 to 95.504 um, bottom to top in the groups
 ``lm_``, ``wt_``, ``rst_n`` and ``cfg_``, ``beam_strobe`` and ``clk``,
 ``beam_``, ``sts_`` and ``scan_``, every bus in ascending bit order. The
 southern instances are mirrored north to south, so there the same order runs
-from north to south and every partition bus lies in descending bit order
-along the spine. The top's stations place their bits in the order of the
+from north to south, and read from south to north every partition bus stands
+in descending bit order. The top's stations place their bits in the order of the
 pins that they meet (bus plan), so the reversal stays inside the block. The
 SoC sees ascending order on every port and needs no knowledge of the
 mirroring.
@@ -267,9 +267,9 @@ Both resets are active low, asserted asynchronously and released
 synchronously inside the block, each through its own synchronizer. The SoC
 may therefore drive them from any clock. They are independent: either can be
 asserted alone, at any time and in the middle of traffic, and they may be
-released in either order. ``clk`` must run while ``rst_n`` is asserted, and
-``pclk`` while ``presetn`` is asserted, because the ports are closed by
-registers.
+released in either order. ``clk`` must run while ``rst_n`` is asserted,
+because the ports are closed by registers, and ``apb_pready`` falls only at
+a ``pclk`` edge.
 
 .. list-table::
    :header-rows: 1
@@ -293,8 +293,10 @@ registers.
        ``apb_pready`` low for at most one crossing period. An access started
        in the first cycle after the release completes after the fetch.
 
-The interface specification, Resets of one domain alone, gives the full
-behaviour.
+No configuration exchange runs while the APB side is in reset. A core that
+leaves reset before ``presetn`` is released therefore keeps ``lm<c>_ready``
+low until the APB reset ends and the first exchange lands. The interface
+specification, Resets of one domain alone, gives the full behaviour.
 
 In functional mode ``scan_en`` and ``scan_mode`` must be held at 0, which the
 functional constraints assume by case analysis. Every ``scan_out`` is then
@@ -305,9 +307,10 @@ Port budgets
 
 A budget is the external delay that the block was closed against, from the
 SoC's register to the pin (input) or from the pin to the SoC's register
-(output). It counts from the mean clock arrival at the block's own
-registers, so the SoC's registers at these ports must be clocked at that
-arrival within the skew that its own budget allows. Every minimum delay is
+(output). It counts from the mean clock arrival at the registers of the
+block's top level (the partitions' registers are not counted), so the SoC's
+registers at these ports must be clocked at that arrival within the skew
+that its own budget allows. Every minimum delay is
 0. Each input is driven by a ``BUFx4_ASAP7_75t_L`` and each output loaded
 with 10 fF.
 
@@ -481,8 +484,8 @@ The timing views are estimates in these respects:
 - The platform has one set of extraction rules, so the three SPEF files of
   a level hold the same parasitics and the corners differ in their cells
   only.
-- The top's model is built on the partitions' models, not on their netlists,
-  and its clock tree path includes the partitions' model arcs.
+- The top's model is built on the partitions' models, not on their
+  netlists, so its paths through a partition are that model's arcs.
 - The timing models leave out exceptions given with ``-through`` or
   ``-to``, such as the top's setup cut at the partitions' ``scan_in`` pins,
   so their arcs at those pins can be tighter than the block's own timing.
@@ -490,8 +493,8 @@ The timing views are estimates in these respects:
   releases of one fast-corner cell library, and took the later release's
   delays for 56 RVT cells. The top's views read the named earlier release.
 - No model has shift-mode arcs, and none has an arc to ``scan_out``, which
-  is held at 0 in the functional mode (open items ``llobregat_rgm:constrained:endpoints/func``
-  and ``/shift``).
+  is held at 0 in the functional mode (open items
+  ``llobregat_rgm:constrained:endpoints/func`` and ``/shift``).
 - The partition's SPEF and models were extracted from a layout with router
   faults over its western bank pair (open item ``rgm_carrier:routing``).
 
@@ -529,8 +532,8 @@ they fall into these groups.
    * - ``llobregat_rgm:power``, ``llobregat_rgm:ir``, ``ir_sum``,
        ``top_ir_estimate``
      - The top's power and static drop are not measured at sign-off, so the
-       drop summed over the levels is unknown. The top's estimate reads
-       ``VSS`` at 5.93% against its 2% share.
+       drop summed over the levels is unknown. The top's estimate exceeds
+       its share on ``VSS`` (under Supply).
    * - ``flat_timing``
      - Flat timing misses at the top's ports (under Port budgets).
    * - ``top_global_overflow``
