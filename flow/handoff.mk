@@ -102,8 +102,21 @@ HANDOFF_LATE_ONLY = rst_n presetn
 # open (signoff/pending) and is shown here as a listed miss.
 HANDOFF_SDC_KNOWN = ^Warning 1551: .* 'u_carrier[0-3]/scan_in\[[0-7]\]' is not a valid endpoint\.$$
 
-.PHONY: check-views check-views-lef check-views-liberty check-views-sdc check-views-timing
-check-views: check-views-lef check-views-liberty check-views-sdc check-views-timing
+.PHONY: check-views check-views-read check-views-lef check-views-liberty check-views-sdc check-views-timing
+check-views: check-views-read check-views-lef check-views-liberty check-views-sdc check-views-timing
+
+# Every abstract and timing model reads in the open layout tool without a message.
+HANDOFF_LEFS = $(foreach level,$(HANDOFF_LEVELS),build/$(level)/handoff/$(level).lef)
+HANDOFF_LIBS = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+	build/$(level)/handoff/$(level)_$(corner).lib))
+
+check-views-read: $(HANDOFF_LEFS) $(HANDOFF_LIBS)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@CHECK_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(HANDOFF_LEFS)" CHECK_LIBS="$(HANDOFF_LIBS)" \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_handoff_read.tcl > $(HANDOFF_CHECK_DIR)/read.log 2>&1 \
+		|| { tail -5 $(HANDOFF_CHECK_DIR)/read.log; echo "FAIL: the views do not read"; exit 1; }
+	@! grep -E '^\[(WARNING|ERROR)|^(Warning|Error)' $(HANDOFF_CHECK_DIR)/read.log || { echo "FAIL: messages above"; exit 1; }
+	@tail -1 $(HANDOFF_CHECK_DIR)/read.log
 
 check-views-lef: $(foreach level,$(HANDOFF_LEVELS),build/$(level)/handoff/$(level).lef build/$(level)/final.def)
 	@for level in $(HANDOFF_LEVELS); do \
@@ -113,7 +126,7 @@ check-views-lef: $(foreach level,$(HANDOFF_LEVELS),build/$(level)/handoff/$(leve
 check-views-liberty: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
 	@for level in $(HANDOFF_LEVELS); do \
 		$(PYTHON) scripts/check_liberty_ports.py --netlist build/$$level/handoff/$$level.v --top $$level \
-			--no-arcs $(HANDOFF_NO_ARCS) --late-only $(HANDOFF_LATE_ONLY) \
+			--no-arcs $(foreach port,$(HANDOFF_NO_ARCS),'$(port)') --late-only $(HANDOFF_LATE_ONLY) \
 			-- $(foreach corner,$(HANDOFF_CORNERS),build/$$level/handoff/$${level}_$(corner).lib) || exit 1; \
 	done
 

@@ -7,7 +7,7 @@ streets run record and the top's second route run record (the layouts of the
 whole sign-off run record). Those databases predate the change that bounds
 detailed routing by iterations, so the final files were named as old
 (``-o build/rgm_carrier/final.odb`` and so on) to keep make from routing
-again. The views took about two minutes and the checks six, with four
+again. The views took about two minutes and the checks five, with four
 threads.
 
 Views
@@ -62,6 +62,7 @@ Checks
 
 .. code-block:: text
 
+   read 3 LEF and 6 Liberty files
    build/rgm_carrier/handoff/rgm_carrier.lef: 310 signal pins, 342 supply shapes, 0 faults against build/rgm_carrier/final.def
    build/llobregat_rgm/handoff/llobregat_rgm.lef: 847 signal pins, 133 supply shapes, 0 faults against build/llobregat_rgm/final.def
    build/rgm_carrier/handoff/rgm_carrier_slow.lib: 310 pins, 1 clocks, 598 arcs from clocks, 0 faults
@@ -76,6 +77,9 @@ Checks
    * - Check
      - ``rgm_carrier``
      - ``llobregat_rgm``
+   * - LEF and Liberty read in OpenROAD
+     - pass
+     - pass
    * - LEF against the final DEF
      - pass
      - pass

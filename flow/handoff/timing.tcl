@@ -56,6 +56,9 @@ proc reconvergence_credit {port side} {
     if {[regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit]} {
         return $credit
     }
+    if {[string first "No paths found" $text] < 0} {
+        error "no path report to [get_full_name $port]: $text"
+    }
     return 0.0
 }
 
@@ -72,8 +75,8 @@ foreach line $lines {
         lappend resolved $line
         continue
     }
-    if {![regexp {\-clock \[get_clocks \{(\S+)\}\]} $head -> clock]} {
-        error "no clock in: $line"
+    if {![regexp {\-clock \[get_clocks \{(\S+)\}\]} $head -> clock] || [string first -clock_fall $line] >= 0} {
+        error "not against a rising clock: $line"
     }
     if {![regexp {\[get_ports \{([^\} ]+)\}\]$} $tail -> port_name]} {
         error "not a single port in: $line"
