@@ -169,8 +169,8 @@ straps of 0.544 um every 5.4 um, and M7 straps over the partitions that feed
 their M6 supply pins (design plan, Static IR drop).
 
 The specification allows a static drop of 3% per rail, counted from the
-bumps, and the block takes all of it: 1% in the partitions and 2% at the top
-(partition budgets, IR drop shares). Nothing of it is left to the SoC, so
+bumps, and we use all of it inside the block, 1% in the partitions and 2% at
+the top (partition budgets, IR drop shares). Nothing of it is left to the SoC, so
 the SoC's package, bumps and redistribution must deliver the supply at the
 bump pins themselves.
 
@@ -432,8 +432,8 @@ block.
 Views
 -----
 
-``make views`` builds the views of both levels from their final routed
-databases into ``build/rgm_carrier/handoff/`` and
+We build the views of both levels from their final routed databases with
+``make views``, into ``build/rgm_carrier/handoff/`` and
 ``build/llobregat_rgm/handoff/``, and ``make check-views`` holds them to the
 databases and netlists that they came from. The hand-off views README in the
 flow tells how each view is made and checked. The SoC needs only the top's
