@@ -486,14 +486,14 @@ The timing views are estimates in these respects:
   only.
 - The top's model is built on the partitions' models, not on their
   netlists, so its paths through a partition are that model's arcs.
-- The timing models leave out exceptions given with ``-through`` or
-  ``-to``, such as the top's setup cut at the partitions' ``scan_in`` pins,
-  so their arcs at those pins can be tighter than the block's own timing.
+- The top's timing model leaves out exceptions given with ``-through`` or
+  ``-to``, such as its setup cut at the partitions' ``scan_in`` pins, so its
+  arcs there can be tighter than the block's own timing.
 - The partition's fast model was written in a session that read two
   releases of one fast-corner cell library, and took the later release's
   delays for 56 RVT cells. The top's views read the named earlier release.
-- No model has shift-mode arcs, and none has an arc to ``scan_out``, which
-  is held at 0 in the functional mode (open items
+- Every model is written in the functional mode, and none has an arc to
+  ``scan_out``, which is held at 0 in that mode (open items
   ``llobregat_rgm:constrained:endpoints/func`` and ``/shift``).
 - The partition's SPEF and models were extracted from a layout with router
   faults over its western bank pair (open item ``rgm_carrier:routing``).

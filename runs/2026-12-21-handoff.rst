@@ -112,8 +112,8 @@ Not checked
   releases of the RVT fast-corner cell library named SIMPLE, and took the
   later release's delays for 56 cells. The hand-off sessions name the
   earlier release, as the Makefile's library lists do.
-- The views carry no shift-mode arcs. The top's timing model leaves out the
-  exceptions given with ``-through`` or ``-to``.
+- Every timing model is written in the functional mode. The top's model
+  leaves out the exceptions given with ``-through`` or ``-to``.
 - The GDS files are copies of the final GDS and were not checked again here.
   Sign-off's DRC and LVS of the same GDS are in the whole sign-off run
   record.
