@@ -118,6 +118,15 @@ reached does not give.
      - \-
      - \-
      - \-
+   * - `2026-12-21-handoff.rst`_
+     - both
+     - Hand-off views
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 .. _2026-12-21-sizing.rst: 2026-12-21-sizing.rst
 .. _2026-12-21-top-placement.rst: 2026-12-21-top-placement.rst
@@ -127,3 +136,4 @@ reached does not give.
 .. _2026-12-21-carrier-streets.rst: 2026-12-21-carrier-streets.rst
 .. _2026-12-21-top-second-route.rst: 2026-12-21-top-second-route.rst
 .. _2026-12-21-flat-timing.rst: 2026-12-21-flat-timing.rst
+.. _2026-12-21-handoff.rst: 2026-12-21-handoff.rst
