@@ -489,9 +489,6 @@ The timing views are estimates in these respects:
 - The top's timing model leaves out exceptions given with ``-through`` or
   ``-to``, such as its setup cut at the partitions' ``scan_in`` pins, so its
   arcs there can be tighter than the block's own timing.
-- The partition's fast model was written in a session that read two
-  releases of one fast-corner cell library, and took the later release's
-  delays for 56 RVT cells. The top's views read the named earlier release.
 - Every model is written in the functional mode, and none has an arc to
   ``scan_out``, which is held at 0 in that mode (open items
   ``llobregat_rgm:constrained:endpoints/func`` and ``/shift``).

@@ -108,10 +108,11 @@ Not checked
 -----------
 
 - The partition's LEF and Liberty are copies of its own views, written by
-  the partition flow. Its fast view was written in a session that read two
-  releases of the RVT fast-corner cell library named SIMPLE, and took the
-  later release's delays for 56 cells. The hand-off sessions name the
-  earlier release, as the Makefile's library lists do.
+  the partition flow. That flow's sessions matched the fast RVT SIMPLE
+  library by a file pattern, which found two files of the platform. The two
+  files are byte for byte the same (both hold the library dated 2025-04-04),
+  so the delays were not affected; the flow now names each file, as the
+  Makefile's library lists and the hand-off sessions do.
 - Every timing model is written in the functional mode. The top's model
   leaves out the exceptions given with ``-through`` or ``-to``.
 - The GDS files are copies of the final GDS and were not checked again here.

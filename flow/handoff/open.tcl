@@ -19,8 +19,8 @@ set vt_list {LVT RVT SLVT}
 set sram_masters {fakeregfile_128x64 fakeram_256x128}
 
 # LIBRARIES
-# LVT first, since it sets the units. The releases are named, because the platform holds a second,
-# later release of some fast-corner files. The SRAMs have a typical view only, read at every
+# LVT first, since it sets the units. Each file is named, since a pattern finds two equal copies
+# of the fast RVT SIMPLE library. The SRAMs have a typical view only, read at every
 # corner, and the top reads the partition's view of the same corner.
 set cell_releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
 

@@ -8,15 +8,19 @@ proc read_lefs {} {
     read_lef $::carrier_lef
 }
 
+# Each file is named, as in synthesis. A pattern finds two equal copies of the fast RVT SIMPLE
+# library and reads it twice.
+set cell_releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
+
 proc read_libraries {{corner {}}} {
     set lib_dir $::platform_dir/lib/NLDM
     set tag [expr {$corner eq "fast" ? "FF" : "SS"}]
     set scene [expr {$corner eq {} ? {} : [list -corner $corner]}]
     foreach vt $::vt_list {
-        foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty {*}$scene [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]
+        dict for {group release} $::cell_releases {
+            read_liberty {*}$scene $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release.lib.gz
         }
-        read_liberty {*}$scene [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
     read_liberty {*}$scene [expr {$corner eq "fast" ? $::carrier_lib_fast : $::carrier_lib_slow}]
 }

@@ -10,16 +10,20 @@ proc read_lefs {} {
     }
 }
 
-# With several corners in the session, each corner's libraries are read under its own name.
+# With several corners in the session, each corner's libraries are read under its own name. Each
+# file is named, as in synthesis. A pattern finds two equal copies of the fast RVT SIMPLE library
+# and reads it twice.
+set cell_releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
+
 proc read_libraries {corner {named 0}} {
     set tag [dict get $::corners $corner]
     set option [expr {$named ? [list -corner $corner] : {}}]
     set lib_dir $::platform_dir/lib/NLDM
     foreach vt $::vt_list {
-        foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty {*}$option [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]
+        dict for {group release} $::cell_releases {
+            read_liberty {*}$option $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release.lib.gz
         }
-        read_liberty {*}$option [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
+        read_liberty {*}$option $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
     foreach macro $::macro_masters {
         read_liberty {*}$option $lib_dir/$macro.lib
