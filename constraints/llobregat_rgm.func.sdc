@@ -57,6 +57,15 @@ budget_outputs $core 340 [delete_from_list [get_ports scan_out*] [get_ports {sca
 # that input reaches only the scan flops' SI pins, which scan_en at 0 never selects in this mode,
 # so the arc is false here. Hold stays checked.
 set_false_path -setup -to [get_pins {u_carrier*/scan_in[*]}]
+# Synthesis reads the partitions as black boxes, so the next exception applies only where their
+# timing views are read.
+if {[llength [get_lib_cells -quiet */rgm_carrier]]} {
+    # The partitions' chains leave through scan-out gates that scan_mode at 0 holds low in this
+    # mode. Their timing views carry the shift-mode arc from clk to scan_out and cannot show the
+    # gate, so setup through those pins is false here. Hold stays checked, and the testbench
+    # asserts that scan_out stays 0 in functional mode.
+    set_false_path -setup -through [get_pins {u_carrier*/scan_out[*]}]
+}
 
 # pclk: APB
 set apb [at_mean_arrival pclk]

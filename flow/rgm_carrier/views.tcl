@@ -15,6 +15,12 @@ open_stage $source $corner
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
+
+# TEST CONTROLS
+# Sign-off takes one view a corner for both modes, so the view keeps the arcs of both. The
+# functional case analysis is lifted, which would hold the scan-out gates low and leave scan_out
+# without a clock arc, and the top's own case analysis selects the mode.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 file mkdir $view_dir
 
 if {[design_is_routed]} {
