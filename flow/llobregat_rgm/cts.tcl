@@ -25,7 +25,26 @@ estimate_parasitics -placement
 report_stage tree
 
 # REPAIR
-repair_design
+# As at placement, the design-rule repair sees the test controls without their case.
+unset_case_analysis [get_ports $test_controls]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports $test_controls]
+
+# CONSTANT CELLS
+# Cells whose output the functional case holds constant lie on no timed path, so later timing
+# repair would shrink them or take them out, and their slew would grow again. They are held as
+# they stand now.
+set held 0
+foreach cell [get_cells *] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+            set_dont_touch $cell
+            incr held
+            break
+        }
+    }
+}
+puts "constant cells: $held held"
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
@@ -36,6 +55,8 @@ check_placement
 # REPORTS
 estimate_parasitics -placement
 report_design_area
+report_port_buffers
+report_design_limits
 report_stage 6_cts
 
 save_stage 6_cts

@@ -1,14 +1,118 @@
 source [file join [file dirname [info script]] open.tcl]
 
 open_stage 5_1_gplace
+estimate_parasitics -placement
+
+proc output_net {cell} {
+    return [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
+
+# Loads reached through buffers, and those buffers.
+proc tree_of {net} {
+    set loads {}
+    set buffers {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[is_buffer $cell]} {
+            lassign [tree_of [output_net $cell]] below inside
+            lappend loads {*}$below
+            lappend buffers $cell {*}$inside
+        } else {
+            lappend loads $pin
+        }
+    }
+    return [list $loads $buffers]
+}
+
+proc pin_place {pin} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box [$inst getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Halves a list of {pin x y} across the longer side of its box until each part is small enough.
+proc split_loads {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_loads [lrange $sorted $half end] $limit]]
+}
+
+# Buffers the loads of a net in groups of neighbours, one buffer at the centre of each group, and
+# the buffers in turn, level by level, until the driver has few enough loads.
+proc plan_tree {net name} {
+    set level 0
+    while {1} {
+        set loads [lmap pin [get_pins -of_objects $net -filter "direction == input"] \
+            {list $pin {*}[pin_place $pin]}]
+        if {[llength $loads] <= $::control_fanout} {
+            return $level
+        }
+        incr level
+        foreach group [split_loads $loads $::control_fanout] {
+            set x 0.0
+            set y 0.0
+            foreach load $group {
+                set x [expr {$x + [lindex $load 1] / [llength $group]}]
+                set y [expr {$y + [lindex $load 2] / [llength $group]}]
+            }
+            insert_buffer -buffer_cell $::control_buffer -load_pins [lmap load $group {lindex $load 0}] \
+                -location [list $x $y] -buffer_name ${name}_tree$level -net_name ${name}_tree$level
+        }
+    }
+}
+
+# TEST CONTROL BUFFERS
+# The buffers that synthesis and placement put on the test controls are taken out. Their trees
+# are planned again once the ports have their own buffers.
+foreach control $test_controls {
+    lassign [tree_of [get_nets -of_objects [get_ports $control]]] loads buffers
+    puts "control tree: $control has [llength $loads] loads behind [llength $buffers] buffers"
+    if {[llength $buffers]} {
+        remove_buffers $buffers
+    }
+}
+
+# PORT BUFFERS
+# buffer_ports leaves out the ports that the functional constraints hold constant (the test
+# controls and the chain outputs of the top's own scan-out gates), so these get theirs one by one.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach port [unbuffered_ports] {
+    set name [get_full_name $port]
+    regsub -all {\W+} $name _ base
+    insert_buffer -buffer_cell $port_buffer -net [get_full_name [get_nets -of_objects $port]] \
+        -buffer_name ${base}_port -net_name ${base}_port
+}
+report_port_buffers
+
+# Timing repair takes out buffers that it finds of no use, these too, so they are held.
+set clock_ports [concat {*}[lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]]
+foreach port [get_ports -filter "direction == input || direction == output"] {
+    if {[get_full_name $port] ni $clock_ports} {
+        set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port]]]
+    }
+}
+
+# CONTROL TREES
+foreach control $test_controls {
+    set port_buffer_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports $control]]]]
+    set levels [plan_tree [output_net $port_buffer_cell] $control]
+    puts "control tree: $control planned in $levels levels"
+}
 
 # DESIGN RULES
-# scan_en is held at 0 by case analysis in functional mode, and repair leaves a constant net as
-# it is. The case is lifted for the repair, so that the enable of every scan flop gets its tree.
-estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+# The case on the test controls is lifted for the repair, so that their nets are seen with their
+# real slew.
+unset_case_analysis [get_ports $test_controls]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports $test_controls]
 
 # SETUP
 repair_timing -setup
@@ -20,6 +124,8 @@ check_placement
 # REPORTS
 estimate_parasitics -placement
 report_design_area
+report_port_buffers
+report_design_limits
 report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 20 -format end

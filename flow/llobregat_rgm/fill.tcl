@@ -19,4 +19,6 @@ write_verilog $build_dir/final.v
 # REPORTS
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_design_area
+report_port_buffers
+report_design_limits
 report_stage final

@@ -86,6 +86,40 @@ proc report_stage {stage} {
     }
 }
 
+proc is_buffer {cell} {
+    return [get_property [get_lib_cells -of_objects $cell] is_buffer]
+}
+
+# Ports whose net meets anything but one buffer.
+proc unbuffered_ports {} {
+    set clock_ports [lsort -unique [concat {*}[lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]]]
+    set found {}
+    foreach port [get_ports -filter "direction == input || direction == output"] {
+        if {[get_full_name $port] in $clock_ports} {
+            continue
+        }
+        set cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]
+        if {[llength $cells] != 1 || ![is_buffer $cells]} {
+            lappend found $port
+        }
+    }
+    return $found
+}
+
+proc report_port_buffers {} {
+    set unbuffered [lmap port [unbuffered_ports] {get_full_name $port}]
+    puts "port buffers: [llength $unbuffered] ports meet logic with no buffer $unbuffered"
+}
+
+# Slew and load limits with the case on the test controls lifted, since the timer gives a
+# constant net no slew.
+proc report_design_limits {} {
+    unset_case_analysis [get_ports $::test_controls]
+    report_check_types -max_slew -max_capacitance -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+    set_case_analysis 0 [get_ports $::test_controls]
+}
+
 proc um {dbu} {
     return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }

@@ -133,6 +133,20 @@ set place_density 0.60
 set carrier_clock_insertion 297.6 ;# ps, inside the partition from its clk pin to its registers
 set wns_goal -34.0               ;# ps, 5% of the period
 
+# Every port meets a buffer of its own, next to its pin.
+set port_buffer BUFx4_ASAP7_75t_L
+
+# The functional constraints hold the test controls constant, and the timer gives a constant net
+# no slew, so its repair would leave them as they are. Each control net gets a tree planned from
+# the places of its loads instead, and repair lifts the case on them.
+set test_controls {scan_en scan_mode}
+set control_buffer BUFx6f_ASAP7_75t_L
+set control_fanout 16            ;# loads of one tree buffer, at most
+
+# Repair keeps a fifth of every slew limit in hand for the wires of the routed design, which
+# sign-off extracts apart from the flow.
+set slew_margin 20               ;# percent
+
 # CLOCK TREE
 # LVT buffers only, as the flops.
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
