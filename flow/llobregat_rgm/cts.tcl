@@ -25,8 +25,10 @@ estimate_parasitics -placement
 report_stage tree
 
 # REPAIR
-# As at placement, the design-rule repair sees the test controls without their case.
+# As at placement, the design-rule repair sees the test controls without their case, on wires
+# estimated again.
 unset_case_analysis [get_ports $test_controls]
+estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports $test_controls]
 
@@ -56,7 +58,7 @@ check_placement
 estimate_parasitics -placement
 report_design_area
 report_port_buffers
-report_design_limits
+report_design_limits -placement
 report_stage 6_cts
 
 save_stage 6_cts

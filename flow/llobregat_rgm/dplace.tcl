@@ -49,11 +49,12 @@ proc split_loads {loads limit} {
 # the buffers in turn, level by level, until the driver has few enough loads.
 proc plan_tree {net name} {
     set level 0
+    set buffers {}
     while {1} {
         set loads [lmap pin [get_pins -of_objects $net -filter "direction == input"] \
             {list $pin {*}[pin_place $pin]}]
         if {[llength $loads] <= $::control_fanout} {
-            return $level
+            return $buffers
         }
         incr level
         foreach group [split_loads $loads $::control_fanout] {
@@ -63,8 +64,9 @@ proc plan_tree {net name} {
                 set x [expr {$x + [lindex $load 1] / [llength $group]}]
                 set y [expr {$y + [lindex $load 2] / [llength $group]}]
             }
-            insert_buffer -buffer_cell $::control_buffer -load_pins [lmap load $group {lindex $load 0}] \
-                -location [list $x $y] -buffer_name ${name}_tree$level -net_name ${name}_tree$level
+            lappend buffers [insert_buffer -buffer_cell $::control_buffer \
+                -load_pins [lmap load $group {lindex $load 0}] -location [list $x $y] \
+                -buffer_name ${name}_tree$level -net_name ${name}_tree$level]
         }
     }
 }
@@ -95,22 +97,28 @@ report_port_buffers
 # Timing repair takes out buffers that it finds of no use, these too, so they are held.
 set clock_ports [concat {*}[lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]]
 foreach port [get_ports -filter "direction == input || direction == output"] {
-    if {[get_full_name $port] ni $clock_ports} {
-        set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port]]]
+    set cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $port]]]
+    if {[get_full_name $port] ni $clock_ports && [llength $cells]} {
+        set_dont_touch $cells
     }
 }
 
 # CONTROL TREES
+# The buffers are held, since timing repair would take out what it finds on a constant net.
 foreach control $test_controls {
     set port_buffer_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports $control]]]]
-    set levels [plan_tree [output_net $port_buffer_cell] $control]
-    puts "control tree: $control planned in $levels levels"
+    set buffers [plan_tree [output_net $port_buffer_cell] $control]
+    if {[llength $buffers]} {
+        set_dont_touch $buffers
+    }
+    puts "control tree: [llength $buffers] buffers planned on $control"
 }
 
 # DESIGN RULES
-# The case on the test controls is lifted for the repair, so that their nets are seen with their
-# real slew.
+# The case on the test controls is lifted for the repair, and the wires are estimated again,
+# because the estimate leaves out the nets that the case holds constant.
 unset_case_analysis [get_ports $test_controls]
+estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports $test_controls]
 
@@ -125,7 +133,7 @@ check_placement
 estimate_parasitics -placement
 report_design_area
 report_port_buffers
-report_design_limits
+report_design_limits -placement
 report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 20 -format end

@@ -90,7 +90,7 @@ proc is_buffer {cell} {
     return [get_property [get_lib_cells -of_objects $cell] is_buffer]
 }
 
-# Ports whose net meets anything but one buffer.
+# Ports whose net meets anything but one buffer. An unread input meets nothing and needs none.
 proc unbuffered_ports {} {
     set clock_ports [lsort -unique [concat {*}[lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]]]
     set found {}
@@ -99,7 +99,7 @@ proc unbuffered_ports {} {
             continue
         }
         set cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]
-        if {[llength $cells] != 1 || ![is_buffer $cells]} {
+        if {[llength $cells] > 1 || ([llength $cells] == 1 && ![is_buffer $cells])} {
             lappend found $port
         }
     }
@@ -112,9 +112,13 @@ proc report_port_buffers {} {
 }
 
 # Slew and load limits with the case on the test controls lifted, since the timer gives a
-# constant net no slew.
-proc report_design_limits {} {
+# constant net no slew. The placement estimate leaves such nets without wires too, so it is made
+# again where one is given.
+proc report_design_limits {{estimate {}}} {
     unset_case_analysis [get_ports $::test_controls]
+    if {$estimate ne {}} {
+        estimate_parasitics $estimate
+    }
     report_check_types -max_slew -max_capacitance -digits 1
     report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
     set_case_analysis 0 [get_ports $::test_controls]
