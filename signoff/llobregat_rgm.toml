@@ -67,12 +67,6 @@ scheme = "qualified"
 from = ["u_config_core.rx_*"]
 reason = "core copy and status held by the core while the acknowledge is high, taken by the APB side after the acknowledge synchroniser"
 
-[[crossing]]
-scheme = "other"
-from = ["u_carrier*.scan_out"]
-to = ["scan_out"]
-reason = "the partitions' chain outputs pass straight to the top's scan outputs, and the partition's views give those pins no clock until its chains are stitched"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
