@@ -109,6 +109,15 @@ reached does not give.
      - 4,258 (derated capacity)
      - 0
      - 125,382 (cells and partitions)
+   * - `2026-12-21-top-ports.rst`_
+     - ``llobregat_rgm``
+     - Fill and GDS
+     - +4.6 (clk)
+     - 0
+     - +7.6 (fast)
+     - 3,181 (derated capacity)
+     - 0
+     - 125,389 (cells and partitions)
 
 .. _2026-12-21-sizing.rst: 2026-12-21-sizing.rst
 .. _2026-12-21-top-placement.rst: 2026-12-21-top-placement.rst
@@ -117,3 +126,4 @@ reached does not give.
 .. _2026-12-21-carrier-route.rst: 2026-12-21-carrier-route.rst
 .. _2026-12-21-carrier-streets.rst: 2026-12-21-carrier-streets.rst
 .. _2026-12-21-top-second-route.rst: 2026-12-21-top-second-route.rst
+.. _2026-12-21-top-ports.rst: 2026-12-21-top-ports.rst
