@@ -32,10 +32,14 @@ output delay. The driver at each input is a ``BUFx4_ASAP7_75t_L`` and the
 load at each output 10 fF, and both are left out when the timing views are
 written, because a timing model counts the driving cell into every arc.
 
-In functional mode ``scan_en`` and ``scan_mode`` are held at 0. The views
-keep the setup arc of ``scan_in``, which only shift mode uses. The top's
-functional constraints therefore set a setup false path to the partitions'
-``scan_in`` pins, with its reason in the constraints. Hold stays timed.
+Sign-off takes one view a corner for both modes, so the views are written
+with ``scan_en`` and ``scan_mode`` free, and the top's case analysis selects
+the mode. In functional mode both are held at 0. The views still keep the
+setup arc of ``scan_in`` and the arc from ``clk`` to ``scan_out``, which only
+shift mode uses, since a view cannot show that the scan-out gates hold
+``scan_out`` low. The top's functional constraints therefore cut setup to the
+partitions' ``scan_in`` pins and through their ``scan_out`` pins, with the
+reasons in the constraints. Hold stays timed.
 
 Clock insertion delay
 ---------------------

@@ -429,6 +429,11 @@ one clock domain. Each partition has 8 chains, and the top adds three for
 ``clk`` and one for ``pclk``, 36 in all. The RTL declares the scan ports and
 ties their outputs low.
 
+At the top, ``scan_en`` reaches about 3,500 scan flops and the four
+partitions. Both modes hold it constant, so timing repair never buffers it,
+and its tree is planned in the layout from the places of its loads, 16 loads
+a buffer. Every top port also has a buffer of its own next to its pin.
+
 Floorplan
 ---------
 
