@@ -127,6 +127,15 @@ reached does not give.
      - \-
      - \-
      - \-
+   * - `2026-12-21-top-ports.rst`_
+     - ``llobregat_rgm``
+     - Fill and GDS
+     - +4.6 (clk)
+     - 0
+     - +7.6 (fast)
+     - 3,181 (derated capacity)
+     - 0
+     - 125,389 (cells and partitions)
 
 .. _2026-12-21-sizing.rst: 2026-12-21-sizing.rst
 .. _2026-12-21-top-placement.rst: 2026-12-21-top-placement.rst
@@ -137,3 +146,4 @@ reached does not give.
 .. _2026-12-21-top-second-route.rst: 2026-12-21-top-second-route.rst
 .. _2026-12-21-flat-timing.rst: 2026-12-21-flat-timing.rst
 .. _2026-12-21-handoff.rst: 2026-12-21-handoff.rst
+.. _2026-12-21-top-ports.rst: 2026-12-21-top-ports.rst
