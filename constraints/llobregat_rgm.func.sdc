@@ -62,8 +62,9 @@ set_false_path -setup -to [get_pins {u_carrier*/scan_in[*]}]
 if {[llength [get_lib_cells -quiet */rgm_carrier]]} {
     # The partitions' chains leave through scan-out gates that scan_mode at 0 holds low in this
     # mode. Their timing views carry the shift-mode arc from clk to scan_out and cannot show the
-    # gate, so setup through those pins is false here. Hold stays checked, and the testbench
-    # asserts that scan_out stays 0 in functional mode.
+    # gate, so setup through those pins is false here. Hold stays checked. The scan shift check
+    # shows every scan_out at 0 in functional mode on the final netlists, and the testbench
+    # asserts it at the top's ports.
     set_false_path -setup -through [get_pins {u_carrier*/scan_out[*]}]
 }
 

@@ -102,16 +102,19 @@ bus-plan:
 	@sed -n '/^bus  /,$$p' $(CHECK_DIR)/bus_plan.log
 
 # SCAN SHIFT
-# Every chain of the final netlists shifts a pattern in scan mode. SCAN_FAULT puts one fault into
-# a copy of the netlist that holds the level's own chains, to see the check fail: 'cut CHAIN
-# POSITION' leaves that flop's scan input open, 'swap CHAIN POSITION POSITION' exchanges the scan
-# inputs of two flops.
+# Every chain of the final netlists shifts a pattern in scan mode, and every scan_out then stays 0
+# in the functional mode. SCAN_FAULT puts one fault into a copy of the netlist that holds the
+# level's own chains, to see the check fail: 'cut CHAIN POSITION' leaves that flop's scan input
+# open, 'swap CHAIN POSITION POSITION' exchanges the scan inputs of two flops.
+# SCAN_PLUSARGS=+keep_scan_mode leaves scan_mode at 1 in the functional part, which must fail.
 SCAN_CARRIER_NETLIST ?= build/rgm_carrier/final.v
 SCAN_CARRIER_CHAINS ?= build/rgm_carrier/reports/scan_chains.txt
 SCAN_TOP_NETLIST ?= build/llobregat_rgm/final.v
 SCAN_TOP_CHAINS ?= build/llobregat_rgm/5_1_gplace.chains
 SCAN_FAULT ?=
+SCAN_PLUSARGS ?=
 run_scan_check = PYTHON=$(PYTHON) SIMULATE=$(run_simulation) THREADS=$(CHECK_THREADS) CHECK_DIR=$(CHECK_DIR) \
+	PLUSARGS="$(SCAN_PLUSARGS)" \
 	MODELS="$(SIM_MODELS) $(CELL_MODELS)" FAULT="$(SCAN_FAULT)" \
 	CARRIER_NETLIST=$(SCAN_CARRIER_NETLIST) CARRIER_CHAINS=$(SCAN_CARRIER_CHAINS) \
 	TOP_NETLIST=$(SCAN_TOP_NETLIST) TOP_CHAINS=$(SCAN_TOP_CHAINS) tests/scan_shift/run.sh

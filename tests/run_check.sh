@@ -1,5 +1,6 @@
 #!/bin/bash
-# Arguments: BENCH FILE_LIST LOG. The simulator hook comes from the Makefile as SIMULATE.
+# Arguments: BENCH FILE_LIST LOG. The simulator hook comes from the Makefile as SIMULATE, and
+# PLUSARGS, when set, goes to the run.
 set -uo pipefail
 
 bench=$1
@@ -23,7 +24,7 @@ done
 mkdir -p "$(dirname "$log")"
 run_list=${log%.log}.f
 { cat "$file_list"; echo "$bench"; } > "$run_list"
-$SIMULATE "$top" "$run_list" "$log"
+$SIMULATE "$top" "$run_list" "$log" ${PLUSARGS:-}
 status=$?
 
 # Only a zero exit with the bench's own PASS line passes.

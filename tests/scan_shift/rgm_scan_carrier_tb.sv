@@ -8,11 +8,13 @@ module rgm_scan_carrier_tb;
 
   logic              clk;
   logic              pclk;
+  logic              scan_en;
+  logic              scan_mode;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
 
   // DUT
-  // Shift mode: scan_en and scan_mode at 1, the reset held inactive, every other input at 0.
+  // Shift mode, then the functional mode: the reset held inactive, every other input at 0.
   rgm_carrier dut (
     .clk               (clk),
     .rst_n             (1'b1),
@@ -48,8 +50,8 @@ module rgm_scan_carrier_tb;
     .sts_drop_count    (),
     .sts_symbol_count  (),
     .sts_table_open    (),
-    .scan_en           (1'b1),
-    .scan_mode         (1'b1),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
     .scan_in           (scan_in),
     .scan_out          (scan_out)
   );
@@ -58,10 +60,12 @@ module rgm_scan_carrier_tb;
   rgm_scan_shift #(
     .NAME("scan_carrier")
   ) u_shift (
-    .clk     (clk),
-    .pclk    (pclk),
-    .scan_in (scan_in),
-    .scan_out(scan_out)
+    .clk      (clk),
+    .pclk     (pclk),
+    .scan_en  (scan_en),
+    .scan_mode(scan_mode),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
   );
 
 endmodule

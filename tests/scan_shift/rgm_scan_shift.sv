@@ -6,6 +6,8 @@ module rgm_scan_shift
 ) (
   output logic              clk,
   output logic              pclk,
+  output logic              scan_en,
+  output logic              scan_mode,
   output logic [CHAINS-1:0] scan_in,
   input  logic [CHAINS-1:0] scan_out
 );
@@ -17,7 +19,8 @@ module rgm_scan_shift
   localparam int WINDOW = 256;              // pattern bits checked past the longest chain
   localparam int SEARCH_BITS = 128;         // bits that place a misplaced pattern
   localparam int SHIFTS = LONGEST + WINDOW;
-  localparam int RUN_LIMIT = SHIFTS + 16;   // clk cycles
+  localparam int FUNCTIONAL = 64;           // clk cycles in functional mode after the shift
+  localparam int RUN_LIMIT = SHIFTS + FUNCTIONAL + 16;
 
   // CLOCKS
   // Both clocks shift at 100 MHz. pclk lags by a fraction of a period, so that a chain driven
@@ -31,6 +34,16 @@ module rgm_scan_shift
     pclk = 1'b0;
     #2.3;
     forever #5.0 pclk = ~pclk;
+  end
+
+  // MODE
+  // Shift first. The functional mode follows with the chains full of the pattern, and every
+  // scan_out must then stay 0, since the top's functional constraints cut setup through the
+  // partitions' scan_out pins on that ground. +keep_scan_mode leaves scan_mode at 1 there, to see
+  // that part fail.
+  initial begin
+    scan_en = 1'b1;
+    scan_mode = 1'b1;
   end
 
   // PATTERN
@@ -148,11 +161,36 @@ module rgm_scan_shift
       end
     end
 
+    // Functional mode: capture runs from the shifted state, and no chain may show it.
+    @(posedge clk);
+    #1.0;
+    scan_en = 1'b0;
+    scan_mode = $test$plusargs("keep_scan_mode") ? 1'b1 : 1'b0;
+    begin
+      int nonzero;
+      nonzero = 0;
+      repeat (FUNCTIONAL) begin
+        @(negedge clk);
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          if (scan_out[chain] !== 1'b0) begin
+            if (nonzero == 0) begin
+              $display("%s: FAIL scan_out[%0d] is %b in functional mode at %0t", NAME, chain, scan_out[chain], $time);
+            end
+            nonzero++;
+          end
+        end
+      end
+      if (nonzero > 0) begin
+        failed++;
+        $display("%s: FAIL, scan_out left 0 %0d times in %0d functional cycles", NAME, nonzero, FUNCTIONAL);
+      end
+    end
+
     if (failed > 0) begin
-      $error("%s: FAIL, %0d of %0d chains", NAME, failed, CHAINS);
+      $error("%s: FAIL, %0d of %0d chains or the functional mode", NAME, failed, CHAINS);
     end else begin
-      $display("%s: PASS, %0d chains of %0d to %0d flops, each showed its pattern after exactly its length, %0d or more bits a chain, none unknown",
-               NAME, CHAINS, shortest, LONGEST, fewest);
+      $display("%s: PASS, %0d chains of %0d to %0d flops, each showed its pattern after exactly its length, %0d or more bits a chain, none unknown; every scan_out held 0 for %0d functional cycles",
+               NAME, CHAINS, shortest, LONGEST, fewest, FUNCTIONAL);
     end
     $finish;
   end

@@ -8,11 +8,13 @@ module rgm_scan_top_tb;
 
   logic              clk;
   logic              pclk;
+  logic              scan_en;
+  logic              scan_mode;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
 
   // DUT
-  // Shift mode: scan_en and scan_mode at 1, both resets held inactive, every other input at 0.
+  // Shift mode, then the functional mode: both resets held inactive, every other input at 0.
   llobregat_rgm dut (
     .clk              (clk),
     .rst_n            (1'b1),
@@ -66,8 +68,8 @@ module rgm_scan_top_tb;
     .bp_bundle        (),
     .bp_symbol_start  (),
     .bp_symbol_number (),
-    .scan_en          (1'b1),
-    .scan_mode        (1'b1),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
     .scan_in          (scan_in),
     .scan_out         (scan_out)
   );
@@ -76,10 +78,12 @@ module rgm_scan_top_tb;
   rgm_scan_shift #(
     .NAME("scan_top")
   ) u_shift (
-    .clk     (clk),
-    .pclk    (pclk),
-    .scan_in (scan_in),
-    .scan_out(scan_out)
+    .clk      (clk),
+    .pclk     (pclk),
+    .scan_en  (scan_en),
+    .scan_mode(scan_mode),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
   );
 
 endmodule
