@@ -636,12 +636,32 @@ add, we give 1% to the partition, fed at its M6 pins, and 2% to the top.
 - The macros alone draw 16 x 1.6 + 2 x 2.4 = 30.4 mW per partition (the
   specification's estimates), about 1.1 W/mm2 over the outline before any
   cell power. The corner-turn registers are not gated and add to this.
-- The kit's M9 is thin, and one feed point per bump drops too much at this
-  density. The top is therefore fed along its M9 strap segments under the
-  bump pads, with each rail's pads at a pitch derived from the measured power
-  density (about 45 um at 3 W/mm2, estimate).
+- Measured at the typical corner (whole sign-off run record), a partition
+  draws 235.7 mW, or 8.5 W/mm2 over its outline. With the top's own 18 mW
+  the die draws 961 mW, which is 1.37 A per rail at 0.7 V.
+- Each rail's bumps stand on a 45 um square grid, the two rails offset by
+  half a pitch in both directions: 70 VDD and 63 VSS bumps, about 22 mA per
+  VSS bump. The top is fed along its M9 straps under each 16 um pad, since
+  one feed point per bump drops too much on the kit's thin M9.
+- The kit's M8 and M9 have 0.4 ohm per square, and a strap may be at most
+  2 um wide, so the current is spread over many straps. Between two pads
+  of a column, 29 um apart, a strap carries about 0.48 mA/um, and drops
+  ``i r L^2 / 8`` at the middle. One 1.6 um strap (0.25 ohm/um) would drop
+  12.8 mV there, 1.8% of the supply and nearly the whole top share. M9
+  therefore holds 1.8 um straps of both rails, interleaved at 45/7 =
+  6.43 um per rail, so that three straps of a rail lie under each of its
+  pads (0.074 ohm/um together, 3.8 mV). Each rail covers 28% of M9.
+- M8 carries the current across between the M9 straps and the M7 straps.
+  It holds 1.8 um straps of both rails at 6.0 um per rail, 30% of the layer
+  each, for 1.3 ohm per square. Both layers keep 1.2 to 1.4 um between
+  straps, above the 1 um that a wide strap needs.
 - M8 runs parallel to the partitions' M6, so M7 straps over the partitions
-  carry the current down to their M6 pins.
+  (0.544 um every 5.4 um per rail) carry the current down to their M6 pins.
+  M7 is also a signal layer, and its straps stay as they are.
+- The port pins on M5 leave the M5 straps no room to reach the rail along
+  the die edge, so over the port spans that rail is fed from its ends
+  only. The edge rows under the south and north ports therefore hold no
+  cells, except the tap cells.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~

@@ -87,14 +87,12 @@ foreach {kind pattern bus} $station_order {
 }
 
 # GRID ESTIMATE
-# Cells take their power at the default activity, and each partition the assumed density over
-# its outline until its own figure is measured. The platform gives M8 and M9 no resistance.
+# Cells take their power at the default activity, and each partition its own sign-off figure.
+# The platform gives M8 and M9 no resistance.
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 foreach {name place orientation} $carrier_places {
-    set box [[[ord::get_db_block] findInst $name] getBBox]
-    set area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / 1e12}]
-    set_pdnsim_inst_power -inst $name -power [expr {$carrier_power_density * $area}]
+    set_pdnsim_inst_power -inst $name -power $carrier_power
 }
 foreach net {VDD VSS} {
     analyze_power_grid -net $net -vsrc $build_dir/3_pdn.$net.sources \

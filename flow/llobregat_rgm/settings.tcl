@@ -90,7 +90,7 @@ set pin_pitch_tracks 3
 
 # POWER GRID
 # Each rail's bumps stand on a square grid of this pitch, the two rails offset by half a pitch in
-# both directions, and every M9 strap runs under one column of bumps.
+# both directions.
 set bump_pitch 45.0
 set bump_size 16.0
 set bump_source_step 2.0        ;# feed points along the M9 strap under a bump
@@ -100,13 +100,15 @@ set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0}
 set m7_strap {width 0.544 pitch 5.4}
-set m8_strap {width 1.6 pitch 11.25}
-set m9_width 1.6
+# M8 and M9 carry power alone, so their straps are as wide as the kit allows (2 um) less a margin,
+# at 1.2 and 1.4 um gaps against the 1 um that a wide strap needs.
+set m8_strap {width 1.8 pitch 6.0}
+set m9_strap {width 1.8 per_bump 7}
 set cut_pitch_m6_m7 0.08
 set cut_pitch_m8_m9 0.114
-set m8_resistance 8.4e-3
-set m9_resistance 8.9e-3
-set carrier_power_density 3.0   ;# W/mm2, assumed for the grid estimate
+set m8_resistance 10.0e-3       ;# kohm/um at 0.04 um, the kit's 0.4 ohm per square
+set m9_resistance 10.0e-3
+set carrier_power 0.2357        ;# W, the partition's own sign-off figure at the typical corner
 
 # SCAN
 # Plain flops and their scan twins, by name without the threshold suffix.
