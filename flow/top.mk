@@ -77,8 +77,22 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_FLOW)/gds.py
 	@cat $(TOP_BUILD)/logs/final_gds.log
 	@mv $@.partial $@
 
+# SIGN-OFF POWER SOURCES
+# Sign-off feeds the top at its bumps, from a committed copy of the feed points that the grid stage
+# writes, because its configuration is read before any layout exists. check-top-sources fails on
+# a stale copy, and top-sources renews it.
+TOP_SOURCES = signoff/llobregat_rgm.sources.toml
+
+top-sources: $(TOP_BUILD)/3_pdn.odb
+	cp $(TOP_BUILD)/3_pdn.sources.toml $(TOP_SOURCES)
+
+check-top-sources: $(TOP_BUILD)/3_pdn.odb
+	@cmp -s $(TOP_BUILD)/3_pdn.sources.toml $(TOP_SOURCES) || \
+		{ echo "$(TOP_SOURCES) differs from the grid stage's feed points: run make top-sources"; exit 1; }
+	@echo "$(TOP_SOURCES) matches the grid stage's feed points"
+
 .PHONY: top-floorplan top-pdn top-scan top-gplace top-dplace top-place top-cts top-grt top-drt \
-	top-fill top-route top-gds top-check top-image FORCE
+	top-fill top-route top-gds top-check top-image top-sources check-top-sources FORCE
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-scan: $(TOP_BUILD)/4_scan.odb

@@ -59,6 +59,7 @@ step top-layout make --no-print-directory NAME=llobregat_rgm top-gds top-check
 step signoff-early-llobregat_rgm signoff run signoff/llobregat_rgm.toml \
     --early build/llobregat_rgm/5_2_dplace.def
 step route-llobregat_rgm make --no-print-directory check-route-llobregat_rgm
+step sources-llobregat_rgm make --no-print-directory NAME=llobregat_rgm check-top-sources
 step check-layout make --no-print-directory check-layout
 
 # EQUIVALENCE

@@ -1,4 +1,5 @@
-include = "signoff/llobregat_rgm.limits.toml"
+# The second file holds the bump feed points of the power grid stage (make top-sources).
+include = ["signoff/llobregat_rgm.limits.toml", "signoff/llobregat_rgm.sources.toml"]
 design = "designs/llobregat_rgm.json"
 
 # A run on an earlier stage names its DEF with -D layout=build/llobregat_rgm/5_2_dplace.def.
