@@ -56,7 +56,9 @@ foreach {name place orientation} $carrier_places {
 }
 
 # GLOBAL ROUTE
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+dict for {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $build_dir/reports/7_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage routed

@@ -143,7 +143,12 @@ set cts_max_skew 20.0            ;# ps, within the 30 ps that port registers may
 set hold_margin 5.0              ;# ps
 
 # ROUTING
-set routing_adjustment 0.25
-set reserved_m6_adjustment 0.75  ;# one partition track in three is the top's, less the usual quarter
+# Capacity the global router takes off each layer. The second routed top's detailed route filled
+# every track of its fullest gcells on M3 to M7 and about 70% on M2, where pin access takes the
+# rest, so the router keeps only a twentieth back above M2. Over the partitions it filled all
+# three reserved M6 tracks of a gcell. The router rounds a gcell's capacity down, so 0.6 leaves
+# it those three where 0.67 would leave two.
+set routing_adjustments {M2 0.30 M3 0.05 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
+set reserved_m6_adjustment 0.60
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set route_iterations 64          ;# the router's own bound; no wall-clock limit, so that runs repeat
