@@ -109,6 +109,15 @@ reached does not give.
      - 4,258 (derated capacity)
      - 0
      - 125,382 (cells and partitions)
+   * - `2026-12-21-top-power-grid.rst`_
+     - ``llobregat_rgm``
+     - Fill and GDS
+     - +12.2 (clk)
+     - 0
+     - +5.1 (fast)
+     - 12 (adjusted capacity)
+     - 0
+     - 125,218 (cells and partitions)
 
 .. _2026-12-21-sizing.rst: 2026-12-21-sizing.rst
 .. _2026-12-21-top-placement.rst: 2026-12-21-top-placement.rst
@@ -117,3 +126,4 @@ reached does not give.
 .. _2026-12-21-carrier-route.rst: 2026-12-21-carrier-route.rst
 .. _2026-12-21-carrier-streets.rst: 2026-12-21-carrier-streets.rst
 .. _2026-12-21-top-second-route.rst: 2026-12-21-top-second-route.rst
+.. _2026-12-21-top-power-grid.rst: 2026-12-21-top-power-grid.rst
