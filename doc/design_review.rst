@@ -77,12 +77,13 @@ Tests are runs of the top testbench ``llobregat_rgm_tb``, named by their
      - The top's 2% IR share fails with one feed point per bump on the thin
        M9, which gives 2.5 to 5% at the planned power density.
      - Serious
-     - Each rail is fed along its M9 strap segments under the pads, at a
-       pitch derived from the measured density, with M7 straps down to the
-       partitions' M6 pins.
-     - Sign-off IR check at both levels and a script that adds the two
-       levels' drops per rail against 3%, neither run yet (placement
-       estimates only)
+     - Each rail is fed along its M9 straps under the pads, three 1.8 um
+       straps a pad, with interleaved M8 straps of both rails and M7 straps
+       down to the partitions' M6 pins (plan, Static IR drop).
+     - Sign-off IR check at both levels and ``make ir-sum``, which adds the
+       two levels' drops per rail against 3%. Both run and both over, most
+       of it from the partition abstract's full-width supply pins (top
+       power grid run record)
    * - R8
      - The partition cell ceiling (140,000) is above what sign-off fits
        here (about 110,000), and a rule that sets ``LANES`` by cell count
