@@ -168,6 +168,18 @@ and sign-off's timing, not an effect of the grid.
 The power check passed its figures. It failed only on the open item of the
 partitions' SRAM powers, under which nothing fails any more.
 
+Other checks on build B
+-----------------------
+
+- Sign-off's grid check (``--only grid,antenna --out build/signoff/top.grid``)
+  passed, 7 of 7, and its early run on the placed DEF passed placement,
+  constrained, exceptions and sdc.
+- ``make top-check`` and ``make check-layout`` passed.
+- The kit's KLayout deck, run by hand on the top cell's M7 to M9 and V7 and
+  V8 shapes alone (a copy cut from ``final.gds``), flagged only V7.M8.AUX.2,
+  on every V7 cut. That rule is broken by every via array under a wide
+  strap, and sign-off counts it as a stock block's.
+
 Open
 ----
 
@@ -176,6 +188,5 @@ Open
   in pieces. The figures with pieces come from our own solver run, not from
   sign-off.
 - The global route ends 12 tracks over the adjusted capacity.
-- DRC was not run on this grid. The M8 and M9 straps are 1.8 um wide with
-  gaps of 1.2 and 1.4 um, inside the deck's 2 um width and 1 um spacing for
-  wide metal, and the whole sign-off run will check them.
+- Sign-off's own DRC was not run on this grid. The whole sign-off run will
+  check it, partitions and lower layers included.
