@@ -26,7 +26,8 @@ partition instances::
    fail drop/VDD: 7.15 %, 50.0 mV at u_carrier1 (246.543, 316.24)
    fail drop/VSS: 7.65 %, 53.6 mV at u_carrier3 (246.543, 109.072)
 
-We found four causes.
+We found four causes in the grid and its configuration, and a fifth in the
+partition's abstract (below).
 
 - Each partition counts with the 235.7 mW of its own run, 8.5 W/mm2 over
   its outline, nearly three times the 3 W/mm2 that the grid was sized for.
@@ -40,7 +41,7 @@ We found four causes.
   every 11.25 um cover 3.6% of M9 and 14% of M8 per rail.
 - Under the south and north ports the M5 pins leave the M5 straps no room
   to reach the VSS rail along the die edge, which is then fed from the ends
-  of a 76 um span (south) or a 50 um span (north). The placement estimate's
+  of a 76 um span (south) or a 47 um span (north). The placement estimate's
   5.93% lay on this rail.
 
 The fixes are derived in the plan (Budgets, Static IR drop).
