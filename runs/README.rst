@@ -136,6 +136,15 @@ reached does not give.
      - 3,181 (derated capacity)
      - 0
      - 125,389 (cells and partitions)
+   * - `2026-12-21-top-power-grid.rst`_
+     - ``llobregat_rgm``
+     - Fill and GDS
+     - +12.2 (clk)
+     - 0
+     - +5.1 (fast)
+     - 12 (adjusted capacity)
+     - 0
+     - 125,218 (cells and partitions)
 
 .. _2026-12-21-sizing.rst: 2026-12-21-sizing.rst
 .. _2026-12-21-top-placement.rst: 2026-12-21-top-placement.rst
@@ -147,3 +156,4 @@ reached does not give.
 .. _2026-12-21-flat-timing.rst: 2026-12-21-flat-timing.rst
 .. _2026-12-21-handoff.rst: 2026-12-21-handoff.rst
 .. _2026-12-21-top-ports.rst: 2026-12-21-top-ports.rst
+.. _2026-12-21-top-power-grid.rst: 2026-12-21-top-power-grid.rst

@@ -90,7 +90,7 @@ set pin_pitch_tracks 3
 
 # POWER GRID
 # Each rail's bumps stand on a square grid of this pitch, the two rails offset by half a pitch in
-# both directions, and every M9 strap runs under one column of bumps.
+# both directions.
 set bump_pitch 45.0
 set bump_size 16.0
 set bump_source_step 2.0        ;# feed points along the M9 strap under a bump
@@ -100,13 +100,15 @@ set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0}
 set m7_strap {width 0.544 pitch 5.4}
-set m8_strap {width 1.6 pitch 11.25}
-set m9_width 1.6
+# M8 and M9 carry power alone, so their straps are as wide as the kit allows (2 um) less a margin,
+# at 1.2 and 1.4 um gaps against the 1 um that a wide strap needs.
+set m8_strap {width 1.8 pitch 6.0}
+set m9_strap {width 1.8 per_bump 7}
 set cut_pitch_m6_m7 0.08
 set cut_pitch_m8_m9 0.114
-set m8_resistance 8.4e-3
-set m9_resistance 8.9e-3
-set carrier_power_density 3.0   ;# W/mm2, assumed for the grid estimate
+set m8_resistance 10.0e-3       ;# kohm/um at 0.04 um, the kit's 0.4 ohm per square
+set m9_resistance 10.0e-3
+set carrier_power 0.2357        ;# W, the partition's own sign-off figure at the typical corner
 
 # SCAN
 # Plain flops and their scan twins, by name without the threshold suffix.
@@ -155,7 +157,12 @@ set cts_max_skew 20.0            ;# ps, within the 30 ps that port registers may
 set hold_margin 5.0              ;# ps
 
 # ROUTING
-set routing_adjustment 0.25
-set reserved_m6_adjustment 0.75  ;# one partition track in three is the top's, less the usual quarter
+# Capacity the global router takes off each layer. The second routed top's detailed route filled
+# every track of its fullest gcells on M3 to M7 and about 70% on M2, where pin access takes the
+# rest, so the router keeps only a twentieth back above M2. Over the partitions it filled all
+# three reserved M6 tracks of a gcell. The router rounds a gcell's capacity down, so 0.6 leaves
+# it those three where 0.67 would leave two.
+set routing_adjustments {M2 0.30 M3 0.05 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
+set reserved_m6_adjustment 0.60
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set route_iterations 64          ;# the router's own bound; no wall-clock limit, so that runs repeat
