@@ -66,6 +66,43 @@ if {$corner eq "slow"} {
     }
     set text [string replace $text $obs end \
         [regsub $whole [string range $text $obs end] $strips]]
+
+    # SUPPLY PINS IN PIECES
+    # Each full-width M6 strap of VDD and VSS is written as abutting pieces, about as long as the
+    # pitch at which the top's M7 straps of one rail cross it. The drop analysis at the top draws
+    # a pin shape's current at its centre, so a strap drawn whole takes the partition's current in
+    # at its middle alone. The metal is the same.
+    set supply_pin_piece 5.4
+    foreach net {VDD VSS} {
+        set start [string first "\n  PIN $net\n" $text]
+        set end [string first "\n  END $net\n" $text $start]
+        if {$start < 0 || $end < 0} {
+            error "no pin $net in $lef.partial"
+        }
+        set pin [string range $text $start $end]
+        set pieces 0
+        set split {}
+        foreach line [split $pin "\n"] {
+            if {[regexp {^(\s*)RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;$} $line \
+                    -> indent x1 y1 x2 y2] && $x2 - $x1 > 2 * $supply_pin_piece} {
+                set count [expr {int(round(($x2 - $x1) / $supply_pin_piece))}]
+                set step [expr {($x2 - $x1) / $count}]
+                for {set piece 0} {$piece < $count} {incr piece} {
+                    set low [expr {$x1 + $piece * $step}]
+                    set high [expr {$piece == $count - 1 ? $x2 : $x1 + ($piece + 1) * $step}]
+                    lappend split [format "%sRECT  %.3f %s %.3f %s ;" $indent $low $y1 $high $y2]
+                }
+                incr pieces $count
+            } else {
+                lappend split $line
+            }
+        }
+        if {$pieces == 0} {
+            error "no full-width strap of $net in $lef.partial"
+        }
+        set text [string replace $text $start $end [join $split "\n"]]
+        puts "views: $net straps in $pieces pieces"
+    }
     set file [open $lef.partial w]
     puts -nonewline $file $text
     close $file
