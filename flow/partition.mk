@@ -25,7 +25,7 @@ CARRIER_CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_
 KLAYOUT ?= klayout
 
 .PHONY: carrier-floorplan carrier-place carrier-cts carrier-route carrier-final carrier-gds \
-	carrier-views carrier-check carrier-ir carrier-image
+	carrier-views carrier-check carrier-ir carrier-image carrier-crossings
 
 # $(1) stage, $(2) script
 define carrier_stage
@@ -156,6 +156,14 @@ $(CARRIER)/reports/ir.txt: $(CARRIER)/5_2_dplace.odb $(CARRIER_FLOW)/ir.tcl $(CA
 		|| { tail -20 $(CARRIER_LOGS)/ir.log; rm -f $@; exit 1; }
 	@cat $@
 
+# M6 crossings over each bank column on the global routes, by driving and receiving unit.
+$(CARRIER)/reports/column_crossings.txt: $(CARRIER)/7_grt.odb scripts/column_crossings.tcl $(CARRIER_COMMON)
+	@mkdir -p $(CARRIER_LOGS)
+	@CROSSINGS_DB=$< CROSSINGS_REPORT=$@ $(run_layout) scripts/column_crossings.tcl \
+		> $(CARRIER_LOGS)/column_crossings.log 2>&1 \
+		|| { tail -20 $(CARRIER_LOGS)/column_crossings.log; rm -f $@; exit 1; }
+	@cat $@
+
 carrier-floorplan: $(CARRIER)/2_floorplan.odb
 carrier-place: $(CARRIER)/5_2_dplace.odb
 carrier-cts: $(CARRIER)/6_cts.odb
@@ -165,6 +173,7 @@ carrier-gds: $(CARRIER)/final.gds
 carrier-views: $(CARRIER_VIEWS)
 carrier-check: $(CARRIER)/reports/check_floorplan.txt
 carrier-ir: $(CARRIER)/reports/ir.txt
+carrier-crossings: $(CARRIER)/reports/column_crossings.txt
 
 # Drawn at 0.24 um a pixel, the coarsest at which the cells still show, then cut to 32 colours to
 # keep the file small.
