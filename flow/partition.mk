@@ -14,6 +14,7 @@ CARRIER_CORNERS = slow typical fast
 CARRIER_VIEWS = $(foreach corner,$(CARRIER_CORNERS),$(CARRIER)/views/rgm_carrier_$(corner).lib) \
 	$(CARRIER)/views/rgm_carrier.lef
 CARRIER_IMAGE = doc/images/rgm_carrier_placed.png
+CARRIER_ROUTED_IMAGE = doc/images/rgm_carrier_routed.png
 OPENROAD ?= openroad
 IMAGEMAGICK ?= magick
 
@@ -25,7 +26,8 @@ CARRIER_CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_
 KLAYOUT ?= klayout
 
 .PHONY: carrier-floorplan carrier-place carrier-cts carrier-route carrier-final carrier-gds \
-	carrier-views carrier-check carrier-ir carrier-image carrier-crossings
+	carrier-views carrier-check carrier-ir carrier-image carrier-routed-image \
+	carrier-crossings
 
 # $(1) stage, $(2) script
 define carrier_stage
@@ -59,7 +61,7 @@ $(CARRIER)/4_scan.odb $(CARRIER)/4_scan.def &: $(CARRIER)/4_scan.stamp
 
 # 5 PLACEMENT
 $(CARRIER)/5_1_gplace.stamp: $(CARRIER)/4_scan.odb FORCE
-	$(call content_stamp,$< $(CARRIER_SDC) $(CARRIER_COMMON) $(CARRIER_FLOW)/place.tcl $(SCAN_SCRIPT),$(CARRIER_SETTINGS))
+	$(call content_stamp,$< $(CARRIER_SDC) $(CARRIER_COMMON) $(CARRIER_FLOW)/place.tcl $(CARRIER_FLOW)/regions.tcl $(SCAN_SCRIPT),$(CARRIER_SETTINGS))
 
 $(CARRIER)/5_1_gplace.odb $(CARRIER)/5_1_gplace.def &: $(CARRIER)/5_1_gplace.stamp
 	$(call carrier_stage,5_1_gplace,place)
@@ -184,3 +186,12 @@ carrier-image: $(CARRIER)/5_2_dplace.def
 		> $(CARRIER_LOGS)/image.log 2>&1 || { tail -20 $(CARRIER_LOGS)/image.log; exit 1; }
 	@$(IMAGEMAGICK) $(CARRIER)/placed.png -colors 32 $(CARRIER_IMAGE)
 	@ls -l $(CARRIER_IMAGE)
+
+# The routed partition at the same scale, its wires over the cells.
+carrier-routed-image: $(CARRIER)/final.def
+	@mkdir -p $(dir $(CARRIER_ROUTED_IMAGE)) $(CARRIER_LOGS)
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(CARRIER)/routed.png \
+		$(OPENROAD) -no_init -no_splash -exit $(CARRIER_FLOW)/image.tcl \
+		> $(CARRIER_LOGS)/routed_image.log 2>&1 || { tail -20 $(CARRIER_LOGS)/routed_image.log; exit 1; }
+	@$(IMAGEMAGICK) $(CARRIER)/routed.png -colors 32 $(CARRIER_ROUTED_IMAGE)
+	@ls -l $(CARRIER_ROUTED_IMAGE)

@@ -1,9 +1,17 @@
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] regions.tcl]
 
 open_stage 4_scan
 file mkdir $report_dir
 set block [ord::get_db_block]
+
+# UNIT REGIONS
+set region_lines [create_unit_regions]
+set report [open $report_dir/5_1_gplace_regions.txt w]
+puts $report [join $region_lines \n]
+close $report
+puts [join $region_lines \n]
 
 # FIRST PLACEMENT
 # Wire length only, to give the chains their order.
@@ -37,6 +45,10 @@ puts "scan: [llength $flops] flops in $scan_chains chains"
 # Routability-driven too, for the room that wires over the bank columns need, where M1 to M4
 # are blocked.
 global_placement -timing_driven -routability_driven -incremental -density $place_density
+
+# The fences are dropped once the units stand, so that buffers of the later repairs can go
+# next to the cells they serve, inside a fence or not.
+remove_unit_regions
 estimate_parasitics -placement
 
 # PORT BUFFERS AND ELECTRICAL REPAIR

@@ -56,6 +56,7 @@ set middle_strip 23.76          ;# between the pairs: last rotator stage, operan
 # The eastern strip holds only the port registers, so it is kept narrow. Wider, it filled with
 # corner-turn logic whose nets crossed the eastern column.
 set east_strip 5.4              ;# between the eastern pair and the spine edge
+set channel_region_margin 4.32  ;# fence of a pair channel beyond the ends of its columns
 
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
