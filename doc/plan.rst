@@ -479,8 +479,8 @@ edge. The four instances are NW R0, NE MY, SW MX and SE R180.
   off the top's M4 tracks, since no outline height mirrors both M4 and M6
   onto themselves, so every pin is on M6.
 - East strip. The pin registers, next to the pins, in a strip of 5.4 um.
-  The write front end and the output formatter stand south of the array,
-  beside the strip.
+  The write front end, the read control and the output stage of the
+  formatter stand south of the array, beside the strip.
 - Bank array. Two column pairs, banks 0 to 7 in the western pair and 8 to
   15 in the eastern one. A column is four macros with a street of 4.32 um
   between neighbours, 4 x 33.60 + 3 x 4.32 = 147.4 um tall, which leaves
@@ -488,11 +488,67 @@ edge. The four instances are NW R0, NE MY, SW MX and SE R180.
   pair face a shared channel of 13.5 um (one column flipped) that holds the
   bank read registers and the rotator of that half. A strip of 23.76 um
   between the pairs holds the pass-or-swap stage, the operand register and
-  the element selects.
+  the element selects, which also take the rows north of the array.
 - West. The lanes, next to the weight tables at the west edge. The tables
   stand side by side with a pin channel between them, about 40 x 84 um.
   Stacked, they would need a core at least 172 um tall, which the 4-lane
-  outline does not have.
+  outline does not have. The formatter's gather of the lane results stands
+  here too.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+Left to itself, the placer does not keep the units where the list above puts
+them. It spread the corner turn's operand buffers and element selects from
+the lanes to the spine edge, and their nets crossed the western columns on
+M6 (run record of the column crossings). Global placement therefore runs
+with one fence per region below, and the fences are dropped before the
+repairs, so that a later buffer can stand next to the cells it serves.
+Registers are assigned by name, and the logic in front of a register's data
+input goes with it. A cell in front of registers of two regions stays free.
+The areas below are those of the placement stage's region report in the
+committed run (run record of the column crossings).
+
+.. list-table:: Placement regions (cells before the repairs)
+   :header-rows: 1
+
+   * - Region
+     - Boxes (um)
+     - Contents
+     - Cells (um2)
+     - Free area (um2)
+   * - West
+     - x 1.08 to 62.80, y 1.08 to 198.45
+     - Lanes, weight store, formatter's gather and selected-result registers
+     - 5,254
+     - 8,774 (60%)
+   * - Western channel
+     - x 71.16 to 84.89, y 21.74 to 177.74
+     - Bank read registers of banks 0 to 7, half 0 of the rotator
+     - 686
+     - 1,832 (37%)
+   * - Middle
+     - x 93.25 to 116.80, y 21.74 to 177.74, and x 62.80 to 147.25,
+       y 177.74 to 198.45
+     - Every other corner-turn register (pass or swap, operands, selects,
+       elements)
+     - 3,294
+     - 5,114 (64%)
+   * - Eastern channel
+     - x 125.16 to 138.89, y 21.74 to 177.74
+     - Bank read registers of banks 8 to 15, half 1 of the rotator
+     - 685
+     - 1,832 (37%)
+
+A channel's fence reaches 4.32 um beyond the ends of its columns. The free
+area leaves out the macros with their halos. The rest of the cells (write
+front end, read control, the formatter's rounding and output stage, the pin
+registers, about 1,000 um2) stand in the rows south of the array, the east
+strip and the corner north of the eastern outer column. The outline, the
+macros and the pins are as before.
+
+M6 over the bank columns
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Over a macro, M1 to M4 are blocked and M5 runs north-south, so east-west
 wires can cross a bank only on M6, or on M2 and M4 in the streets between
@@ -509,13 +565,13 @@ The placed partition has 233 strap tracks per column, which leaves 1,170.
      - Bits
      - Share of 1,160
    * - Western pair, outer
-     - Lane operands
-     - 256
-     - 22%
+     - Lane operands, lane selects
+     - 304
+     - 26%
    * - Western pair, inner
-     - Half 0 rotated words, lane operands
-     - 768
-     - 66%
+     - Half 0 rotated words, lane operands, lane selects
+     - 816
+     - 70%
    * - Eastern pair, inner
      - Half 1 rotated words
      - 512
@@ -525,11 +581,29 @@ The placed partition has 233 strap tracks per column, which leaves 1,170.
      - 0
      - 0%
 
-The write bus to the banks (about 90 bits) and the lane results to the
-formatter (about 120 bits) are planned through the rows north and south of
-the array, where all layers are free. The western inner column is the
-tightest. If it overflows, the lane operands move to the array's ends too.
-The floorplan check reports M6 use over each column.
+The lane operands are 8 x 32 bits from the element registers to the lanes,
+and the lane selects 8 x 6 bits back to the select registers. An operand or
+select that is led through the rows north of the array crosses no column.
+The rotated words of a half (8 x 64 bits) cross the inner column of their
+pair to the pass-or-swap stage.
+
+The write bus to the banks (about 90 bits), the weight entries from the pins
+to the weight store (75 bits) and the formatter's selected result (122 bits)
+are planned through the rows north and south of the array, where all layers
+are free. The formatter takes one result of 116 sums, a port and a valid
+from each of the eight lanes, 976 bits in all, and its gather stands in the
+west region so that only the selected result leaves it. The floorplan check
+reports M6 use over each column, and ``make carrier-crossings`` gives the
+use on the global routes, net by net, with the driving and receiving units.
+
+Measured on the global routes of the committed run (run record of the column
+crossings), the columns carry 355, 678, 586 and 270 nets on M6, west to
+east, where the placement without regions gave 1,068, 1,076, 734 and 771.
+The western inner column is within its figure. Over the other three, the
+buses of the table take fewer tracks than planned, and the excess is traffic
+planned for the rows: the formatter's stages between its gather and its
+output registers, the bank write and address nets, the weight entries, pin
+registers placed west of the eastern column, and scan and clock nets.
 
 Top
 ~~~
