@@ -100,6 +100,33 @@ reached does not give.
      - 0
      - 307
      - 19,543 (cells and macros)
+   * - `2026-12-21-carrier-columns.rst`_
+     - ``rgm_carrier``
+     - Fill and GDS
+     - +12.0
+     - 0
+     - +5.3 (fast)
+     - 0
+     - 0
+     - 19,614 (cells and macros)
+   * - `2026-12-21-carrier-columns.rst`_, trial C (middle strip alone)
+     - ``rgm_carrier``
+     - Global route
+     - -142.3
+     - -5,478
+     - -5.0 (fast)
+     - 0
+     - \-
+     - 19,693 (cells and macros)
+   * - `2026-12-21-carrier-columns.rst`_, trial E (pin registers fenced)
+     - ``rgm_carrier``
+     - Global route
+     - +6.7
+     - 0
+     - +4.6 (fast)
+     - 0
+     - \-
+     - 19,664 (cells and macros)
    * - `2026-12-21-top-second-route.rst`_
      - ``llobregat_rgm``
      - Fill and GDS
@@ -117,3 +144,4 @@ reached does not give.
 .. _2026-12-21-carrier-route.rst: 2026-12-21-carrier-route.rst
 .. _2026-12-21-carrier-streets.rst: 2026-12-21-carrier-streets.rst
 .. _2026-12-21-top-second-route.rst: 2026-12-21-top-second-route.rst
+.. _2026-12-21-carrier-columns.rst: 2026-12-21-carrier-columns.rst
