@@ -272,7 +272,9 @@ The floorplan check (``make carrier-check``) passed, and its M6 estimate
 over the columns, west to east, fell from 1,060, 1,107, 568 and 676 crossing
 nets to 187, 507, 477 and 200 (15%, 40%, 37% and 16% of the free tracks).
 Equivalence of the final netlist with the RTL (``make equiv
-NETLIST=build/rgm_carrier/final.v REMOVE_PORTS=scan_out``) was proved.
+NETLIST=build/rgm_carrier/final.v REMOVE_PORTS=scan_out``) was proved, and
+the scan shift through the final netlist (``make check-scan-carrier``)
+passed on all 8 chains of 1,850 and 1,851 flops.
 
 Sign-off
 --------
@@ -342,7 +344,7 @@ Open
   when its M6 guides cover both gcells. It reads higher than the router's
   own estimate and is a relative measure.
 - Not run on this layout: the partition's power, ir and the other sign-off
-  groups, the scan shift on the final netlist, a clean-checkout build, and
+  groups, a clean-checkout build, and
   the top with its sign-off and flat timing. The top's pending rows for the
   level check and for the DRC errors inside the partition instances describe
   the earlier partition and stand until the top is built again.
