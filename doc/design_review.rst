@@ -6,7 +6,10 @@ and were given only the requirements and the plan. They worked concrete
 cases through it step by step, recomputed its budgets, and reported only
 faults that they could show with a failing case. R1 to R12 come from the
 first review, and S1 to S6 from a second review of the corrected plan. The
-plan was fixed for each finding.
+plan was fixed for each finding. T1 to T8 come from a review of the
+partition's placement regions, which hold each unit where the floorplan
+puts it and so count as an architecture change, given the requirements and
+the changed Floorplan section alone.
 
 Tests are runs of the top testbench ``llobregat_rgm_tb``, named by their
 ``+test`` value. Run records are under ``runs/``.
@@ -169,3 +172,62 @@ Tests are runs of the top testbench ``llobregat_rgm_tb``, named by their
      - The shift is latched at the symbol start and carried in the region
        tag to the formatter.
      - ``latency`` (rounding shift part), ``framing``
+   * - T1
+     - The eastern outer column is planned with no M6 crossing, but about
+       three quarters of the 310 pins stand beside it, and their nets to the
+       units south of the array and in the west region cannot all run
+       north-south in the 5.2 um east strip (about 300 M3 and M5 tracks).
+     - Moderate
+     - The column is counted with 240 pin nets (21% of its free tracks).
+     - Column crossings run record (270 nets measured), floorplan check
+   * - T2
+     - At the spine's centre line the northern partitions' inputs still run
+       north past the centre beside the southern beam-port streams, about
+       540 bits against about 500 usable spine tracks, where the plan gave
+       340 bits at 70%.
+     - Moderate
+     - The spine is counted cut by cut, and near the centre about 40 bits
+       take M7 over the northern partitions' spine-side margins.
+     - Top power grid run record (0 router violations, 12 tracks of
+       global overflow), bus plan (wire over each margin)
+   * - T3
+     - The southern half's 150 bits over one partition's margin fill 112% of
+       its M7 tracks after the deduction for power and vias.
+     - Moderate
+     - The 150 bits are split over both southern partitions' margins, 56%
+       of their tracks.
+     - Top power grid run record, bus plan
+   * - T4
+     - The channel, middle strip and east strip widths in the text (13.5,
+       23.76 and 5.4 um) do not match the region boxes (13.73, 23.55 and
+       5.2 um).
+     - Minor
+     - The widths are given as placed, with the asked widths and the track
+       snap that moves them.
+     - Floorplan check (macro places)
+   * - T5
+     - The text places free cells in the corner north of the eastern outer
+       column, which the middle region's northern box fences.
+     - Minor
+     - The corner is dropped from the list, and the unfenced free area
+       (about 3,050 um2, 43% used) is stated.
+     - Column crossings run record (placement legal)
+   * - T6
+     - The text calls 62,317 cells more than the estimate, and argues for
+       side-by-side weight tables from a 4-lane outline that, at the
+       measured cell size, would hold the stacked tables.
+     - Minor
+     - The flop count and the cell size (0.18 um2) are named as what grew,
+       and the tables' argument is the lanes' rows above and below them.
+     - Partition placement run record
+   * - T7
+     - The estimate sizes the outline, while the 62% is measured over the
+       core, 1.08 um inside it on every side.
+     - Minor
+     - The plan says that the estimate sizes the core.
+     - Partition placement run record (62.01%)
+   * - T8
+     - The die is 0.048 um wider than two partitions and the spine.
+     - Minor
+     - The width is rounded up to whole placement sites (5,988 of 0.054 um).
+     - Top floorplan check

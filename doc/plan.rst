@@ -442,7 +442,8 @@ Partition
 
 The outline is 1:1.3 (width to height), with the long edge facing the spine,
 and placement starts at 62% utilization. The 62% counts the cells after the
-scan swap, the taps and the macros over the core.
+scan swap, the taps and the macros over the core, which stands 1.08 um
+inside the outline on every side. The estimate below sizes the core.
 
 .. list-table:: Partition core area at 8 lanes (estimate)
    :header-rows: 1
@@ -468,9 +469,11 @@ about 65%. At 4 lanes (about 47,000 cells) the same arithmetic gives about
 132 x 171 um. The outline is fixed once ``LANES`` is set.
 
 Measured at 8 lanes (run record of the partition's placement), the netlist
-has 62,317 cells, 14,803 of them flops, more than the estimate because the
-corner turn and the lanes were pipelined further for 678 ps. At 62.01% at
-placement start the outline is 153.528 x 199.584 um.
+has 62,317 cells, fewer than the estimate, but 14,803 of them are flops,
+about twice the estimate, because the corner turn and the lanes were
+pipelined further for 678 ps. The cells take 11,222 um2, 0.18 um2 a cell
+against the 0.13 assumed. At 62.01% at placement start the outline is
+153.528 x 199.584 um (core 151.368 x 197.424 um).
 
 The master is drawn for the north-west place, with the spine on its east
 edge. The four instances are NW R0, NE MY, SW MX and SE R180.
@@ -483,22 +486,26 @@ edge. The four instances are NW R0, NE MY, SW MX and SE R180.
   M4 pins of the instances flipped north to south would land half a pitch
   off the top's M4 tracks, since no outline height mirrors both M4 and M6
   onto themselves, so every pin is on M6.
-- East strip. The pin registers, next to the pins, in a strip of 5.4 um.
+- East strip. The pin registers, next to the pins, in a strip of 5.2 um
+  between the eastern outer column and the core edge (5.4 um asked; the
+  columns stand on the M5 track phase).
   The write front end, the read control and the output stage of the
   formatter stand south of the array, beside the strip.
 - Bank array. Two column pairs, banks 0 to 7 in the western pair and 8 to
   15 in the eastern one. A column is four macros with a street of 4.32 um
   between neighbours, 4 x 33.60 + 3 x 4.32 = 147.4 um tall, which leaves
   about 25 um of rows north and south of the array. The two columns of a
-  pair face a shared channel of 13.5 um (one column flipped) that holds the
-  bank read registers and the rotator of that half. A strip of 23.76 um
-  between the pairs holds the pass-or-swap stage, the operand register and
-  the element selects, which also take the rows north of the array.
+  pair face a shared channel of 13.73 um as placed (13.5 um asked, one
+  column flipped) that holds the bank read registers and the rotator of that
+  half. A strip of 23.55 um between the pairs holds the pass-or-swap stage,
+  the operand register and the element selects, which also take the rows
+  north of the array. The columns' west edges stand at x 62.80, 84.89,
+  116.80 and 138.89 um.
 - West. The lanes, next to the weight tables at the west edge. The tables
   stand side by side with a pin channel between them, about 40 x 84 um.
-  Stacked, they would need a core at least 172 um tall, which the 4-lane
-  outline does not have. The formatter's gather of the lane results stands
-  here too.
+  Stacked, they would take 172 um of the core's 197 um height and leave the
+  lanes no rows above or below them. The formatter's gather of the lane
+  results stands here too.
 
 Placement regions
 ~~~~~~~~~~~~~~~~~
@@ -548,8 +555,10 @@ committed run (run record of the column crossings).
 A channel's fence reaches 4.32 um beyond the ends of its columns. The free
 area leaves out the macros with their halos. The rest of the cells (write
 front end, read control, the formatter's rounding and output stage, the pin
-registers, about 1,000 um2) stand in the rows south of the array, the east
-strip and the corner north of the eastern outer column. The outline, the
+registers, about 1,000 um2) stand in the rows south of the array and the
+east strip. The middle region's northern box fences the rows north of the
+array as far east as the eastern outer column. The unfenced free area is
+about 3,050 um2, so these cells fill it to about 43%. The outline, the
 macros and the pins are as before.
 
 M6 over the bank columns
@@ -582,15 +591,20 @@ The placed partition has 233 strap tracks per column, which leaves 1,170.
      - 512
      - 44%
    * - Eastern pair, outer
-     - None
-     - 0
-     - 0%
+     - Pin nets of the units south of the array and in the west region
+     - 240
+     - 21%
 
 The lane operands are 8 x 32 bits from the element registers to the lanes,
 and the lane selects 8 x 6 bits back to the select registers. An operand or
 select that is led through the rows north of the array crosses no column.
 The rotated words of a half (8 x 64 bits) cross the inner column of their
-pair to the pass-or-swap stage.
+pair to the pass-or-swap stage. The pin strip runs beside the eastern outer
+column from y 25 um up, so about three quarters of the 310 pins stand
+beside it, and the nets from those pins to the units south of the array or
+in the west region either run north-south in the 5.2 um east strip (about
+300 M3 and M5 tracks, which the pin registers' own wiring also uses) or
+cross the column on M6. We count 240 of them against the column.
 
 The write bus to the banks (about 90 bits), the weight entries from the pins
 to the weight store (75 bits) and the formatter's selected result (122 bits)
@@ -604,8 +618,9 @@ use on the global routes, net by net, with the driving and receiving units.
 Measured on the global routes of the committed run (run record of the column
 crossings), the columns carry 355, 678, 586 and 270 nets on M6, west to
 east, where the placement without regions gave 1,068, 1,076, 734 and 771.
-The western inner column is within its figure. Over the other three, the
-buses of the table take fewer tracks than planned, and the excess is traffic
+The western inner column is within its figure, and the eastern outer one
+(270) within 30 of its pin nets. Over the other two, the buses of the table
+take fewer tracks than planned, and the excess is traffic
 planned for the rows: the formatter's stages between its gather and its
 output registers, the bank write and address nets, the weight entries, pin
 registers placed west of the eastern column, and scan and clock nets.
@@ -627,18 +642,30 @@ From the partition outline (estimate):
 
 Measured on the placed partition's view (run record of the top's
 placement), the die is 323.352 x 426.600 um, with a spine of 16.248 um, a
-channel of 7.776 um, a foot of 8.640 um and a head of 11.016 um.
+channel of 7.776 um, a foot of 8.640 um and a head of 11.016 um. The width
+is rounded up to whole placement sites (5,988 of 0.054 um), which leaves
+0.048 um east of the eastern partitions.
 
-The spine width comes from the bits it carries. The southern half (foot to
-centre) carries the four layer-mapper streams (73 bits each), the shared
-weight bus (about 78), the configuration and status of each carrier (54
-each), the scan chains (16 each) and a few controls, about 650 bits. The
-northern half (centre to head) carries the four beam-port streams (82 bits
-each), the strobe and the enables, about 340 bits. A 16 um spine has 333 M5
-and 250 M7 tracks, about 500 of them usable once power and the stations'
-vias are taken out. The northern half fits at about 70%. In the southern
-half about 150 bits go on M7 over the southern partitions' spine-side
-margin, where 10 um of width holds 156 M7 tracks.
+The spine width comes from the bits it carries, counted at each cut. Below
+the southern partitions' pins, the spine carries the four layer-mapper
+streams (73 bits each), the shared weight bus (about 78), the configuration
+and status of each carrier (54 each), the scan chains (16 each) and a few
+controls, about 650 bits. The partitions' pins stand in the 95 um on each
+side of the centre, so at the centre line the northern partitions' inputs
+(2 x 73, 78, 2 x 54 and 2 x 16, about 364 bits), the southern beam-port
+streams (2 x 82) and the strobe and enables (about 10) pass together, about
+540 bits. Above the northern pins only the four beam-port streams, the
+strobe and the enables remain, about 340 bits. A 16 um spine has 333 M5 and
+250 M7 tracks, about 500 of them usable once power and the stations' vias
+are taken out, so the northern end fits at about 70%. Near the centre and
+in the southern half the buses also take M7 over the partitions'
+spine-side margins, where 10 um of width holds 156 M7 tracks, about 134
+after the same deduction. In the southern half about 150 bits go there,
+half over each southern partition (56% of two margins), and near the
+centre about 40 bits over the northern ones. The bus plan measures the wire
+over each margin on the routed top. That route has no router violation,
+and its global route ends with 12 tracks of overflow (top power grid run
+record).
 
 Routing at the top uses M1 to M7, and M8 and M9 carry power only.
 
