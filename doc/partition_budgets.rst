@@ -47,7 +47,8 @@ Clock insertion delay
 The partition's tree is built from its ``clk`` pin. Its insertion delay,
 from the pin to the mean register, is fixed here and the top balances its
 tree to it. Figures are from the partition's routed database with extracted
-wires.
+wires, after the placement regions (column crossings run record). Before
+them the mean was 297.6 ps (SS) and 172.7 ps (FF).
 
 .. list-table::
    :header-rows: 1
@@ -56,20 +57,22 @@ wires.
      - Mean (ps)
      - Registers, earliest to latest (ps)
    * - Slow (SS)
-     - 297.6
-     - 284.9 to 332.7
+     - 321.9
+     - 307.2 to 353.3
    * - Fast (FF)
-     - 172.7
-     - 165.0 to 190.6
+     - 185.9
+     - 177.9 to 202.4
 
 The registers at the pins must lie within 30 ps of the mean in both levels.
-The partition's port registers are within 13.1 ps of it at the slow corner
-and 6.2 ps at the fast one.
+The partition's port registers are within 14.9 ps of it at the slow corner
+and 6.1 ps at the fast one.
 
 The top's placement takes each partition's clock pin early by the slow-corner
 mean, as the balanced tree will have it. Once the tree is built, that
-latency is removed and the tree builder balances the pins by the insertion
-delay of the timing views.
+latency is removed. The tree builder balances the pins by the latest
+register of the timing views, not the mean, so the top then puts buffers in
+front of each clock pin until the pin's arrival plus the slow-corner mean
+reaches the mean arrival of the top's own registers, within half a buffer.
 
 Flat timing
 -----------

@@ -24,6 +24,47 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage tree
 
+# PARTITION CLOCK PINS
+# The tree builder balances a partition's clock pin by the latest register of its timing view, which
+# leaves the partitions' registers about 70 ps ahead of the top's at the slow corner. The paths out
+# of the partitions then take hold buffers that setup pays for. Buffers in front of each clock pin
+# bring the pin's arrival plus the partition's mean insertion up to the mean arrival of the top's
+# own registers, within half a buffer.
+proc mean_register_arrival {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+set top_mean [mean_register_arrival clk]
+foreach {name place orientation} $carrier_places {
+    set pin [get_pins $name/clk]
+    set before [get_property $pin arrival_max_rise]
+    set added 0
+    while {$added < $carrier_clock_buffers_max} {
+        set gap [expr {$top_mean - [get_property $pin arrival_max_rise] - $carrier_clock_insertion}]
+        if {$gap < $carrier_clock_step / 2} {
+            break
+        }
+        set buffer [insert_buffer -buffer_cell $carrier_clock_buffer -load_pins $pin \
+            -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
+        set_dont_touch $buffer
+        incr added
+        estimate_parasitics -placement
+    }
+    puts [format "partition clock %s: pin %.1f ps, now %.1f ps, %d buffers, registers' mean %.1f ps" \
+        $name $before [get_property $pin arrival_max_rise] $added $top_mean]
+}
+report_stage tree_balanced
+
 # REPAIR
 # As at placement, the design-rule repair sees the test controls without their case, on wires
 # estimated again.

@@ -132,7 +132,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 set place_density 0.60
 # The partition's insertion delay at the slow corner, from its routed run record. Until the top's
 # tree exists its registers are ideal, so the partitions' clock pins are taken early by this much.
-set carrier_clock_insertion 297.6 ;# ps, inside the partition from its clk pin to its registers
+set carrier_clock_insertion 321.9 ;# ps, inside the partition from its clk pin to its registers
 set wns_goal -34.0               ;# ps, 5% of the period
 
 # Every port meets a buffer of its own, next to its pin.
@@ -153,6 +153,9 @@ set slew_margin 20               ;# percent
 # LVT buffers only, as the flops.
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
+set carrier_clock_buffer BUFx4_ASAP7_75t_L
+set carrier_clock_step 15.0      ;# ps, about one buffer stage at the slow corner
+set carrier_clock_buffers_max 8
 set cts_max_skew 20.0            ;# ps, within the 30 ps that port registers may stand from the mean
 set hold_margin 5.0              ;# ps
 
