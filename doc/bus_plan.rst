@@ -86,8 +86,8 @@ How the figures are taken
 
 ``make bus-plan`` runs ``scripts/bus_plan.tcl`` in the layout tool on the
 routed database. It reads the database only, so it never starts the flow, and
-it takes the latency figures from the log of the latency check on the final netlists. It writes the
-table below to ``build/checks/bus_plan.rst`` and the same figures, with each
+it takes the latency figures from the log of the latency check on the
+final netlists. It writes the table below to ``build/checks/bus_plan.rst`` and the same figures, with each
 bus's ends, wire by region, repeater kinds and longest net by name, to
 ``build/checks/bus_plan.txt``. It runs in a few seconds on two threads.
 
@@ -275,18 +275,15 @@ What the table shows
 Latency
 -------
 
-The latency check (``make check-latency``, run record of the short checks,
-Spine latency) times every beat in simulation of the RTL. It measured 2
-cycles from the south-edge port register to the partition's pin register and
-3 cycles from the partition's output register to the north-edge output
-register, on every carrier, against limits of 5 and 7. The strobe takes 3
-cycles from the ``bp_strobe`` input register to each partition's strobe
-register. The final netlist of this database was proved equal to the RTL
-by the equivalence check (``make equiv-llobregat_rgm
-NETLIST=build/llobregat_rgm/final.v REMOVE_PORTS=scan_out``, in CI) and by
-sign-off's equiv and rtl checks (whole sign-off run record), so the RTL's
-latency holds for it. The output register drives the ``bp`` ports, so ``bp``
-adds no cycle to the beam rows.
+The latency check times every beat in simulation. On the final routed
+netlists of both levels (``make check-latency-final``, zero-delay, with the
+kit's cell models) it measured 2 cycles from the south-edge port register to
+the partition's pin register and 3 cycles from the partition's output
+register to the north-edge output register, on every carrier, against
+limits of 5 and 7. The strobe takes 3 cycles from the ``bp_strobe`` input
+register to each partition's strobe register. The RTL run (``make
+check-latency``) gives the same figures. The output register drives the
+``bp`` ports, so ``bp`` adds no cycle to the beam rows.
 
 No simulation times the weight, configuration, status, reset and scan paths
 yet. Read from the RTL, an entry beat passes three registers from the ``wt``
