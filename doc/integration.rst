@@ -144,8 +144,10 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at the slow
 corner. It is fed from flip-chip bumps over the die. Each rail's bumps stand
 on a square grid of 45 um, and the two rails are offset by half a pitch in
 both directions, so the columns alternate between the rails every 22.5 um.
-Every column has an M9 strap of 1.6 um under it, and the abstract's supply
-pins are the pieces of those straps under the bumps.
+M9 holds 1.8 um straps of both rails, interleaved at 45/7 = 6.43 um per
+rail, so that three straps of a rail lie under each of its pads. The
+abstract's supply pins are the pieces of those straps under the bumps,
+three a bump.
 
 .. list-table:: Bumps (hand-off views run record)
    :header-rows: 1
@@ -163,10 +165,10 @@ pins are the pieces of those straps under the bumps.
      - 37.926 + 45k, k = 0 to 6
      - 30.5 + 45n, n = 0 to 8
 
-Each supply pin is 1.6 x 16 um on M9, centred on its bump. The bump pad is
-16 um square. Below M9 the grid has M8 straps of 1.6 um every 11.25 um, M7
-straps of 0.544 um every 5.4 um, and M7 straps over the partitions that feed
-their M6 supply pins (design plan, Static IR drop).
+Each supply pin is 1.8 x 16 um on M9, under its bump. The bump pad is 16 um
+square. Below M9 the grid has M8 straps of 1.8 um of both rails at 6.0 um
+per rail, and M7 straps of 0.544 um at 5.4 um per rail, which also cross
+the partitions and feed their M6 supply pins (design plan, Static IR drop).
 
 The specification allows a static drop of 3% per rail, counted from the
 bumps, and we use all of it inside the block, 1% in the partitions and 2% at

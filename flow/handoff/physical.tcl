@@ -16,8 +16,8 @@ if {$level ne "llobregat_rgm"} {
 }
 
 # SUPPLY PINS AT THE BUMPS
-# The grid's own pins (whole M9 straps and stubs at the die edge) give way to one M9 pin for each
-# bump, where the strap runs under it. The bumps are placed as the power grid script places them.
+# The grid's own pins (whole M9 straps and stubs at the die edge) give way to M9 pins under each
+# bump. The bumps are placed as the power grid script places them.
 source flow/llobregat_rgm/settings.tcl
 set dbu [$tech getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -28,28 +28,55 @@ set columns [expr {int(floor(($die_width - $bump_size) / $column_step)) + 1}]
 set first_column [expr {($die_width - ($columns - 1) * $column_step) / 2.0}]
 
 set m9 [$tech findLayer M9]
+set straps {}
 foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire getTechLayer] eq $m9 && ![$wire isVia]} {
+                dict lappend straps $net [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+            }
+        }
+    }
     set term [$block findBTerm $net]
     foreach pin [$term getBPins] {
         odb::dbBPin_destroy $pin
     }
 }
+
+# Each M9 strap of the bump's rail that lies wholly under the pad gets a pin as tall as the pad,
+# as the grid stage feeds them.
 set bumps {}
+set pins 0
 for {set column 0} {$column < $columns} {incr column} {
     set net [expr {$column % 2 ? "VSS" : "VDD"}]
     set x [expr {$first_column + $column * $column_step}]
     set y [expr {$bump_size / 2.0 + ($column % 2) * $column_step}]
     while {$y + $bump_size / 2.0 <= $die_height} {
-        set pin [odb::dbBPin_create [$block findBTerm $net]]
-        odb::dbBox_create $pin $m9 \
-            [expr {round(($x - $m9_width / 2.0) * $dbu)}] [expr {round(($y - $bump_size / 2.0) * $dbu)}] \
-            [expr {round(($x + $m9_width / 2.0) * $dbu)}] [expr {round(($y + $bump_size / 2.0) * $dbu)}]
-        $pin setPlacementStatus PLACED
-        lappend bumps [list $x $y]
+        set left_edge [expr {round(($x - $bump_size / 2.0) * $dbu)}]
+        set right_edge [expr {round(($x + $bump_size / 2.0) * $dbu)}]
+        set bottom_edge [expr {round(($y - $bump_size / 2.0) * $dbu)}]
+        set top_edge [expr {round(($y + $bump_size / 2.0) * $dbu)}]
+        set under 0
+        foreach strap [dict get $straps $net] {
+            lassign $strap left bottom right top
+            if {$left < $left_edge || $right > $right_edge} {
+                continue
+            }
+            set pin [odb::dbBPin_create [$block findBTerm $net]]
+            odb::dbBox_create $pin $m9 $left [expr {max($bottom, $bottom_edge)}] \
+                $right [expr {min($top, $top_edge)}]
+            $pin setPlacementStatus PLACED
+            incr under
+            incr pins
+        }
+        if {$under == 0} {
+            error "no $net strap on M9 lies under the bump at [format {%.3f %.3f} $x $y]"
+        }
+        lappend bumps [list $net $x $y]
         set y [expr {$y + $bump_pitch}]
     }
 }
-puts "supply pins: [llength $bumps] bumps"
+puts "supply pins: [llength $bumps] bumps, $pins pins"
 
 # ABSTRACT
 write_abstract_lef -bloat_occupied_layers $handoff_dir/$level.lef.partial
@@ -75,12 +102,13 @@ foreach net {VDD VSS} {
             }
             set x_low [expr {double([$box xMin]) / $dbu}]
             set x_high [expr {double([$box xMax]) / $dbu}]
-            set x [expr {($x_low + $x_high) / 2.0}]
             set low 0.0
             set under {}
             foreach bump $bumps {
-                if {abs([lindex $bump 0] - $x) < 0.01} {
-                    lappend under [lindex $bump 1]
+                lassign $bump bump_net x y
+                if {$bump_net eq $net && $x_low >= $x - $bump_size / 2.0 - 0.001 \
+                        && $x_high <= $x + $bump_size / 2.0 + 0.001} {
+                    lappend under $y
                 }
             }
             foreach y [lsort -real $under] {
