@@ -88,6 +88,7 @@ carrier_checks=$!
 step top-layout make --no-print-directory NAME=llobregat_rgm top-gds top-check
 later signoff-early-llobregat_rgm signoff run signoff/llobregat_rgm.toml \
     --early build/llobregat_rgm/5_2_dplace.def
+later handoff-views make --no-print-directory views check-views
 step route-llobregat_rgm make --no-print-directory check-route-llobregat_rgm
 step sources-llobregat_rgm make --no-print-directory NAME=llobregat_rgm check-top-sources
 step check-layout make --no-print-directory check-layout
@@ -95,6 +96,7 @@ step equiv-llobregat_rgm make --no-print-directory equiv-llobregat_rgm \
     NETLIST=build/llobregat_rgm/final.v REMOVE_PORTS=scan_out
 wait $carrier_checks
 step scan-llobregat_rgm make --no-print-directory check-scan-top
+step latency-final make --no-print-directory check-latency-final
 
 # COLLECTED
 wait
