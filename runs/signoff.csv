@@ -13,15 +13,15 @@ llobregat_rgm,synth_cells,10492
 llobregat_rgm,timed_endpoints,16048
 llobregat_rgm,wire_length_um,334849
 rgm_carrier,bench_cycles_per_subcarrier,16
-rgm_carrier,cell_area_um2,12032.2
+rgm_carrier,cell_area_um2,12101.1
 rgm_carrier,core_area_um2,29874.3
 rgm_carrier,die_area_um2,30641.7
 rgm_carrier,excepted_endpoints,0
 rgm_carrier,exceptions,2
-rgm_carrier,hold_slack_ns,0.004754
+rgm_carrier,hold_slack_ns,0.004193
 rgm_carrier,period_ns,0.678
-rgm_carrier,power_mw,235.744
-rgm_carrier,setup_slack_ns,0.015328
+rgm_carrier,power_mw,235.223
+rgm_carrier,setup_slack_ns,0.018581
 rgm_carrier,synth_cells,62317
 rgm_carrier,timed_endpoints,62408
-rgm_carrier,wire_length_um,729582
+rgm_carrier,wire_length_um,739408
