@@ -9,6 +9,7 @@ CARRIER_GDS ?= build/rgm_carrier/final.gds
 CARRIER_LIB_SLOW ?= $(TOP_BUILD)/views/rgm_carrier_slow.lib
 CARRIER_LIB_FAST ?= $(TOP_BUILD)/views/rgm_carrier_fast.lib
 TOP_IMAGE = doc/images/llobregat_rgm_placed.png
+TOP_ROUTED_IMAGE = doc/images/llobregat_rgm_routed.png
 
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
 	CARRIER_LEF=$(CARRIER_LEF) CARRIER_LIB_SLOW=$(CARRIER_LIB_SLOW) \
@@ -92,7 +93,7 @@ check-top-sources: $(TOP_BUILD)/3_pdn.odb
 	@echo "$(TOP_SOURCES) matches the grid stage's feed points"
 
 .PHONY: top-floorplan top-pdn top-scan top-gplace top-dplace top-place top-cts top-grt top-drt \
-	top-fill top-route top-gds top-check top-image top-sources check-top-sources FORCE
+	top-fill top-route top-gds top-check top-image top-routed-image top-sources check-top-sources FORCE
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-scan: $(TOP_BUILD)/4_scan.odb
@@ -112,5 +113,12 @@ top-image: $(TOP_BUILD)/5_2_dplace.def
 	mkdir -p $(dir $(TOP_IMAGE))
 	IMAGE_DEF=$< IMAGE_PNG=$(TOP_IMAGE) $(TOP_ENV) QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit $(TOP_FLOW)/image.tcl
+
+# The routed top with its signal wires, the picture of the README.
+top-routed-image: $(TOP_BUILD)/final.def
+	mkdir -p $(dir $(TOP_ROUTED_IMAGE))
+	IMAGE_DEF=$< IMAGE_PNG=$(TOP_BUILD)/routed.png IMAGE_ROUTING=1 $(TOP_ENV) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit $(TOP_FLOW)/image.tcl
+	$(IMAGEMAGICK) $(TOP_BUILD)/routed.png -colors 32 $(TOP_ROUTED_IMAGE)
 
 FORCE:
