@@ -59,12 +59,13 @@ SDC_FUNC = constraints/$(NAME).func.sdc
 # CONTENT STAMPS
 # A stage is redone only when the content of its inputs or its settings changes. The stamp is
 # written again only when its hashes differ, so its date follows the content, not the checkout.
+# The new hashes go to a file of the shell's own, since several makes may check one stamp at once.
 FORCE:
 
 define content_stamp
 	@mkdir -p $(@D)
-	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@temporary=$@.$$$$; { printf '%s\n' $(2); sha256sum $(1); } > $$temporary; \
+		if cmp -s $$temporary $@; then rm $$temporary; else mv $$temporary $@; fi
 endef
 
 # 1 SYNTHESIS

@@ -29,12 +29,13 @@ $(TOP_BUILD)/views/rgm_carrier_%.lib: $(CARRIER_VIEW_DIR)/rgm_carrier_%.lib $(TO
 
 # STAGES
 # A stage runs again when the content of one of its inputs changes, not its time stamp: the
-# .inputs file holds their checksums and is rewritten only when these differ.
+# .inputs file holds their checksums and is rewritten only when these differ. The checksums go to
+# a file of the shell's own first, since several makes may check one stage at once.
 define top_stage
 $(TOP_BUILD)/$(1).inputs: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ echo '$$(run_layout)'; md5sum $(2); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@temporary=$$@.$$$$$$$$; { echo '$$(run_layout)'; md5sum $(2); } > $$$$temporary; \
+		if cmp -s $$$$temporary $$@; then rm $$$$temporary; else mv $$$$temporary $$@; fi
 
 $(TOP_BUILD)/$(1).odb: THREADS = 4
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).inputs
