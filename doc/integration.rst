@@ -393,10 +393,10 @@ with 10 fF.
      - held at 1
 
 Sign-off times these budgets at the slow and fast corners with setup and
-hold met (whole sign-off run record). Flat timing of both levels misses at
-the same ports, by up to 56.9 ps of setup at the north-edge outputs and
-38.1 ps of hold at the south-edge input registers, because flat the mean
-arrival also counts the partitions' registers (open item ``flat_timing``).
+hold met (closure run record). Flat timing of both levels, with the port
+delays counted from the mean arrival over the top's own registers as at the
+top's sign-off, meets them too: setup +9.5 ps at the slow corner and hold
++4.2 ps at the fast one (closure run record).
 
 Scan
 ----
@@ -491,11 +491,10 @@ The timing views are estimates in these respects:
 - The top's timing model leaves out exceptions given with ``-through`` or
   ``-to``, such as its setup cut at the partitions' ``scan_in`` pins, so its
   arcs there can be tighter than the block's own timing.
-- Every model is written in the functional mode, and none has an arc to
-  ``scan_out``, which is held at 0 in that mode (open items
-  ``llobregat_rgm:constrained:endpoints/func`` and ``/shift``).
-- The partition's SPEF and models were extracted from a layout with router
-  faults over its western bank pair (open item ``rgm_carrier:routing``).
+- The partition's models are written with the scan controls free, so they
+  carry the shift arcs (``clk`` to ``scan_out``, the ``scan_in`` and
+  ``scan_en`` checks) beside the functional ones, and the SoC's case
+  analysis selects the mode.
 
 Open items
 ----------
