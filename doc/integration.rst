@@ -10,10 +10,10 @@ central spine. These notes are for the team that places the block in the
 SoC. The function at the ports is given in the interface specification, and
 the design in the design plan.
 
-The block is not signed off. Both levels reach GDS, and their timing is met
-level by level, but the partition's routing, DRC and LVS fail over its
-western bank pair and flat timing misses at the top's ports. Every open item
-is listed at the end, and the views carry these faults as they are.
+Both levels pass the sign-off command in whole runs (closure run record),
+and flat timing across both levels meets the same targets. The design is not
+yet signed off, because the clean-checkout run that signs it off has not been
+made. The open items are listed at the end.
 
 Outline
 -------
@@ -51,9 +51,9 @@ route over it only on M9, between the straps.
    * - ``u_carrier3`` (carrier 3)
      - SE, R180, at (169.776, 8.640) um
      - hand-off views run record
-   * - Cells placed at the top, in both levels
-     - 20,897 and 259,606, with 72 SRAM macros
-     - whole sign-off run record
+   * - Standard cells at the top, in both levels
+     - 18,413 and 321,009 (fill and taps left out), with 72 SRAM macros
+     - closure run record (final netlists)
 
 Pins
 ----
@@ -183,24 +183,24 @@ bump pins themselves.
      - Value
      - Source
    * - Partition static drop, ``VDD`` and ``VSS``
-     - 0.90% and 0.40% (share 1%)
-     - whole sign-off run record
-   * - Top static drop
-     - not measured at sign-off; flow estimate after placement, with the
-       partitions at an assumed 3 W/mm2, ``VDD`` 1.81% and ``VSS`` 5.93%
-       (share 2%)
-     - whole sign-off run record
+     - 0.67% and 0.35% (share 1%)
+     - closure run record
+   * - Top static drop, ``VDD`` and ``VSS``
+     - 0.58% and 0.61% (share 2%)
+     - closure run record
+   * - Drop summed over the levels
+     - 1.25% and 0.96% (limit 3%)
+     - closure run record (``make ir-sum``)
    * - Partition power on the workload, typical corner
-     - 235.7 mW, of which 167.7 mW in the SRAMs (estimate)
-     - whole sign-off run record
-   * - Top power
-     - not measured
-     - whole sign-off run record
+     - 235.2 mW, of which 167.7 mW in the SRAMs (estimate)
+     - closure run record
+   * - Block power on the workload, typical corner
+     - 958 mW (estimate)
+     - closure run record
 
-The ``VSS`` estimate at the top is nearly three times its share, worst at
-the foot's bottom row under the input port registers. Until the top's drop
-is measured at sign-off, the SoC should plan for the block exceeding its
-3% on ``VSS``.
+The drops are taken with the bumps as ideal sources. The SRAM powers come
+from the platform's SRAM models and are estimates, well above the
+specification's 1.6 and 2.4 mW a macro, so the drops are pessimistic.
 
 Clocks
 ------
@@ -258,9 +258,9 @@ the clock tree path of the top's timing model:
      - 102.1 to 108.7
      - 12.4
 
-The figures are the model's values at zero input slew. Sign-off measured a
-mean clock latency of 513.0 ps at the top's own registers and 296.8 ps inside
-the partition at the slow corner (whole sign-off run record).
+The figures are the model's values at zero input slew. Flat timing measured
+a mean clock arrival of 514.1 ps at the top's own registers and 499.1 ps at
+the partitions' registers at the slow corner (closure run record).
 
 Resets
 ------
@@ -499,48 +499,21 @@ The timing views are estimates in these respects:
 Open items
 ----------
 
-Every open item of the block stands in ``signoff/pending``. For integration
-they fall into these groups.
+Every open item of the block stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Effect on integration
-   * - ``rgm_carrier:routing``, ``rgm_carrier:lvs:shorts``,
-       ``rgm_carrier:drc:rule/*``, ``llobregat_rgm:drc:rule/*``,
-       ``llobregat_rgm:levels``
-     - The partition's routing leaves 307 router violations over its western
-       bank pair, which show as 80 LVS shorts and 18 DRC errors in the
-       partition's GDS and as 16 DRC errors in the partition instances of the
-       top's GDS. The GDS is not clean.
-   * - ``routed_rgm_carrier_setup``
-     - The partition's routed setup slack depends on the build: +3.5 ps in
-       the build that was signed off, -5.7 ps in a clean-checkout build.
-   * - ``llobregat_rgm:electrical:slew/func/SS``, ``/shift/SS``
-     - 31 pins on the top's scan-enable and reset nets exceed the 320 ps
-       slew limit by up to 10 ps.
-   * - ``llobregat_rgm:electrical:port_buffers``
-     - 43 top ports, the APB address among them, meet logic without a
-       buffer, so their input load is that of the logic.
-   * - ``llobregat_rgm:constrained:endpoints/func``, ``/shift``
-     - The 32 ``scan_out`` ports of the partitions' chains are unconstrained
-       at the top, because the partition's models have no arc to
-       ``scan_out``.
-   * - ``llobregat_rgm:power``, ``llobregat_rgm:ir``, ``ir_sum``,
-       ``top_ir_estimate``
-     - The top's power and static drop are not measured at sign-off, so the
-       drop summed over the levels is unknown. The top's estimate exceeds
-       its share on ``VSS`` (under Supply).
-   * - ``flat_timing``
-     - Flat timing misses at the top's ports (under Port budgets).
    * - ``top_global_overflow``
-     - The top's global route overflows the derated capacity by 4,258
-       tracks. Detailed routing is clean, so this has no effect on the
-       views.
+     - The top's global route ends 40 tracks over its adjusted capacity on
+       40 gcell edges, all with free physical tracks. Detailed routing is
+       clean, so this has no effect on the views.
    * - ``mutant_survivors_top``
-     - Two mutants of the top survive the bench. They change only an idle
-       table read and an idle lane's clock, which no port shows.
+     - Two mutants of the top survive the bench. They add only idle table
+       reads and idle lane loads, which no port, status or register shows
+       (test plan, Mutants).
    * - ``handoff_sdc_hierarchical_scan_in``
      - The top's functional SDC on the netlist with the partition as a
        module (under Views).

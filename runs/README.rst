@@ -172,6 +172,15 @@ reached does not give.
      - 12 (adjusted capacity)
      - 0
      - 125,218 (cells and partitions)
+   * - `2026-12-21-closure.rst`_
+     - ``llobregat_rgm``
+     - Fill and GDS, whole sign-off
+     - +2.2 (clk)
+     - 0
+     - +6.6 (fast)
+     - 40 (adjusted capacity)
+     - 0
+     - 125,200 (cells and partitions)
 
 .. _2026-12-21-sizing.rst: 2026-12-21-sizing.rst
 .. _2026-12-21-top-placement.rst: 2026-12-21-top-placement.rst
@@ -185,3 +194,4 @@ reached does not give.
 .. _2026-12-21-top-ports.rst: 2026-12-21-top-ports.rst
 .. _2026-12-21-top-power-grid.rst: 2026-12-21-top-power-grid.rst
 .. _2026-12-21-carrier-columns.rst: 2026-12-21-carrier-columns.rst
+.. _2026-12-21-closure.rst: 2026-12-21-closure.rst

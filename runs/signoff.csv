@@ -1,17 +1,18 @@
 name,figure,value
 llobregat_rgm,bench_cycles_per_subcarrier,16
-llobregat_rgm,cell_area_um2,2755.43
+llobregat_rgm,cell_area_um2,2574.19
 llobregat_rgm,core_area_um2,137942
 llobregat_rgm,die_area_um2,137942
-llobregat_rgm,excepted_endpoints,1406
-llobregat_rgm,exceptions,16
-llobregat_rgm,hold_slack_ns,0.006592
+llobregat_rgm,excepted_endpoints,1438
+llobregat_rgm,exceptions,17
+llobregat_rgm,hold_slack_ns,0.006481
 llobregat_rgm,max_delays_ns,0.678
 llobregat_rgm,period_ns,0.678
-llobregat_rgm,setup_slack_ns,0.000502
+llobregat_rgm,power_mw,958.365
+llobregat_rgm,setup_slack_ns,0.002775
 llobregat_rgm,synth_cells,10492
-llobregat_rgm,timed_endpoints,16048
-llobregat_rgm,wire_length_um,334849
+llobregat_rgm,timed_endpoints,16080
+llobregat_rgm,wire_length_um,306012
 rgm_carrier,bench_cycles_per_subcarrier,16
 rgm_carrier,cell_area_um2,12101.1
 rgm_carrier,core_area_um2,29874.3
