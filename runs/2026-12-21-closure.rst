@@ -200,6 +200,23 @@ Own checks on these builds
 - Scan shift with the functional part: 8 chains of the partition and 36 of
   the top pass.
 
+CI
+--
+
+CI now runs the steps that need no later result beside the layout: the
+source checks of both levels side by side, and the partition's early
+sign-off, route check, equivalence, short checks and scan shift beside the
+top's layout. Makes that run side by side check the same content stamps, so
+each stamp is now written through a file of the shell's own; a first clone
+run failed on that (``mv: cannot stat 'build/rgm_carrier/2_floorplan.stamp.new'``)
+before the fix. The clean clone of the commit before this record then took
+45 minutes beside the top's whole sign-off run (load about 20 on 15 cores):
+synthesis 1.3 minutes, the partition's layout 31, the top's 7. Its two
+source checks were disturbed by a run of the first clone that was stopped
+while it wrote into the same path, and were run again on their own in the
+clone with fresh output folders: lock, design, bench, coverage and mutants
+passed at both levels (SIGNOFF PARTIAL, 5 passed each).
+
 Open and not run
 ----------------
 
