@@ -217,6 +217,10 @@ while it wrote into the same path, and were run again on their own in the
 clone with fresh output folders: lock, design, bench, coverage and mutants
 passed at both levels (SIGNOFF PARTIAL, 5 passed each).
 
+A second clean clone, of the commit after this record's figures, ran on an
+otherwise idle machine: 22 steps passed, none failed, in 41 minutes, with
+the partition's layout 24 of them (1,465 s) and the top's layout 7.
+
 Open and not run
 ----------------
 
