@@ -126,10 +126,11 @@ signoff-design:
 
 # WHOLE SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each, and the project's own
-# checks. Its failures are the next work.
+# checks. Its failures are the next work. SIGNOFF_FLAGS go to both whole runs: a release is
+# make signoff SIGNOFF_FLAGS="--release --record".
 .PHONY: signoff
 signoff:
-	scripts/signoff.sh
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff.sh
 
 # CI
 ci:

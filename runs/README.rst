@@ -181,6 +181,24 @@ reached does not give.
      - 40 (adjusted capacity)
      - 0
      - 125,200 (cells and partitions)
+   * - `2026-12-22-top-global-overflow.rst`_, attempt 2
+     - ``llobregat_rgm``
+     - First global route
+     - \-
+     - \-
+     - \-
+     - 32 (adjusted capacity)
+     - \-
+     - \-
+   * - `2026-12-22-top-global-overflow.rst`_, attempt 3
+     - ``llobregat_rgm``
+     - First global route
+     - \-
+     - \-
+     - \-
+     - 44 (adjusted capacity)
+     - \-
+     - \-
 
 .. _2026-12-21-sizing.rst: 2026-12-21-sizing.rst
 .. _2026-12-21-top-placement.rst: 2026-12-21-top-placement.rst
@@ -195,3 +213,4 @@ reached does not give.
 .. _2026-12-21-top-power-grid.rst: 2026-12-21-top-power-grid.rst
 .. _2026-12-21-carrier-columns.rst: 2026-12-21-carrier-columns.rst
 .. _2026-12-21-closure.rst: 2026-12-21-closure.rst
+.. _2026-12-22-top-global-overflow.rst: 2026-12-22-top-global-overflow.rst
