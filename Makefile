@@ -127,7 +127,8 @@ signoff-design:
 # WHOLE SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each, and the project's own
 # checks. Its failures are the next work. SIGNOFF_FLAGS go to both whole runs: a release is
-# make signoff SIGNOFF_FLAGS="--release --record".
+# make signoff SIGNOFF_FLAGS=--release. A release compares its figures with runs/signoff.csv and
+# cannot rewrite it, so the record is renewed by a whole run of its own with --record.
 .PHONY: signoff
 signoff:
 	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff.sh

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Builds both levels to GDS from the sources, runs the whole sign-off on each and the project's own
-# checks. SIGNOFF_FLAGS go to both whole sign-off runs (for a release: --release --record).
+# checks. SIGNOFF_FLAGS go to both whole sign-off runs (for a release: --release).
 set -u
 cd "$(dirname "$0")/.."
 flags=${SIGNOFF_FLAGS:-}
