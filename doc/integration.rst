@@ -10,10 +10,13 @@ central spine. These notes are for the team that places the block in the
 SoC. The function at the ports is given in the interface specification, and
 the design in the design plan.
 
-Both levels pass the sign-off command in whole runs (closure run record),
-and flat timing across both levels meets the same targets. The design is not
-yet signed off, because the clean-checkout run that signs it off has not been
-made. The open items are listed at the end.
+The design is signed off at both levels: release 1.0 (tag ``v1.0``) was
+built from a clean checkout by ``make signoff SIGNOFF_FLAGS=--release``, the
+sign-off command's release run said SIGNOFF PASS for the partition and for
+the top, and flat timing across both levels meets the same targets (release
+run record). The figures below from the closure run record are equal in the
+release run, whose final DEF and netlists are the same byte for byte. The
+open items are listed at the end.
 
 Outline
 -------

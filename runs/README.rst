@@ -199,6 +199,24 @@ reached does not give.
      - 44 (adjusted capacity)
      - \-
      - \-
+   * - `2026-12-22-release.rst`_
+     - ``rgm_carrier``
+     - Fill and GDS, release sign-off
+     - +12.0 (clk)
+     - 0
+     - +5.3 (fast)
+     - 0
+     - 0
+     - 30,642 (die)
+   * - `2026-12-22-release.rst`_
+     - ``llobregat_rgm``
+     - Fill and GDS, release sign-off
+     - +2.2 (clk)
+     - 0
+     - +6.6 (fast)
+     - 40 (adjusted capacity)
+     - 0
+     - 137,942 (die)
 
 .. _2026-12-21-sizing.rst: 2026-12-21-sizing.rst
 .. _2026-12-21-top-placement.rst: 2026-12-21-top-placement.rst
@@ -214,3 +232,4 @@ reached does not give.
 .. _2026-12-21-carrier-columns.rst: 2026-12-21-carrier-columns.rst
 .. _2026-12-21-closure.rst: 2026-12-21-closure.rst
 .. _2026-12-22-top-global-overflow.rst: 2026-12-22-top-global-overflow.rst
+.. _2026-12-22-release.rst: 2026-12-22-release.rst
