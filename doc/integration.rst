@@ -10,7 +10,7 @@ central spine. These notes are for the team that places the block in the
 SoC. The function at the ports is given in the interface specification, and
 the design in the design plan.
 
-The design is signed off at both levels: release 1.0 (tag ``v1.0``) was
+The design is signed off at both levels: release 1.0 (commit ``8b04acf``) was
 built from a clean checkout by ``make signoff SIGNOFF_FLAGS=--release``, the
 sign-off command's release run said SIGNOFF PASS for the partition and for
 the top, and flat timing across both levels meets the same targets (release
@@ -473,10 +473,9 @@ The SDC stands alone. It reads no other file, and each port delay that our
 constraints count from the mean clock arrival is written as a number against
 the ideal clock, with the clocks propagated. Because that arrival differs
 between corners, the SDC is written once for each mode and corner, and must
-be read at its own corner. On the top's netlist with the partition as a
-module, the functional SDC's setup cut at the partitions' ``scan_in`` pins
-has no effect (open item ``handoff_sdc_hierarchical_scan_in``). Flat timing
-of that netlist needs the cut at the ``scan_in`` ports instead.
+be read at its own corner. The functional SDC cuts setup through the
+partitions' ``scan_in`` pins with ``-through``, which holds both with the
+partition as a macro and on the netlist with the partition as a module.
 
 What the timing views stand for
 -------------------------------

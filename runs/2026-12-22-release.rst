@@ -1,7 +1,7 @@
 Release 1.0: make signoff from a clean checkout
 ===============================================
 
-Commit ``8b04acf``, tagged ``v1.0``. A clean clone of it, with no build
+Commit ``8b04acf``. A clean clone of it, with no build
 folder, ran::
 
    make signoff SIGNOFF_FLAGS=--release
@@ -131,3 +131,20 @@ What was not run, and what stays open
   documents and run records only.
 - The top's sign-off setup margin is 2.8 ps (SS), on a partition output to
   a merger station register.
+
+Release 1.0 databases
+---------------------
+
+The release's final DEF and netlist of both levels were built again on
+2026-12-22 from the files of ``8b04acf`` on a new machine with the same tool
+versions (``tools/README.rst``). Every flow figure of that build equals the
+release run's above (partition +12.0 ps setup and +5.3 ps fast hold, top
++2.2 ps and +6.6 ps). A later ``make`` of the committed files gives release
+1.0 when these checksums match:
+
+.. code-block:: text
+
+   97a00a10f1c1c420a60d101059c7a3fa34ad61d94f818731de5f6218f20c4992  build/rgm_carrier/final.def
+   90c9ed2393c50524ea24782e4e01b3e80a64b3f321e7d18934269c4ba31936fe  build/rgm_carrier/final.v
+   937262900b80a4bbc85c7e99b64d77f78e9a0be1e332224672844f88161fa563  build/llobregat_rgm/final.def
+   a6c319d78418bd3a16a1a7b3ad5ce1699d4283e6b5abdf3fbaade9d66f561113  build/llobregat_rgm/final.v
