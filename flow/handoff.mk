@@ -97,10 +97,10 @@ STA ?= sta
 HANDOFF_NO_ARCS = scan_en scan_mode scan_out* $(foreach bit,$(shell seq 9 31),apb_pwdata[$(bit)])
 HANDOFF_LATE_ONLY = rst_n presetn
 
-# On the netlist with the partition as a module, the functional mode's setup cut at the
-# partitions' scan_in pins names no endpoint, since those pins are then hierarchical. It stands
-# open (signoff/pending) and is shown here as a listed miss.
-HANDOFF_SDC_KNOWN = ^Warning 1551: .* 'u_carrier[0-3]/scan_in\[[0-7]\]' is not a valid endpoint\.$$
+# The top's functional mode cuts setup at the partitions' scan_in pins. On the netlist with the
+# partition as a module those pins are hierarchical, and no setup path may be timed through them.
+HANDOFF_SDC_KNOWN =
+handoff_cut = $(if $(filter llobregat_rgm.func.%,$(notdir $(1))),u_carrier*/scan_in*)
 
 .PHONY: check-views check-views-read check-views-lef check-views-liberty check-views-sdc check-views-timing
 check-views: check-views-read check-views-lef check-views-liberty check-views-sdc check-views-timing
@@ -134,7 +134,7 @@ check-views-liberty: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(le
 define handoff_sdc_check
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@CHECK_SDC=$(2) CHECK_LIBS="$(HANDOFF_CHECK_LIBS)" CHECK_NETLIST=build/$(1)/handoff/$(1).v CHECK_TOP=$(1) \
-		CHECK_KNOWN="$(HANDOFF_SDC_KNOWN)" $(STA) -no_init -no_splash -exit scripts/check_handoff_sdc.tcl \
+		CHECK_KNOWN="$(HANDOFF_SDC_KNOWN)" CHECK_CUT="$(call handoff_cut,$(2))" $(STA) -no_init -no_splash -exit scripts/check_handoff_sdc.tcl \
 		> $(HANDOFF_CHECK_DIR)/$(notdir $(2)).log 2>&1 \
 		|| { grep -E '^FAIL|rror' $(HANDOFF_CHECK_DIR)/$(notdir $(2)).log; exit 1; }
 	@tail -1 $(HANDOFF_CHECK_DIR)/$(notdir $(2)).log

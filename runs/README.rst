@@ -218,6 +218,16 @@ reached does not give.
      - 0
      - 137,942 (die)
 
+   * - `2026-12-22-handoff-sdc.rst`_
+     - ``llobregat_rgm``
+     - Hand-off SDC on release 1.0's databases
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
 .. _2026-12-21-sizing.rst: 2026-12-21-sizing.rst
 .. _2026-12-21-top-placement.rst: 2026-12-21-top-placement.rst
 .. _2026-12-21-carrier-placement.rst: 2026-12-21-carrier-placement.rst
@@ -233,3 +243,4 @@ reached does not give.
 .. _2026-12-21-closure.rst: 2026-12-21-closure.rst
 .. _2026-12-22-top-global-overflow.rst: 2026-12-22-top-global-overflow.rst
 .. _2026-12-22-release.rst: 2026-12-22-release.rst
+.. _2026-12-22-handoff-sdc.rst: 2026-12-22-handoff-sdc.rst

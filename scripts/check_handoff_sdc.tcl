@@ -53,8 +53,27 @@ foreach message [split [string trim $messages] \n] {
     puts "FAIL $message"
     incr faults
 }
+
+# SETUP CUTS
+# Pins whose setup paths the constraints cut must carry no timed setup path in this netlist.
+set cut_count 0
+if {[info exists ::env(CHECK_CUT)] && $::env(CHECK_CUT) ne ""} {
+    set cut_pins [get_pins -quiet $::env(CHECK_CUT)]
+    if {[llength $cut_pins] == 0} {
+        puts "FAIL $sdc: no pin matches $::env(CHECK_CUT)"
+        exit 1
+    }
+    foreach pin $cut_pins {
+        set paths [find_timing_paths -through $pin -path_delay max]
+        if {[llength $paths]} {
+            puts "FAIL [get_full_name $pin]: a setup path is timed through a cut pin"
+            incr faults
+        }
+        incr cut_count
+    }
+}
 puts "$sdc: [llength [all_clocks]] clocks, [llength [all_inputs]] inputs,\
-    [llength [all_outputs]] outputs, $faults faults, $listed listed misses"
+    [llength [all_outputs]] outputs, $cut_count cut pins, $faults faults, $listed listed misses"
 if {$faults} {
     exit 1
 }

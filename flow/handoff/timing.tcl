@@ -67,6 +67,38 @@ set file [open $sdc.raw]
 set lines [split [read $file] \n]
 close $file
 
+# PARTITION PIN EXCEPTIONS
+# A partition's pin is an endpoint while the partition is a macro, but a hierarchical pin in the
+# hand-off netlist, where -to at it matches nothing. An exception that ends at partition pins is
+# written with -through, which holds on both.
+proc on_partition_pins {names} {
+    foreach name $names {
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [lsearch -exact $::partitions [get_property [get_property $pin instance] ref_name]] < 0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set partitions {rgm_carrier}
+set pin_list {\[get_pins \{[^\}]+\}\]}
+set exception_pattern "^(set_(?:false_path|multicycle_path|max_delay|min_delay)\\M.*) -to\
+    (\\\[list (?:$pin_list\\s*)+\\\]|$pin_list)(.*)\$"
+set through_count 0
+set rewritten {}
+foreach line [split [regsub -all {\\\n\s*} [join $lines \n] { }] \n] {
+    if {[regexp $exception_pattern $line -> head pins tail]} {
+        set names [regexp -all -inline {[^\{\}\s]+(?=\}\])} $pins]
+        if {[on_partition_pins $names]} {
+            set line "$head -through $pins$tail"
+            incr through_count
+        }
+    }
+    lappend rewritten $line
+}
+set lines $rewritten
+
 set pattern {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\](.*)$}
 set resolved {}
 set count 0
@@ -108,7 +140,7 @@ puts -nonewline $file $text
 close $file
 file delete $sdc.raw
 finish_file $sdc
-puts "$sdc: $count port delays resolved at the $corner corner"
+puts "$sdc: $count port delays resolved at the $corner corner, $through_count exceptions at partition pins"
 
 # PORT SLACKS
 # Each port's slack under the project's constraints, for the check of the hand-off SDC.
