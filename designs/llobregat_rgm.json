@@ -50,7 +50,8 @@
   "bench": {
     "top": "llobregat_rgm_tb",
     "files": [
-      "tb/llobregat_rgm_tb.sv"
+      "tb/llobregat_rgm_tb.sv",
+      "tb/rgm_enable_rules.sv"
     ],
     "inc": [],
     "data": [
