@@ -413,13 +413,17 @@ shift ``r`` is computed from entry ``32 * floor(b / 6) + p`` of table ``t``:
    acc_q = sum over k with enable[k]:  x_i[layer[k]] * wq[k] + x_q[layer[k]] * wi[k]
 
 where ``x[l]`` is layer ``l``'s element of subcarrier ``n``. The sums are exact.
-Each is then rounded and saturated on its own:
+Each is then rounded and saturated on its own, a tie going to the even value:
 
 .. code-block:: text
 
-   y = acc                              if r = 0
-   y = floor((acc + 2^(r-1)) / 2^r)     if r > 0      (round half up)
+   y = acc                                           if r = 0
+   y = floor((acc + 2^(r-1) - 1 + acc[r]) / 2^r)     if r > 0   (round half to even)
    out = min(max(y, -32768), 32767)
+
+``acc[r]`` is bit ``r`` of the sum in two's complement, the lowest bit of the
+kept value ``floor(acc / 2^r)``. This is the rule from release 1.1. Release
+1.0 rounds half up, with ``y = floor((acc + 2^(r-1)) / 2^r)`` for ``r > 0``.
 
 A term that is not enabled contributes 0, and an entry with no term enabled
 gives 0.
