@@ -1,0 +1,99 @@
+ECO for release 1.1: round half to even
+=======================================
+
+Release 1.0 is frozen: ``rtl/``, ``model/``, ``tb/`` and ``tests/`` stay as
+they are, and so do the layout scripts. Release 1.1 changes the output
+formatter from round half up to round half to even (``doc/interface.rst``,
+"Mixing and rounding"). Saturation, the shift register, its timing, every
+port and every register stay as they are.
+
+Files
+-----
+
+``round_half_even.patch``
+   One unified diff against the frozen files, for ``patch -p1`` from the
+   root of a copy:
+
+   - ``rtl/rgm_out_format.sv``: the fixed RTL of the ECO, byte for byte. Bit
+     ``r`` of each sum is added to half less one before the shift.
+   - ``model/rgm_model.py``: ``round_saturate`` with the same rule.
+   - ``model/test_model.py``: ``test_ties_round_to_even`` and
+     ``test_ties_through_the_mixing`` for every shift 1 to 15, the negative
+     values' test with the new results, and the second calculation of the
+     cases with the new rule.
+   - ``tb/llobregat_rgm_tb.sv``: the bench's model rounds half to even, the
+     run ``+test=ties``, and ``+cases=DIR`` for the folder of the cases. With
+     no such plusarg, the bench reads ``tests/cases/`` as before. The other
+     runs draw the same traffic as before.
+   - ``tb/README.rst``: the ``ties`` run.
+
+   It holds no generated data. The cases are made again in the copy by the
+   patched ``model/gen_cases.py``. Six of the nine change (``prb9``,
+   ``prb12``, ``prb13``, ``prb16``, ``prb38`` and ``prb78``, their
+   ``bp.hex`` only). The other three, at shifts 0 and 15, come out the same.
+
+``rgm_carrier.json``, ``llobregat_rgm.json``
+   The designs of ``designs/`` with the RTL, the bench, its data and the
+   model in ``build/eco/src/``, and the run ``+test=ties`` added. Sign-off
+   runs the bench from the project's root, where ``tests/cases/`` holds the
+   cases of release 1.0, so ``nprb_sweep`` is given
+   ``+cases=build/eco/src/tests/cases``. The specification, the flow
+   configuration and the constraints are those of the repository.
+
+``run_bench.sh``
+   Runs the bench runs of a description as sign-off does: from the
+   project's root, ``+period_ns`` added last, a pass only on a last line
+   ``BENCH PASS``. Paths under ``build/eco/src/`` can be taken from another
+   copy.
+
+Make
+----
+
+``make eco-source``
+   Copies the frozen files into ``build/eco/src``, applies the patch there,
+   regenerates the cases and checks them with ``gen_cases.py --check``. A
+   content stamp (``build/eco/src.stamp``) over the frozen files, the patch
+   and ``flow/eco.mk`` redoes the copy only when one of them changes.
+
+``make eco-model``
+   The model's tests in the copy (57 tests).
+
+``make eco-bench``
+   The eleven runs of ``eco/rgm_carrier.json`` on the copy, through the
+   project's simulator. ``ECO_RUNS=test=ties`` picks runs and
+   ``make eco-bench-top`` runs those of ``eco/llobregat_rgm.json``.
+
+``make eco-ties-frozen``
+   The ties tests on release 1.0: the frozen sources with the patched model
+   tests and bench beside them in ``build/eco/frozen``. It passes only when
+   both the model's ties tests and the bench's ``ties`` run fail there.
+
+``make eco`` runs the last three.
+
+The ties run
+------------
+
+Every carrier sends one symbol of 2 PRBs for each round shift: shifts 1 to
+15, and 0. Crafted weights and layer data put chosen sums exactly on a tie
+with an even and an odd kept value (``floor(acc / 2^r)``) of both signs, one
+away from a tie, and on the ties at the saturation edges: kept 32766 (1.1
+gives 32766, 1.0 gives 32767), 32767 (both saturate to 32767), -32767,
+-32768 (1.1 gives -32768, 1.0 gives -32767) and -32769. Each sum is checked
+against the rule of release 1.1, written there a second way (nearest
+integer, a tie to the even one), as well as by the bench's own model.
+
+The sums cannot pass 2^27 - 2048 in size (four terms of 16-bit data and
+10-bit weights), so the edge ties of shifts 13 to 15, and the one below
+-32768 at shift 12, cannot be reached at the ports. The run says so for each,
+and the model's tests cover them on ``round_saturate``.
+
+On the patched copy the run checks 275 sums, 209 of them at a tie, of which
+99 round otherwise under release 1.0, with none wrong. On release 1.0's RTL
+all 99 are wrong and the run fails.
+
+Not done here
+-------------
+
+No layout, and no sign-off configuration: the eco sign-off configurations
+come from the lead. The layout flow reads its RTL from ``designs/``, so a
+layout of the ECO needs that decided first.
