@@ -91,9 +91,9 @@ On the patched copy the run checks 275 sums, 209 of them at a tie, of which
 99 round otherwise under release 1.0, with none wrong. On release 1.0's RTL
 all 99 are wrong and the run fails.
 
-Not done here
--------------
+Not done yet
+------------
 
-No layout, and no sign-off configuration: the eco sign-off configurations
-come from the lead. The layout flow reads its RTL from ``designs/``, so a
-layout of the ECO needs that decided first.
+The ECO stage on the routed partition database, its sign-off
+configurations with a ``[frozen]`` table, and the re-sign-off of the top are
+not written yet. Release 1.1 is not built.
