@@ -50,8 +50,7 @@
   "bench": {
     "top": "llobregat_rgm_tb",
     "files": [
-      "tb/llobregat_rgm_tb.sv",
-      "tb/rgm_enable_rules.sv"
+      "tb/llobregat_rgm_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -38,8 +38,7 @@
       "rtl/rgm_weight_dist.sv",
       "rtl/rgm_merger.sv",
       "rtl/llobregat_rgm.sv",
-      "tb/llobregat_rgm_tb.sv",
-      "tb/rgm_enable_rules.sv"
+      "tb/llobregat_rgm_tb.sv"
     ],
     "inc": [],
     "data": [

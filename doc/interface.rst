@@ -803,29 +803,6 @@ Every path between a top port and a partition pin has the same number of
 registers for all four carriers. The core reset reaches each partition
 through the same number of register stages.
 
-Power-saving enables
---------------------
-
-Each partition gates its SRAMs and lane clocks so that an idle carrier draws
-little power. These enables are invisible at the ports, so their rules are
-stated here and checked by the testbench at every instance.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Enable
-     - May be high only in a cycle in which
-   * - Chip enable of weight table ``t`` (``ce_in`` of the table's SRAM)
-     - the table is written, which is the cycle after an entry's second beat
-       is taken from ``wt`` with parity ``t`` while table ``t`` is not in use,
-       or the table is read for a lane, which is a read of parity ``t``
-   * - Clock-gate enable of a mixing lane (``ENA`` of its clock-gate cell)
-     - the lane receives or passes on a command, holds a product or sum in
-       its pipeline, or presents a result, or the core reset is asserted
-
-Outside these cycles the enable is 0. Either enable held at 1 leaves every
-port and register unchanged and only adds power.
-
 Scan
 ----
 
