@@ -799,6 +799,48 @@ Every path between a top port and a partition pin has the same number of
 registers for all four carriers. The core reset reaches each partition
 through the same number of register stages.
 
+Enable rules
+~~~~~~~~~~~~
+
+Each partition has two weight tables, ``u_weight_store.u_table<t>`` (macro
+``fakeram_256x128``, pins ``ce_in`` and ``we_in``), and eight mixing lanes,
+``g_lane[j].u_lane``, each clocked through its own clock gate (cell
+``ICGx1_ASAP7_75t_L``, pin ``ENA``). These enables are high exactly in the
+cycles below and low in every other cycle, so a table or lane with no work
+takes no clock power. The partition's reset here is ``rst_n`` as registered
+at the pin, asserted from the cycle after ``rst_n`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - High exactly in a cycle in which
+   * - Table ``t``, ``we_in``
+     - an entry is written into table ``t`` (`Table use and the write
+       window`_)
+   * - Table ``t``, ``ce_in``
+     - ``we_in`` is high, or table ``t`` is read for a lane. Reads come only
+       in the lane schedule of a subcarrier pair: the 32 cycles after the
+       cycle in which the pair is read from the grid banks (their read
+       enable), one read in each, all from the table of the pair's slot
+       parity. Cycle ``8g + j`` of the schedule reads the entry of lane
+       ``j``'s port in slot ``g``. A reset or a disabling strobe ends the
+       schedule. A table is never read and written in one cycle, and the
+       two tables are never read in one cycle.
+   * - Lane ``j``, ``ENA``
+     - the partition's reset is asserted, or the lane takes a command, holds
+       a command for lane ``j + 1``, or holds a valid pipeline stage or
+       result. Lane 0 takes a command in the cycle after each table read
+       (unless a reset or a disabling strobe clears it), and lane ``j`` takes it from
+       lane ``j - 1`` one cycle later. A command keeps its lane busy for 11
+       cycles, and for 12 when its step is 7 (the eighth read of its group).
+
+So, outside reset, lane ``j``'s enable in a cycle equals lane ``j - 1``'s
+in the cycle before, and lane 0's is high only in the 11 cycles after a
+table read, or in the 12th after the eighth read of a group, with no reset
+in between. The bench checks these rules in every partition
+(``tb/rgm_enable_rules.sv``).
+
 Scan
 ----
 
