@@ -81,3 +81,14 @@ reason = "flops are swapped to scan flops after the floorplan and stitched by lo
 what = "unread_input"
 names = ["apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "APB write data bits 31 to 9 are ignored, since no register has a writable field above bit 8 (interface specification, APB registers)"
+
+# ENABLE RULES
+# Assertions on the enable rules of the weight tables and lanes (interface specification, Enable
+# rules), bound to the macros and clock-gate cells inside the design. The design's own bench may
+# not reach inside the design (design check, bench/inside), so they run in a second bench: the
+# same testbench and runs with tb/rgm_enable_rules.sv. Mutants and coverage count it, a release
+# does not.
+[[extra_bench]]
+top = "llobregat_rgm_tb"
+files = ["tb/llobregat_rgm_tb.sv", "tb/rgm_enable_rules.sv"]
+plusargs = ["+test=workload", "+test=stalls +seed=1", "+test=apb", "+test=core_reset +seed=2", "+test=apb_reset +seed=3", "+test=framing", "+test=carriers", "+test=slot_switch", "+test=nprb_sweep", "+test=latency"]

@@ -54,3 +54,14 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched by location after global placement"
+
+# ENABLE RULES
+# Assertions on the enable rules of the weight tables and lanes (interface specification, Enable
+# rules), bound to the macros and clock-gate cells inside the design. The design's own bench may
+# not reach inside the design (design check, bench/inside), so they run in a second bench: the
+# same testbench and runs with tb/rgm_enable_rules.sv. Mutants and coverage count it, a release
+# does not.
+[[extra_bench]]
+top = "llobregat_rgm_tb"
+files = ["rtl/rgm_reset_sync.sv", "rtl/rgm_station.sv", "rtl/rgm_apb_regs.sv", "rtl/rgm_config_core.sv", "rtl/rgm_input_dist.sv", "rtl/rgm_weight_dist.sv", "rtl/rgm_merger.sv", "rtl/llobregat_rgm.sv", "tb/llobregat_rgm_tb.sv", "tb/rgm_enable_rules.sv"]
+plusargs = ["+test=workload", "+test=stalls +seed=1", "+test=apb", "+test=core_reset +seed=2", "+test=apb_reset +seed=3", "+test=framing", "+test=carriers", "+test=slot_switch", "+test=nprb_sweep", "+test=latency"]
