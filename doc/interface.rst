@@ -838,8 +838,8 @@ at the pin, asserted from the cycle after ``rst_n`` is low.
 So, outside reset, lane ``j``'s enable in a cycle equals lane ``j - 1``'s
 in the cycle before, and lane 0's is high only in the 11 cycles after a
 table read, or in the 12th after the eighth read of a group, with no reset
-in between. The bench checks these rules in every partition
-(``tb/rgm_enable_rules.sv``).
+in between. Assertions in ``tb/rgm_enable_rules.sv`` check these rules in
+every partition (test plan, Mutants).
 
 Scan
 ----
