@@ -514,9 +514,10 @@ Every open item of the block stands in ``signoff/pending``.
        40 gcell edges, all with free physical tracks. Detailed routing is
        clean, so this has no effect on the views.
    * - ``mutant_survivors_top``
-     - Two mutants of the top survive the bench. They add only idle table
-       reads and idle lane loads, which no port, status or register shows
-       (test plan, Mutants).
+     - Two mutants of the top add only idle table reads and idle lane
+       loads, which no port, status or register shows. Assertions on the
+       enable rules catch them in an extra bench, which a release does not
+       count (test plan, Mutants).
    * - ``handoff_sdc_hierarchical_scan_in``
      - The top's functional SDC on the netlist with the partition as a
        module (under Views).
