@@ -831,9 +831,10 @@ at the pin, asserted from the cycle after ``rst_n`` is low.
      - the partition's reset is asserted, or the lane takes a command, holds
        a command for lane ``j + 1``, or holds a valid pipeline stage or
        result. Lane 0 takes a command in the cycle after each table read
-       (unless a reset or a disabling strobe clears it), and lane ``j`` takes it from
-       lane ``j - 1`` one cycle later. A command keeps its lane busy for 11
-       cycles, and for 12 when its step is 7 (the eighth read of its group).
+       (unless a reset or a disabling strobe clears it), and lane ``j``
+       takes it from lane ``j - 1`` one cycle later. A command keeps its
+       lane busy for 11 cycles, and for 12 when its step is 7 (the eighth
+       read of its group).
 
 So, outside reset, lane ``j``'s enable in a cycle equals lane ``j - 1``'s
 in the cycle before, and lane 0's is high only in the 11 cycles after a
