@@ -54,7 +54,9 @@ EFFORT = high
 SLVT_MAX_PCT = 32
 
 # DESIGN
-RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(NAME).json"))["files"]))')
+# The ECO of release 1.1 names the description of the patched copy (flow/eco.mk).
+DESIGN_JSON ?= designs/$(NAME).json
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC_FUNC = constraints/$(NAME).func.sdc
 
 # CONTENT STAMPS
@@ -70,7 +72,7 @@ define content_stamp
 endef
 
 # 1 SYNTHESIS
-SYNTH_INPUTS = $(RTL_FILES) $(SDC_FUNC) designs/$(NAME).json flow/$(NAME).mk tools/synth.tcl
+SYNTH_INPUTS = $(RTL_FILES) $(SDC_FUNC) $(DESIGN_JSON) flow/$(NAME).mk tools/synth.tcl
 SYNTH_SETTINGS = top=$(TOP) lanes=$(LANES) blackbox=$(BLACKBOXES) effort=$(EFFORT) \
 	"dont_use=$(DONT_USE)" \
 	"libs=$(LIBS_SLOW)" "tool=$(SYNTHESIS_VERSION)"

@@ -70,3 +70,92 @@ eco-ties-frozen: eco-source
 	@if $(run_eco_bench) $(ECO_DESIGN) $(ECO_FROZEN_COPY) $(ECO_DIR)/bench.frozen test=ties; then \
 		echo "the ties run passes on release 1.0's RTL"; exit 1; fi
 	@echo "eco-ties-frozen: the ties tests fail on release 1.0, as they must"
+
+# SYNTHESIS OF THE PATCHED PARTITION
+# The patched copy synthesized as release 1.0 was, into its own folder. Only the cones of the
+# registers that the patch changes are taken from this netlist into the routed database.
+ECO_CARRIER = $(ECO_DIR)/rgm_carrier
+
+.PHONY: eco-synth
+eco-synth: eco-source
+	@$(MAKE) --no-print-directory NAME=rgm_carrier BUILD=$(ECO_CARRIER) DESIGN_JSON=eco/rgm_carrier.json synth
+
+# ECO LAYOUT OF THE PARTITION
+# Release 1.0's routed partition with the patched cones, in two stages, into the same folder as the
+# ECO synthesis. The start database is the release's final one, built by the flow if missing.
+# Only registers that the patch changes take a new cone: the formatter's rounding registers.
+ECO_REGISTERS = ^u_out_format\.rounded\[
+ECO_START = $(CARRIER)/final.odb
+ECO_CELL_LEFS = $(filter-out %asap7_tech_1x_201209.lef,$(CARRIER_LEFS))
+ECO_STAGE_ENV = CARRIER_BUILD=$(ECO_CARRIER) ECO_START=$(ECO_START) ECO_CONES=$(ECO_CARRIER)/eco_cones.tcl
+ECO_CARRIER_VIEWS = $(foreach corner,$(CARRIER_CORNERS),$(ECO_CARRIER)/views/rgm_carrier_$(corner).lib) \
+	$(ECO_CARRIER)/views/rgm_carrier.lef
+
+# $(1) stage, $(2) script
+define eco_stage
+	@mkdir -p $(ECO_CARRIER)/logs
+	@echo "$(1) of rgm_carrier"
+	@start=$$(date +%s); $(ECO_STAGE_ENV) $(run_layout) $(CARRIER_FLOW)/$(2).tcl \
+		> $(ECO_CARRIER)/logs/$(1).log 2>&1 || { tail -20 $(ECO_CARRIER)/logs/$(1).log; exit 1; }; \
+		echo "$(1) took $$(( $$(date +%s) - start )) s" | tee -a $(ECO_CARRIER)/logs/$(1).log
+endef
+
+.PHONY: eco-cones eco-place eco-route eco-gds eco-views eco-layout
+# The cones are written again on each call and replace the file only when they differ.
+eco-cones: eco-synth
+	@$(PYTHON) scripts/eco_cones.py --netlist $(ECO_CARRIER)/1_synth.v \
+		$(addprefix --lef ,$(ECO_CELL_LEFS)) --registers '$(ECO_REGISTERS)' --out $(ECO_CARRIER)/eco_cones.tcl.partial
+	@cmp -s $(ECO_CARRIER)/eco_cones.tcl.partial $(ECO_CARRIER)/eco_cones.tcl \
+		&& rm $(ECO_CARRIER)/eco_cones.tcl.partial || mv $(ECO_CARRIER)/eco_cones.tcl.partial $(ECO_CARRIER)/eco_cones.tcl
+
+$(ECO_CARRIER)/eco_cones.tcl: eco-cones ;
+
+$(ECO_CARRIER)/10_1_eco_place.stamp: $(ECO_START) $(ECO_CARRIER)/eco_cones.tcl FORCE
+	$(call content_stamp,$(ECO_START) $(ECO_CARRIER)/eco_cones.tcl $(CARRIER_SDC) $(CARRIER_COMMON) \
+		$(CARRIER_MEASURE) $(CARRIER_FLOW)/eco_place.tcl,$(CARRIER_SETTINGS))
+
+$(ECO_CARRIER)/10_1_eco_place.odb: $(ECO_CARRIER)/10_1_eco_place.stamp
+	$(call eco_stage,10_1_eco_place,eco_place)
+	@cat $(ECO_CARRIER)/reports/10_1_eco_place.txt
+
+$(ECO_CARRIER)/10_2_eco_route.stamp: $(ECO_CARRIER)/10_1_eco_place.odb FORCE
+	$(call content_stamp,$< $(CARRIER_SDC) $(CARRIER_COMMON) $(CARRIER_MEASURE) $(CARRIER_FLOW)/eco_route.tcl,$(CARRIER_SETTINGS))
+
+$(ECO_CARRIER)/final.odb $(ECO_CARRIER)/final.def $(ECO_CARRIER)/final.v &: $(ECO_CARRIER)/10_2_eco_route.stamp
+	$(call eco_stage,10_2_eco_route,eco_route)
+	@cat $(ECO_CARRIER)/reports/10_2_eco_route.txt
+
+# GDS AND VIEWS
+# As for release 1.0, from the ECO's final database.
+$(ECO_CARRIER)/klayout.lyt:
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
+		--lef-files $(CARRIER_LEFS) --reference-dir $(ECO_CARRIER)
+
+$(ECO_CARRIER)/final.gds: $(ECO_CARRIER)/final.def $(ECO_CARRIER)/klayout.lyt
+	@echo "GDS of rgm_carrier after the ECO"
+	@GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=rgm_carrier -rd in_def=$< \
+		-rd in_files="$(CARRIER_CELL_GDS)" -rd seal_file="" -rd out_file=$(ECO_CARRIER)/final.partial.gds \
+		-rd tech_file=$(ECO_CARRIER)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(ECO_CARRIER)/logs/gds.log 2>&1 \
+		|| { tail -20 $(ECO_CARRIER)/logs/gds.log; rm -f $(ECO_CARRIER)/final.partial.gds; exit 1; }
+	@! grep -q 'ERROR' $(ECO_CARRIER)/logs/gds.log || { grep ERROR $(ECO_CARRIER)/logs/gds.log; exit 1; }
+	@mv $(ECO_CARRIER)/final.partial.gds $@
+	@ls -l $@
+
+$(ECO_CARRIER)/views.stamp: $(ECO_CARRIER)/final.odb FORCE
+	$(call content_stamp,$< $(CARRIER_SDC) $(CARRIER_COMMON) $(CARRIER_FLOW)/views.tcl,$(CARRIER_SETTINGS))
+
+$(ECO_CARRIER_VIEWS) &: $(ECO_CARRIER)/views.stamp
+	@for corner in $(CARRIER_CORNERS); do \
+		echo "views of rgm_carrier at the $$corner corner, after the ECO"; \
+		VIEW_CORNER=$$corner VIEW_SOURCE=final CARRIER_BUILD=$(ECO_CARRIER) $(run_layout) \
+			$(CARRIER_FLOW)/views.tcl > $(ECO_CARRIER)/logs/views_$$corner.log 2>&1 \
+			|| { tail -20 $(ECO_CARRIER)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+eco-place: $(ECO_CARRIER)/10_1_eco_place.odb
+eco-route: $(ECO_CARRIER)/final.odb
+eco-gds: $(ECO_CARRIER)/final.gds
+eco-views: $(ECO_CARRIER_VIEWS)
+eco-layout: eco-gds eco-views
