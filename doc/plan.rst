@@ -77,8 +77,9 @@ All units run on ``clk``.
   stages and the accumulate in a third. Lanes are clock-gated when idle.
 - Weight store (``rgm_weight_store``). Two ``fakeram_256x128`` tables behind
   ``rgm_weight_ram``, one per slot parity, with the in-use state of each.
-- Output formatter (``rgm_out_format``). Rounds half up by the symbol's
-  shift, saturates to 16-bit I/Q and drives the ``beam_`` pins from flops.
+- Output formatter (``rgm_out_format``). Rounds by the symbol's shift, a
+  tie going to the even value from release 1.1 (half up in release 1.0),
+  saturates to 16-bit I/Q and drives the ``beam_`` pins from flops.
 
 Top units
 ~~~~~~~~~

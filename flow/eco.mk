@@ -72,13 +72,20 @@ eco-ties-frozen: eco-source
 	@echo "eco-ties-frozen: the ties tests fail on release 1.0, as they must"
 
 # SYNTHESIS OF THE PATCHED PARTITION
-# The patched copy synthesized as release 1.0 was, into its own folder. Only the cones of the
-# registers that the patch changes are taken from this netlist into the routed database.
+# The patched copy synthesized as release 1.0 was, with the setup margin of eco/synthesis.sdc, into
+# its own folder. Only the cones of the registers that the patch changes are taken from this
+# netlist into the routed database.
 ECO_CARRIER = $(ECO_DIR)/rgm_carrier
+
+ECO_SYNTH_SDC = $(ECO_DIR)/rgm_carrier.synth.sdc
 
 .PHONY: eco-synth
 eco-synth: eco-source
-	@$(MAKE) --no-print-directory NAME=rgm_carrier BUILD=$(ECO_CARRIER) DESIGN_JSON=eco/rgm_carrier.json synth
+	@cat constraints/rgm_carrier.func.sdc eco/synthesis.sdc > $(ECO_SYNTH_SDC).partial
+	@cmp -s $(ECO_SYNTH_SDC).partial $(ECO_SYNTH_SDC) && rm $(ECO_SYNTH_SDC).partial \
+		|| mv $(ECO_SYNTH_SDC).partial $(ECO_SYNTH_SDC)
+	@$(MAKE) --no-print-directory NAME=rgm_carrier BUILD=$(ECO_CARRIER) DESIGN_JSON=eco/rgm_carrier.json \
+		SDC_FUNC=$(ECO_SYNTH_SDC) synth
 
 # ECO LAYOUT OF THE PARTITION
 # Release 1.0's routed partition with the patched cones, in two stages, into the same folder as the
@@ -87,7 +94,8 @@ eco-synth: eco-source
 ECO_REGISTERS = ^u_out_format\.rounded\[
 ECO_START = $(CARRIER)/final.odb
 ECO_CELL_LEFS = $(filter-out %asap7_tech_1x_201209.lef,$(CARRIER_LEFS))
-ECO_STAGE_ENV = CARRIER_BUILD=$(ECO_CARRIER) ECO_START=$(ECO_START) ECO_CONES=$(ECO_CARRIER)/eco_cones.tcl
+ECO_STAGE_ENV = CARRIER_BUILD=$(ECO_CARRIER) ECO_START=$(ECO_START) ECO_START_DEF=$(CARRIER)/final.def \
+	ECO_CONES=$(ECO_CARRIER)/eco_cones.tcl
 ECO_CARRIER_VIEWS = $(foreach corner,$(CARRIER_CORNERS),$(ECO_CARRIER)/views/rgm_carrier_$(corner).lib) \
 	$(ECO_CARRIER)/views/rgm_carrier.lef
 
@@ -100,7 +108,7 @@ define eco_stage
 		echo "$(1) took $$(( $$(date +%s) - start )) s" | tee -a $(ECO_CARRIER)/logs/$(1).log
 endef
 
-.PHONY: eco-cones eco-place eco-route eco-gds eco-views eco-layout
+.PHONY: eco-cones eco-place eco-route eco-timing eco-gds eco-views eco-layout
 # The cones are written again on each call and replace the file only when they differ.
 eco-cones: eco-synth
 	@$(PYTHON) scripts/eco_cones.py --netlist $(ECO_CARRIER)/1_synth.v \
@@ -121,9 +129,17 @@ $(ECO_CARRIER)/10_1_eco_place.odb: $(ECO_CARRIER)/10_1_eco_place.stamp
 $(ECO_CARRIER)/10_2_eco_route.stamp: $(ECO_CARRIER)/10_1_eco_place.odb FORCE
 	$(call content_stamp,$< $(CARRIER_SDC) $(CARRIER_COMMON) $(CARRIER_MEASURE) $(CARRIER_FLOW)/eco_route.tcl,$(CARRIER_SETTINGS))
 
-$(ECO_CARRIER)/final.odb $(ECO_CARRIER)/final.def $(ECO_CARRIER)/final.v &: $(ECO_CARRIER)/10_2_eco_route.stamp
+$(ECO_CARRIER)/10_2_eco_route.odb: $(ECO_CARRIER)/10_2_eco_route.stamp
 	$(call eco_stage,10_2_eco_route,eco_route)
-	@cat $(ECO_CARRIER)/reports/10_2_eco_route.txt
+	@grep _ps $(ECO_CARRIER)/reports/10_2_eco_route.txt
+
+$(ECO_CARRIER)/10_3_eco_timing.stamp: $(ECO_CARRIER)/10_2_eco_route.odb FORCE
+	$(call content_stamp,$< $(CARRIER)/final.def $(CARRIER_SDC) $(CARRIER_COMMON) $(CARRIER_MEASURE) \
+		$(CARRIER_FLOW)/eco_timing.tcl,$(CARRIER_SETTINGS))
+
+$(ECO_CARRIER)/final.odb $(ECO_CARRIER)/final.def $(ECO_CARRIER)/final.v &: $(ECO_CARRIER)/10_3_eco_timing.stamp
+	$(call eco_stage,10_3_eco_timing,eco_timing)
+	@grep _ps $(ECO_CARRIER)/reports/10_3_eco_timing.txt
 
 # GDS AND VIEWS
 # As for release 1.0, from the ECO's final database.
@@ -155,7 +171,30 @@ $(ECO_CARRIER_VIEWS) &: $(ECO_CARRIER)/views.stamp
 	done
 
 eco-place: $(ECO_CARRIER)/10_1_eco_place.odb
-eco-route: $(ECO_CARRIER)/final.odb
+eco-route: $(ECO_CARRIER)/10_2_eco_route.odb
+eco-timing: $(ECO_CARRIER)/final.odb
 eco-gds: $(ECO_CARRIER)/final.gds
 eco-views: $(ECO_CARRIER_VIEWS)
 eco-layout: eco-gds eco-views
+
+# PICTURE
+# The routed partition after the ECO, with the cells that release 1.0's database did not hold
+# marked. Fill cells are left unmarked.
+ECO_IMAGE = doc/images/rgm_carrier_eco_routed.png
+ECO_IMAGE_MARK = $(ECO_CARRIER)/reports/eco_added_cells.txt
+def_cells = sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \([^ ]*\) \([^ ]*\).*/\1 \2/p' $(1) \
+	| grep -v ' FILLER' | cut -d' ' -f1 | LC_ALL=C sort
+
+.PHONY: eco-image
+eco-image: $(ECO_CARRIER)/final.def $(CARRIER)/final.def
+	@mkdir -p $(dir $(ECO_IMAGE))
+	@$(call def_cells,$(CARRIER)/final.def) > $(ECO_IMAGE_MARK).start
+	@$(call def_cells,$<) > $(ECO_IMAGE_MARK).final
+	@LC_ALL=C comm -13 $(ECO_IMAGE_MARK).start $(ECO_IMAGE_MARK).final > $(ECO_IMAGE_MARK)
+	@rm $(ECO_IMAGE_MARK).start $(ECO_IMAGE_MARK).final
+	@echo "$$(wc -l < $(ECO_IMAGE_MARK)) cells added by the ECO"
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(ECO_CARRIER)/routed.png IMAGE_MARK=$(ECO_IMAGE_MARK) \
+		$(OPENROAD) -no_init -no_splash -exit $(CARRIER_FLOW)/image.tcl \
+		> $(ECO_CARRIER)/logs/image.log 2>&1 || { tail -20 $(ECO_CARRIER)/logs/image.log; exit 1; }
+	@$(IMAGEMAGICK) $(ECO_CARRIER)/routed.png -colors 32 $(ECO_IMAGE)
+	@ls -l $(ECO_IMAGE)

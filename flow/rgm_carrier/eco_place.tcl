@@ -9,7 +9,6 @@ source [file join [file dirname [info script]] measure.tcl]
 set ::clock_tree_built 1
 set start_db [input_path ECO_START build/rgm_carrier/final.odb]
 set cones [input_path ECO_CONES $build_dir/eco_cones.tcl]
-set hold_margin 5.0             ;# ps, as in the detailed route of release 1.0
 set new_prefix eco11_           ;# names of the cells and nets that the ECO adds
 
 set_thread_count $route_threads
@@ -313,9 +312,10 @@ proc unlock_start_cells {} {
     }
 }
 
+# The start cells stay locked until the last legalisation, because repair also legalises the
+# buffers that it adds and would shift their neighbours.
 lock_start_cells
 detailed_placement
-unlock_start_cells
 global_route -end_incremental
 
 # REPAIR
@@ -323,7 +323,7 @@ global_route -end_incremental
 # net that the patch leaves alone is held.
 estimate_parasitics -global_routing
 report_checks -path_delay max -through [get_pins -of_objects [get_cells $new_prefix*]] \
-    -group_path_count 5 -digits 1 > $report_dir/10_1_eco_new_cones_before_repair.txt
+    -group_path_count 5 -fields {fanout cap slew} -digits 1 > $report_dir/10_1_eco_new_cones_before_repair.txt
 set held_cells {}
 dict for {name status} $start_status {
     set inst [$block findInst $name]
@@ -344,9 +344,16 @@ puts "eco: [llength $held_cells] start cells and [llength $held_nets] start nets
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-lock_start_cells
+set last_wns [sta::worst_slack -max]
+for {set call 1} {$call <= 4} {incr call} {
+    repair_timing -setup -repair_tns 100
+    set wns [sta::worst_slack -max]
+    puts [format "eco: setup repair call %d, worst slack %.1f ps" $call $wns]
+    if {$wns >= 0 || $wns <= $last_wns} {
+        break
+    }
+    set last_wns $wns
+}
 detailed_placement
 unlock_start_cells
 global_route -end_incremental
@@ -360,15 +367,16 @@ check_placement -verbose
 
 # CELLS THAT MOVED
 # None may: each start cell must stand where it stood.
-set moved 0
+set moved {}
 foreach inst $held_cells {
     if {[$inst getPlacementStatus] ne [dict get $start_status [$inst getName]]
             || [list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $start_place [$inst getName]]} {
-        incr moved
+        lappend moved "[$inst getName] [dict get $start_place [$inst getName]] [dict get $start_status [$inst getName]]\
+            -> [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]"
     }
 }
-if {$moved > 0} {
-    error "eco: $moved start cells moved or changed their placement status"
+foreach line $moved {
+    puts "eco: moved $line"
 }
 
 # WIRES OF CHANGED NETS
@@ -398,6 +406,10 @@ estimate_parasitics -global_routing
 stage_figures 10_1_eco_place
 stage_paths 10_1_eco_place
 report_checks -path_delay max -through [get_pins -of_objects [get_cells $new_prefix*]] \
-    -group_path_count 5 -digits 1 > $report_dir/10_1_eco_new_cones.txt
+    -group_path_count 5 -fields {fanout cap slew} -digits 1 > $report_dir/10_1_eco_new_cones.txt
 global_connect
+if {[llength $moved] > 0} {
+    save_stage 10_1_eco_place.failed
+    error "eco: [llength $moved] start cells moved or changed their placement status"
+}
 save_stage 10_1_eco_place

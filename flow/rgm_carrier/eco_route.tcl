@@ -1,6 +1,6 @@
-# ECO OF RELEASE 1.1, SECOND STAGE: DETAILED ROUTE, FILL AND FINAL DATABASE
+# ECO OF RELEASE 1.1, SECOND STAGE: DETAILED ROUTE
 # The router routes the nets that lost their wires in the first stage and the new nets, and
-# keeps the rest. Fill and the final views follow as in the release's own finish.
+# keeps the rest.
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] measure.tcl]
 
@@ -36,21 +36,8 @@ for {set call 2} {$call <= 4 && $count > 0} {incr call} {
     set last $count
 }
 
-# FILL
-set fillers [lmap vt {L R SL} {list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt}]
-filler_placement [concat {*}$fillers]
-global_connect
-check_placement -verbose
-detailed_route -check_only -output_drc $report_dir/10_2_eco_fill_violations.rpt
-puts "eco: [violation_count $report_dir/10_2_eco_fill_violations.rpt] router violations after fill"
 save_stage 10_2_eco_route
 
-# FINAL VIEWS
-save_stage final
-write_verilog $build_dir/final.v.partial
-file rename -force $build_dir/final.v.partial $build_dir/final.v
-
-# TIMING ON THE ROUTED WIRES
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 stage_figures 10_2_eco_route
 stage_paths 10_2_eco_route

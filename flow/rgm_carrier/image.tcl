@@ -9,6 +9,18 @@ foreach macro $macro_masters {
 }
 read_def $::env(IMAGE_DEF)
 
+# CHANGED CELLS
+# An ECO's picture marks the cells that its start did not hold, one name a line in IMAGE_MARK.
+if {[info exists ::env(IMAGE_MARK)]} {
+    set file [open $::env(IMAGE_MARK)]
+    set names [split [string trim [read $file]] \n]
+    close $file
+    foreach name $names {
+        gui::highlight_inst $name 0
+    }
+    puts "image: [llength $names] cells marked"
+}
+
 # Cells and macros only: the supply straps would cover them.
 set options [list]
 foreach option {Nets/Power Nets/Ground} {
