@@ -136,6 +136,25 @@ $(ECO_CARRIER)/10_1_eco_place.odb: $(ECO_CARRIER)/10_1_eco_place.stamp
 	$(call eco_stage,10_1_eco_place,eco_place)
 	@cat $(ECO_CARRIER)/reports/10_1_eco_place.txt
 
+# FROZEN CELLS
+# The partition's ECO configuration lets the start cells that the first stage removed differ from
+# release 1.0. Sign-off reads its configuration before any layout exists, so it includes a
+# committed copy of the stage's list. check-eco-removed fails on a stale copy, and eco-removed
+# renews it.
+ECO_REMOVED = signoff/rgm_carrier_eco.removed.toml
+ECO_REMOVED_REPORT = $(ECO_CARRIER)/reports/10_1_eco_removed.txt
+
+.PHONY: eco-removed check-eco-removed
+eco-removed: $(ECO_CARRIER)/10_1_eco_place.odb
+	$(PYTHON) scripts/eco_removed.py $(ECO_REMOVED_REPORT) > $(ECO_REMOVED).partial
+	mv $(ECO_REMOVED).partial $(ECO_REMOVED)
+
+check-eco-removed: $(ECO_CARRIER)/10_1_eco_place.odb
+	@$(PYTHON) scripts/eco_removed.py $(ECO_REMOVED_REPORT) > $(ECO_CARRIER)/eco_removed.toml
+	@cmp -s $(ECO_CARRIER)/eco_removed.toml $(ECO_REMOVED) || \
+		{ echo "$(ECO_REMOVED) differs from the first ECO stage's removed cells: run make eco-removed"; exit 1; }
+	@echo "$(ECO_REMOVED) matches the first ECO stage's removed cells ($$(grep -c '^    "' $(ECO_REMOVED)))"
+
 $(ECO_CARRIER)/10_2_eco_route.stamp: $(ECO_CARRIER)/10_1_eco_place.odb FORCE
 	$(call content_stamp,$< $(CARRIER_SDC) $(CARRIER_COMMON) $(CARRIER_MEASURE) $(CARRIER_FLOW)/eco_route.tcl,$(CARRIER_SETTINGS))
 
