@@ -129,9 +129,10 @@ signoff-design:
 
 # WHOLE SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each, and the project's own
-# checks. Its failures are the next work. SIGNOFF_FLAGS go to both whole runs: a release is
-# make signoff SIGNOFF_FLAGS=--release. A release compares its figures with runs/signoff.csv and
-# cannot rewrite it, so the record is renewed by a whole run of its own with --record.
+# checks, then the same for release 1.1's ECO. Its failures are the next work. SIGNOFF_FLAGS go to
+# all four whole runs: a release is make signoff SIGNOFF_FLAGS=--release. A release compares its
+# figures with runs/signoff.csv and cannot rewrite it, so the record is renewed by a whole run of
+# its own with --record.
 .PHONY: signoff
 signoff:
 	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff.sh

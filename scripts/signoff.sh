@@ -1,6 +1,7 @@
 #!/bin/bash
 # Builds both levels to GDS from the sources, runs the whole sign-off on each and the project's own
-# checks. SIGNOFF_FLAGS go to both whole sign-off runs (for a release: --release).
+# checks, and then the same for release 1.1's ECO. SIGNOFF_FLAGS go to all four whole sign-off runs
+# (for a release: --release).
 set -u
 cd "$(dirname "$0")/.."
 flags=${SIGNOFF_FLAGS:-}
@@ -85,6 +86,32 @@ step ir-sum make --no-print-directory ir-sum
 
 wait $handoff
 collect handoff-views
+
+# ECO OF RELEASE 1.1
+# Release 1.0's routed partition with the patched cones, and the top's GDS merged again with it.
+# As above, the partition's whole run goes on beside the top's GDS and the checks on the layouts,
+# and the top's whole run waits for it.
+step eco-layout make --no-print-directory eco-layout
+step eco-removed make --no-print-directory check-eco-removed
+later signoff-rgm_carrier_eco signoff run signoff/rgm_carrier_eco.toml $flags
+eco_carrier_signoff=$!
+step eco-top-gds make --no-print-directory eco-top-gds
+later eco-check-views make --no-print-directory eco-handoff eco-check-views
+eco_handoff=$!
+
+step eco-equiv make --no-print-directory eco-equiv ECO_NETLIST=final
+step eco-check-scan make --no-print-directory eco-check-scan
+step eco-latency make --no-print-directory eco-latency
+
+wait $eco_carrier_signoff
+collect signoff-rgm_carrier_eco
+step signoff-llobregat_rgm_eco signoff run signoff/llobregat_rgm_eco.toml $flags
+
+step eco-flat-timing make --no-print-directory eco-flat-timing
+step eco-ir-sum make --no-print-directory eco-ir-sum
+
+wait $eco_handoff
+collect eco-check-views
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"
