@@ -70,6 +70,18 @@ Make
 
 ``make eco`` runs the last three.
 
+``make eco-equiv``
+   The patched partition's synthesized netlist against the patched RTL,
+   through the project's equivalence checker. ``ECO_NETLIST=final`` takes the
+   ECO's final netlist instead, with the scan output left out as for release
+   1.0. Each netlist has its own folder under ``build/eco/rgm_carrier/``.
+
+``make eco-removed``, ``make check-eco-removed``
+   The start cells that the first ECO stage removed, as the exceptions of
+   the partition's frozen check in ``signoff/rgm_carrier_eco.removed.toml``
+   (written by ``scripts/eco_removed.py``). The check fails when the
+   committed file differs from what the stage's report gives.
+
 The ties run
 ------------
 
@@ -91,9 +103,66 @@ On the patched copy the run checks 275 sums, 209 of them at a tie, of which
 99 round otherwise under release 1.0, with none wrong. On release 1.0's RTL
 all 99 are wrong and the run fails.
 
+Sign-off
+--------
+
+``signoff/rgm_carrier_eco.toml`` and ``signoff/llobregat_rgm_eco.toml``
+include the locked limits of their level and follow the configurations of
+release 1.0, with the designs above and the ECO's files: the partition's
+synthesized netlist, final DEF and GDS under ``build/eco/rgm_carrier/``,
+and at the top the ECO partition's LEF, Liberty and GDS and the top's GDS
+merged again with it (``build/eco/llobregat_rgm/final.gds``). The top's
+netlist and DEF are release 1.0's. The enable-rule bench runs on the
+patched copy, with the ``ties`` run added.
+
+Each has a ``[frozen]`` table against release 1.0's final DEF of its level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Kept
+     - Excepted
+   * - ``rgm_carrier``
+     - ports, pins, pin order, outline, clock tree, placement
+     - the start cells that the first ECO stage removed
+   * - ``llobregat_rgm``
+     - netlist, placement, clock tree, base layers, pins, outline
+     - nothing
+
+The partition's goals allow no moved start cell and at most 1,500 added
+cells.
+
+On the patched copy, before any ECO layout, sign-off's lock, design and
+bench pass at both levels (eleven runs each, 16 cycles per subcarrier).
+Mutants and coverage pass too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants, all
+     - Mutants, control
+     - Lines
+     - Branches
+   * - ``rgm_carrier``
+     - 30 of 30
+     - 20 of 20
+     - 99.5%
+     - 99.5%
+   * - ``llobregat_rgm``
+     - 30 of 30 (28 by the design's own bench)
+     - 20 of 20
+     - 99.7%
+     - 99.4%
+
+The two top mutants that only the enable-rule bench catches are mutants 18
+and 19, as in release 1.0 (``signoff/pending``).
+
 Not done yet
 ------------
 
-The ECO stage on the routed partition database, its sign-off
-configurations with a ``[frozen]`` table, and the re-sign-off of the top are
-not written yet. Release 1.1 is not built.
+The ECO layout stages have not run, so ``signoff/rgm_carrier_eco.removed.toml``
+holds an empty list until ``make eco-removed`` writes it from the first
+stage's report. Neither ECO configuration has had a whole sign-off run, and
+``runs/signoff.csv`` has no figures of them yet. Release 1.1 is not built.
