@@ -164,5 +164,13 @@ Not done yet
 
 The ECO layout stages have not run, so ``signoff/rgm_carrier_eco.removed.toml``
 holds an empty list until ``make eco-removed`` writes it from the first
-stage's report. Neither ECO configuration has had a whole sign-off run, and
+stage's report.
+
+The top's frozen check cannot run as configured. Its start and its final
+layout are the same file, release 1.0's final DEF, and sign-off stops the
+check with "frozen.start is the final layout itself" (a trial with release
+1.0's partition views in place of the ECO's). The top needs a DEF of its
+own for release 1.1 before the table can judge anything.
+
+Neither ECO configuration has had a whole sign-off run, and
 ``runs/signoff.csv`` has no figures of them yet. Release 1.1 is not built.
