@@ -87,6 +87,24 @@ eco-synth: eco-source
 	@$(MAKE) --no-print-directory NAME=rgm_carrier BUILD=$(ECO_CARRIER) DESIGN_JSON=eco/rgm_carrier.json \
 		SDC_FUNC=$(ECO_SYNTH_SDC) synth
 
+# EQUIVALENCE OF THE PATCHED PARTITION
+# A netlist of the ECO against the patched RTL: make eco-equiv (the synthesized netlist) or
+# make eco-equiv ECO_NETLIST=final (the ECO's final netlist). The final netlist keeps release
+# 1.0's scan chains, whose output neither design compares. Each netlist has its own folder, so
+# that one's verdict is never taken for the other's.
+ECO_NETLIST ?= synth
+ECO_EQUIV_NETLIST_synth = $(ECO_CARRIER)/1_synth.v
+ECO_EQUIV_NETLIST_final = $(ECO_CARRIER)/final.v
+ECO_EQUIV_PORTS_final = scan_out
+
+.PHONY: eco-equiv
+eco-equiv: eco-synth
+	@test -n "$(ECO_EQUIV_NETLIST_$(ECO_NETLIST))" \
+		|| { echo "eco-equiv: ECO_NETLIST is synth or final, not '$(ECO_NETLIST)'"; exit 1; }
+	@$(MAKE) --no-print-directory NAME=rgm_carrier BUILD=$(ECO_CARRIER) DESIGN_JSON=eco/rgm_carrier.json \
+		NETLIST=$(ECO_EQUIV_NETLIST_$(ECO_NETLIST)) REMOVE_PORTS="$(ECO_EQUIV_PORTS_$(ECO_NETLIST))" \
+		EQUIV_DIR=$(ECO_CARRIER)/equiv_$(ECO_NETLIST) equiv
+
 # ECO LAYOUT OF THE PARTITION
 # Release 1.0's routed partition with the patched cones, in two stages, into the same folder as the
 # ECO synthesis. The start database is the release's final one, built by the flow if missing.
@@ -125,6 +143,25 @@ $(ECO_CARRIER)/10_1_eco_place.stamp: $(ECO_START) $(ECO_CARRIER)/eco_cones.tcl F
 $(ECO_CARRIER)/10_1_eco_place.odb: $(ECO_CARRIER)/10_1_eco_place.stamp
 	$(call eco_stage,10_1_eco_place,eco_place)
 	@cat $(ECO_CARRIER)/reports/10_1_eco_place.txt
+
+# FROZEN CELLS
+# The partition's ECO configuration lets the start cells that the first stage removed differ from
+# release 1.0. Sign-off reads its configuration before any layout exists, so it includes a
+# committed copy of the stage's list. check-eco-removed fails on a stale copy, and eco-removed
+# renews it.
+ECO_REMOVED = signoff/rgm_carrier_eco.removed.toml
+ECO_REMOVED_REPORT = $(ECO_CARRIER)/reports/10_1_eco_removed.txt
+
+.PHONY: eco-removed check-eco-removed
+eco-removed: $(ECO_CARRIER)/10_1_eco_place.odb
+	$(PYTHON) scripts/eco_removed.py $(ECO_REMOVED_REPORT) > $(ECO_REMOVED).partial
+	mv $(ECO_REMOVED).partial $(ECO_REMOVED)
+
+check-eco-removed: $(ECO_CARRIER)/10_1_eco_place.odb
+	@$(PYTHON) scripts/eco_removed.py $(ECO_REMOVED_REPORT) > $(ECO_CARRIER)/eco_removed.toml
+	@cmp -s $(ECO_CARRIER)/eco_removed.toml $(ECO_REMOVED) || \
+		{ echo "$(ECO_REMOVED) differs from the first ECO stage's removed cells: run make eco-removed"; exit 1; }
+	@echo "$(ECO_REMOVED) matches the first ECO stage's removed cells ($$(grep -c '^    "' $(ECO_REMOVED)))"
 
 $(ECO_CARRIER)/10_2_eco_route.stamp: $(ECO_CARRIER)/10_1_eco_place.odb FORCE
 	$(call content_stamp,$< $(CARRIER_SDC) $(CARRIER_COMMON) $(CARRIER_MEASURE) $(CARRIER_FLOW)/eco_route.tcl,$(CARRIER_SETTINGS))
