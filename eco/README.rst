@@ -15,7 +15,7 @@ Files
    root of a copy:
 
    - ``rtl/rgm_out_format.sv``: the fixed RTL of the ECO, byte for byte. Bit
-     ``r`` of each sum is added to half less one before the shift.
+     ``r`` of the rounded sum is cleared on an exact tie.
    - ``model/rgm_model.py``: ``round_saturate`` with the same rule.
    - ``model/test_model.py``: ``test_ties_round_to_even`` and
      ``test_ties_through_the_mixing`` for every shift 1 to 15, the negative

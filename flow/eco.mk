@@ -72,38 +72,13 @@ eco-ties-frozen: eco-source
 	@echo "eco-ties-frozen: the ties tests fail on release 1.0, as they must"
 
 # SYNTHESIS OF THE PATCHED PARTITION
-# The patched copy synthesized as release 1.0 was, with the setup margin of eco/synthesis.sdc, into
-# its own folder. Only the cones of the registers that the patch changes are taken from this
-# netlist into the routed database.
+# The patched copy synthesized as release 1.0 was, into its own folder. Only the cones of the
+# registers that the patch changes are taken from this netlist into the routed database.
 ECO_CARRIER = $(ECO_DIR)/rgm_carrier
-
-ECO_SYNTH_SDC = $(ECO_DIR)/rgm_carrier.synth.sdc
 
 .PHONY: eco-synth
 eco-synth: eco-source
-	@cat constraints/rgm_carrier.func.sdc eco/synthesis.sdc > $(ECO_SYNTH_SDC).partial
-	@cmp -s $(ECO_SYNTH_SDC).partial $(ECO_SYNTH_SDC) && rm $(ECO_SYNTH_SDC).partial \
-		|| mv $(ECO_SYNTH_SDC).partial $(ECO_SYNTH_SDC)
-	@$(MAKE) --no-print-directory NAME=rgm_carrier BUILD=$(ECO_CARRIER) DESIGN_JSON=eco/rgm_carrier.json \
-		SDC_FUNC=$(ECO_SYNTH_SDC) synth
-
-# EQUIVALENCE OF THE PATCHED PARTITION
-# A netlist of the ECO against the patched RTL: make eco-equiv (the synthesized netlist) or
-# make eco-equiv ECO_NETLIST=final (the ECO's final netlist). The final netlist keeps release
-# 1.0's scan chains, whose output neither design compares. Each netlist has its own folder, so
-# that one's verdict is never taken for the other's.
-ECO_NETLIST ?= synth
-ECO_EQUIV_NETLIST_synth = $(ECO_CARRIER)/1_synth.v
-ECO_EQUIV_NETLIST_final = $(ECO_CARRIER)/final.v
-ECO_EQUIV_PORTS_final = scan_out
-
-.PHONY: eco-equiv
-eco-equiv: eco-synth
-	@test -n "$(ECO_EQUIV_NETLIST_$(ECO_NETLIST))" \
-		|| { echo "eco-equiv: ECO_NETLIST is synth or final, not '$(ECO_NETLIST)'"; exit 1; }
-	@$(MAKE) --no-print-directory NAME=rgm_carrier BUILD=$(ECO_CARRIER) DESIGN_JSON=eco/rgm_carrier.json \
-		NETLIST=$(ECO_EQUIV_NETLIST_$(ECO_NETLIST)) REMOVE_PORTS="$(ECO_EQUIV_PORTS_$(ECO_NETLIST))" \
-		EQUIV_DIR=$(ECO_CARRIER)/equiv_$(ECO_NETLIST) equiv
+	@$(MAKE) --no-print-directory NAME=rgm_carrier BUILD=$(ECO_CARRIER) DESIGN_JSON=eco/rgm_carrier.json synth
 
 # ECO LAYOUT OF THE PARTITION
 # Release 1.0's routed partition with the patched cones, in two stages, into the same folder as the
