@@ -80,6 +80,24 @@ ECO_CARRIER = $(ECO_DIR)/rgm_carrier
 eco-synth: eco-source
 	@$(MAKE) --no-print-directory NAME=rgm_carrier BUILD=$(ECO_CARRIER) DESIGN_JSON=eco/rgm_carrier.json synth
 
+# EQUIVALENCE OF THE PATCHED PARTITION
+# A netlist of the ECO against the patched RTL: make eco-equiv (the synthesized netlist) or
+# make eco-equiv ECO_NETLIST=final (the ECO's final netlist). The final netlist keeps release
+# 1.0's scan chains, whose output neither design compares. Each netlist has its own folder, so
+# that one's verdict is never taken for the other's.
+ECO_NETLIST ?= synth
+ECO_EQUIV_NETLIST_synth = $(ECO_CARRIER)/1_synth.v
+ECO_EQUIV_NETLIST_final = $(ECO_CARRIER)/final.v
+ECO_EQUIV_PORTS_final = scan_out
+
+.PHONY: eco-equiv
+eco-equiv: eco-synth
+	@test -n "$(ECO_EQUIV_NETLIST_$(ECO_NETLIST))" \
+		|| { echo "eco-equiv: ECO_NETLIST is synth or final, not '$(ECO_NETLIST)'"; exit 1; }
+	@$(MAKE) --no-print-directory NAME=rgm_carrier BUILD=$(ECO_CARRIER) DESIGN_JSON=eco/rgm_carrier.json \
+		NETLIST=$(ECO_EQUIV_NETLIST_$(ECO_NETLIST)) REMOVE_PORTS="$(ECO_EQUIV_PORTS_$(ECO_NETLIST))" \
+		EQUIV_DIR=$(ECO_CARRIER)/equiv_$(ECO_NETLIST) equiv
+
 # ECO LAYOUT OF THE PARTITION
 # Release 1.0's routed partition with the patched cones, in two stages, into the same folder as the
 # ECO synthesis. The start database is the release's final one, built by the flow if missing.
@@ -210,3 +228,19 @@ eco-image: $(ECO_CARRIER)/final.def $(CARRIER)/final.def
 		> $(ECO_CARRIER)/logs/image.log 2>&1 || { tail -20 $(ECO_CARRIER)/logs/image.log; exit 1; }
 	@$(IMAGEMAGICK) $(ECO_CARRIER)/routed.png -colors 32 $(ECO_IMAGE)
 	@ls -l $(ECO_IMAGE)
+
+# TOP
+# Release 1.0's top layout read against the ECO partition's abstract, into build/eco/llobregat_rgm.
+ECO_TOP = $(ECO_DIR)/llobregat_rgm
+
+$(ECO_TOP)/final.def $(ECO_TOP)/final.odb &: $(TOP_BUILD)/final.def \
+		$(ECO_CARRIER)/views/rgm_carrier.lef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/open.tcl
+	@mkdir -p $(ECO_TOP)/logs
+	@echo "top of release 1.1 from release 1.0's layout"
+	@TOP_BUILD=$(ECO_TOP) CARRIER_LEF=$(ECO_CARRIER)/views/rgm_carrier.lef ECO_START_DEF=$(TOP_BUILD)/final.def \
+		$(run_layout) $(TOP_FLOW)/eco.tcl > $(ECO_TOP)/logs/eco.log 2>&1 || { tail -20 $(ECO_TOP)/logs/eco.log; exit 1; }
+	@if cmp -s $(TOP_BUILD)/final.def $(ECO_TOP)/final.def; then echo "the top's DEF is release 1.0's"; \
+		else echo "the top's DEF differs from release 1.0's"; fi
+
+.PHONY: eco-top
+eco-top: $(ECO_TOP)/final.def

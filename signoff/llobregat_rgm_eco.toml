@@ -2,10 +2,11 @@
 include = ["signoff/llobregat_rgm.limits.toml", "signoff/llobregat_rgm.sources.toml"]
 design = "eco/llobregat_rgm.json"
 
-# The top's database is release 1.0's. Only its GDS is merged again, with the ECO partition's.
+# The top's layout is release 1.0's, read against the ECO partition's abstract (make eco-top), and
+# its GDS is merged again with the ECO partition's.
 [files]
 synth = "build/llobregat_rgm/1_synth.v"
-def = "build/llobregat_rgm/final.def"
+def = "build/eco/llobregat_rgm/final.def"
 gds = "build/eco/llobregat_rgm/final.gds"
 
 # ECO

@@ -224,7 +224,11 @@ global_connect
 
 # PLACEMENT
 # Each new cell starts at the mean place of the cells it connects to, found by repeated averaging
-# with the start cells held, then legalised with every start cell locked.
+# with the start cells held, then legalised with every start cell locked. Nets of more than
+# max_pull pins are left out of the mean. They carry the shift's decode to every bit, and with them
+# the whole cone collapsed onto one spot: 580 of 1,149 new cells in one 20 um square, 1,919
+# violations after the first detailed route, and neighbours' nets detoured by up to 63 ps.
+set max_pull 8
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
@@ -239,7 +243,7 @@ foreach inst $added {
     set list {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $max_pull} {
             continue
         }
         foreach other [$net getITerms] {

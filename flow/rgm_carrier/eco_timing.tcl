@@ -1,6 +1,6 @@
 # ECO OF RELEASE 1.1, THIRD STAGE: REPAIR ON THE ROUTED WIRES, FILL AND FINAL DATABASE
-# Setup is repaired on extracted wires, on the cells that the ECO added and their nets alone. Every
-# cell of release 1.0 stays locked where it stands. Fill and the final views follow as in the
+# Setup is repaired on extracted wires. Every cell of release 1.0 stays locked where it stands and
+# keeps its size. Fill and the final views follow as in the
 # release's own finish.
 source [file join [file dirname [info script]] open.tcl]
 source [file join [file dirname [info script]] measure.tcl]
@@ -77,23 +77,13 @@ report_checks -path_delay max -to [get_pins u_out_format.rounded*/D] -group_path
     > $report_dir/10_3_eco_timing_cones_before.txt
 
 # REPAIR
-# Nets whose pins are all on start cells are held with those cells.
+# Start cells are held, but every net may take buffers. Detailed routing of the ECO detours some
+# nets between start cells around the new ones, and those paths need repair too (a corner-turn
+# net on a BUFx3 took 261 ps).
 set routed [dict create]
-set held_nets {}
 foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    dict set routed [$net getName] [net_signature $net]
-    set start_only 1
-    foreach iterm [$net getITerms] {
-        if {![dict exists $place [[$iterm getInst] getName]]} {
-            set start_only 0
-            break
-        }
-    }
-    if {$start_only} {
-        lappend held_nets $net
+    if {![$net isSpecial]} {
+        dict set routed [$net getName] [net_signature $net]
     }
 }
 foreach inst $held_cells {
@@ -101,9 +91,6 @@ foreach inst $held_cells {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
-}
-foreach net $held_nets {
-    $net setDoNotTouch 1
 }
 
 global_route -start_incremental
@@ -124,9 +111,6 @@ foreach inst $held_cells {
     $inst setDoNotTouch 0
     set status [lindex [dict get $place [$inst getName]] 3]
     $inst setPlacementStatus $status
-}
-foreach net $held_nets {
-    $net setDoNotTouch 0
 }
 check_placement -verbose
 
