@@ -224,9 +224,10 @@ eco-image: $(ECO_CARRIER)/final.def $(CARRIER)/final.def
 	@rm $(ECO_IMAGE_MARK).start $(ECO_IMAGE_MARK).final
 	@echo "$$(wc -l < $(ECO_IMAGE_MARK)) cells added by the ECO"
 	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(ECO_CARRIER)/routed.png IMAGE_MARK=$(ECO_IMAGE_MARK) \
-		$(OPENROAD) -no_init -no_splash -exit $(CARRIER_FLOW)/image.tcl \
+		IMAGE_MARK_DRAW=$(ECO_CARRIER)/marks.draw $(OPENROAD) -no_init -no_splash -exit $(CARRIER_FLOW)/image.tcl \
 		> $(ECO_CARRIER)/logs/image.log 2>&1 || { tail -20 $(ECO_CARRIER)/logs/image.log; exit 1; }
-	@$(IMAGEMAGICK) $(ECO_CARRIER)/routed.png -colors 32 $(ECO_IMAGE)
+	@$(IMAGEMAGICK) $(ECO_CARRIER)/routed.png -fill red -stroke red -draw "$$(cat $(ECO_CARRIER)/marks.draw)" \
+		-colors 32 $(ECO_IMAGE)
 	@ls -l $(ECO_IMAGE)
 
 # TOP
