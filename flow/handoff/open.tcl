@@ -9,9 +9,10 @@ proc input_path {name default} {
 set level $::env(HANDOFF_LEVEL)
 set corner [input_path HANDOFF_CORNER slow]
 set platform_dir [input_path PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
-set build_dir [input_path HANDOFF_BUILD build/$level]
+set handoff_root [input_path HANDOFF_ROOT build]
+set build_dir [input_path HANDOFF_BUILD $handoff_root/$level]
 set handoff_dir $build_dir/handoff
-set carrier_view_dir [input_path CARRIER_VIEW_DIR build/rgm_carrier/views]
+set carrier_view_dir [input_path CARRIER_VIEW_DIR $handoff_root/rgm_carrier/views]
 set rc_rules $platform_dir/rcx_patterns.rules
 
 set corner_tags {slow SS typical TT fast FF}
