@@ -66,17 +66,22 @@ $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)
 # the partition's own flow.
 TOP_GDS_EMPTY = fakeram_256x128 fakeregfile_128x64
 TOP_GDS_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(CARRIER_LEF)
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_FLOW)/gds.py
+# The ECO of release 1.1 merges the same DEF into a GDS of its own, with its partition's LEF and
+# GDS (flow/eco_handoff.mk). It sets TOP_GDS_CARRIER_LEF, not CARRIER_LEF, which the stages hash.
+TOP_GDS ?= $(TOP_BUILD)/final.gds
+TOP_GDS_CARRIER_LEF ?= $(CARRIER_LEF)
+TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_GDS_CARRIER_LEF)
+
+$(TOP_GDS): $(TOP_BUILD)/final.def $(TOP_FLOW)/gds.py
 	@echo "top: final.gds"
 	@klayout -zz -rd def=$< -rd out=$@.partial -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd "lefs=$(TOP_LEFS)" -rd "gds=$(TOP_GDS_CELLS) $(CARRIER_GDS)" \
 		-rd "allow_empty=$(TOP_GDS_EMPTY) $(if $(wildcard $(CARRIER_GDS)),,rgm_carrier)" \
-		-r $(TOP_FLOW)/gds.py > $(TOP_BUILD)/logs/final_gds.log 2>&1 || \
-		{ cat $(TOP_BUILD)/logs/final_gds.log; rm -f $@.partial; exit 1; }
-	@cat $(TOP_BUILD)/logs/final_gds.log
+		-r $(TOP_FLOW)/gds.py > $(@D)/logs/final_gds.log 2>&1 || \
+		{ cat $(@D)/logs/final_gds.log; rm -f $@.partial; exit 1; }
+	@cat $(@D)/logs/final_gds.log
 	@mv $@.partial $@
 
 # SIGN-OFF POWER SOURCES
@@ -104,7 +109,7 @@ top-cts: $(TOP_BUILD)/6_cts.odb
 top-grt: $(TOP_BUILD)/7_grt.odb
 top-drt: $(TOP_BUILD)/8_drt.odb
 top-fill top-route: $(TOP_BUILD)/9_fill.odb
-top-gds: $(TOP_BUILD)/final.gds
+top-gds: $(TOP_GDS)
 
 # CHECKS AND PICTURE
 top-check: $(TOP_BUILD)/5_2_dplace.def
