@@ -13,6 +13,7 @@ include flow/flat.mk
 include flow/partition.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/eco_handoff.mk
 
 # A LANES trial builds beside the real level, never over it.
 BUILD = build/$(NAME)$(if $(LANES),.lanes$(LANES))
