@@ -91,6 +91,75 @@ On the patched copy the run checks 275 sums, 209 of them at a tie, of which
 99 round otherwise under release 1.0, with none wrong. On release 1.0's RTL
 all 99 are wrong and the run fails.
 
+Hand-off and checks of release 1.1
+----------------------------------
+
+Release 1.1 keeps release 1.0's top database, DEF and netlist, and takes the
+ECO partition's database, netlist, views and GDS. The targets of
+``flow/eco_handoff.mk`` run release 1.0's own targets on that pair, each in a
+make of its own, with their outputs under ``build/eco/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - Output
+   * - ``make eco-top-gds``
+     - ``top-gds``: release 1.0's top DEF merged with the ECO partition's
+       LEF and GDS, after the abstract check below
+     - ``build/eco/llobregat_rgm/final.gds``
+   * - ``make eco-handoff``
+     - ``views`` of both levels
+     - ``build/eco/LEVEL/handoff/``
+   * - ``make eco-check-views``
+     - ``check-views`` on those views
+     - ``build/eco/checks/handoff/``
+   * - ``make eco-flat-timing``
+     - ``flat-timing`` on the whole sign-off runs
+       ``build/signoff/llobregat_rgm_eco`` and ``build/signoff/rgm_carrier_eco``
+     - ``build/eco/checks/flat/``
+   * - ``make eco-ir-sum``
+     - ``ir-sum`` on the same two runs
+     - the log only
+   * - ``make eco-check-scan``
+     - ``check-scan-carrier`` and ``check-scan-top``
+     - ``build/eco/checks/scan_*``
+   * - ``make eco-check-latency-final``
+     - ``check-latency-final``
+     - ``build/eco/checks/latency.final.log``
+
+The scan shift and the latency check read the ECO partition's final netlist
+and release 1.0's top netlist. The ECO keeps every register and release
+1.0's scan chains, so both netlists are held to release 1.0's chain reports.
+``ECO_SIGNOFF_PARTITION`` and ``ECO_SIGNOFF_TOP`` name other sign-off
+folders.
+
+The hand-off reads both levels from one folder (``HANDOFF_ROOT=build/eco``),
+so ``build/eco/llobregat_rgm/`` links release 1.0's ``final.odb``,
+``final.def`` and ``final.v`` beside the new GDS. The top's abstract, SPEF
+and constraints are therefore written again from release 1.0's database. Its
+timing model is made on the ECO partition's Liberty views, and its netlists
+carry the ECO partition's module. The partition's files are made by the
+ECO's layout rules above when they are missing or out of date, as for
+``make eco-views``.
+
+The top was placed and routed on release 1.0's abstract of the partition
+(``build/rgm_carrier/views/rgm_carrier.lef``). ``make eco-top-gds`` merges only
+when the ECO partition's abstract equals that file byte for byte, and writes
+the verdict to ``build/eco/llobregat_rgm/abstract.txt``. An abstract with the
+pin ``lm_valid`` moved 0.192 um east fails it with the differing line and
+``abstract: FAIL, ... differs from release 1.0's ..., on which the top was
+routed``, and no GDS is written.
+
+``ECO_ROOT`` names another folder that holds a copy of the partition
+(``rgm_carrier/final.*`` and ``rgm_carrier/views/``), which the ECO's layout
+rules never touch. On a copy of release 1.0's partition the GDS, the hand-off
+and the checks of the views, the scan shift and the latency check give
+release 1.0's results: the top's GDS differs only in the dates of its
+records, the 46 hand-off files are the same, and the checks report the same
+lines.
+
 Not done yet
 ------------
 
