@@ -162,6 +162,55 @@ Mutants and coverage pass too:
 The two top mutants that only the enable-rule bench catches are mutants 18
 and 19, as in release 1.0 (``signoff/pending``).
 
+ECO layout
+----------
+
+The layout of release 1.1 starts from release 1.0's routed partition
+(``build/rgm_carrier/final.odb``) and changes only the cones of the 120
+rounding registers (``u_out_format.rounded``). Every cell of release 1.0
+keeps its place, and no new placement or full route of the partition is
+made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Step
+   * - ``make eco-synth``
+     - The patched copy synthesized as release 1.0 was, into
+       ``build/eco/rgm_carrier/1_synth.v``.
+   * - ``make eco-cones``
+     - ``scripts/eco_cones.py`` writes the rounding registers' fan-in cones
+       of that netlist, back to registers, as ``eco_cones.tcl``.
+   * - ``make eco-place``
+     - ``flow/rgm_carrier/eco_place.tcl``: the old cones are taken out (every
+       cell that then drives nothing is removed), the new cones are put in,
+       their leaves joined to the database's nets of the same registers. New
+       cells start at the mean place of the cells they connect to and are
+       legalised with every start cell locked, and setup is repaired on the
+       global routes with start cells and untouched nets held.
+   * - ``make eco-route``
+     - ``eco_route.tcl``: the detailed router routes the new nets and the
+       start nets whose pins changed, which lost their wires.
+   * - ``make eco-timing``
+     - ``eco_timing.tcl``: setup is repaired on extracted wires, with every
+       start cell locked at its size, the changed nets are routed again,
+       and fill and the final database, DEF and netlist follow.
+   * - ``make eco-gds``, ``make eco-views``
+     - GDS and the three timing views and abstract, as for release 1.0.
+   * - ``make eco-top``
+     - The top's final DEF of release 1.0 read against the ECO partition's
+       abstract and written to ``build/eco/llobregat_rgm/``.
+   * - ``make check-route-eco``
+     - Negative slack or router violations of the ECO's final database that
+       ``signoff/pending`` does not list.
+   * - ``make eco-image``
+     - ``doc/images/rgm_carrier_eco_routed.png``, the cells that the ECO
+       added drawn in red.
+
+The run record of the ECO (``runs/2026-12-22-eco.rst``) gives the trials,
+the figures and the worst paths before and after.
+
 Hand-off and checks of release 1.1
 ----------------------------------
 

@@ -245,3 +245,10 @@ $(ECO_TOP)/final.def $(ECO_TOP)/final.odb &: $(TOP_BUILD)/final.def \
 
 .PHONY: eco-top
 eco-top: $(ECO_TOP)/final.def
+
+# ROUTE CHECK
+# Negative slack or router violations of the ECO's final database that signoff/pending does not list.
+.PHONY: check-route-eco
+check-route-eco: $(ECO_CARRIER)/final.odb
+	@$(PYTHON) scripts/check_route.py --level rgm_carrier_eco --figures $(ECO_CARRIER)/reports/10_3_eco_timing.txt \
+		--violations $(ECO_CARRIER)/reports/10_3_eco_fill_violations.rpt

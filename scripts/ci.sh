@@ -100,8 +100,9 @@ carrier_checks=$!
 
 # ECO LAYOUT
 # Release 1.1's cones go into release 1.0's routed partition, which needs nothing of the top.
-later_in_turn eco-layout eco-removed eco-equiv -- \
-    "make --no-print-directory eco-layout" \
+later_in_turn eco-layout eco-route eco-removed eco-equiv -- \
+    "make --no-print-directory eco-gds" \
+    "make --no-print-directory check-route-eco" \
     "make --no-print-directory check-eco-removed" \
     "make --no-print-directory eco-equiv ECO_NETLIST=final"
 

@@ -38,6 +38,7 @@ name = "rgm_carrier"
 lef = "build/eco/rgm_carrier/views/rgm_carrier.lef"
 gds = "build/eco/rgm_carrier/final.gds"
 lib = { slow = "build/eco/rgm_carrier/views/rgm_carrier_slow.lib", typical = "build/eco/rgm_carrier/views/rgm_carrier_typical.lib", fast = "build/eco/rgm_carrier/views/rgm_carrier_fast.lib" }
+report = "build/signoff/rgm_carrier_eco/report.json"
 
 # CROSSINGS
 # Shift mode holds both resets inactive, so the reset entry covers the functional mode alone.
