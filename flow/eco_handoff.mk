@@ -77,3 +77,17 @@ eco-check-scan:
 eco-check-latency-final:
 	@$(MAKE) --no-print-directory $(ECO_SETTINGS) FINAL_NETLISTS="$(TOP_BUILD)/final.v $(ECO_PARTITION)/final.v" \
 		check-latency-final
+
+# UNCHANGED TOP
+# Release 1.1 keeps release 1.0's top: its DEF must be release 1.0's byte for byte and its netlist
+# release 1.0's file. The sign-off frozen check refuses a start equal to the final layout, so this
+# stands in for it.
+ECO_TOP_START_DEF ?= $(TOP_BUILD)/final.def
+
+.PHONY: check-eco-top
+check-eco-top: $(ECO_TOP)/final.def $(ECO_TOP)/final.v
+	@cmp $(ECO_TOP_START_DEF) $(ECO_TOP)/final.def \
+		|| { echo "check-eco-top: FAIL, $(ECO_TOP)/final.def differs from $(ECO_TOP_START_DEF)"; exit 1; }
+	@test "$$(realpath $(ECO_TOP)/final.v)" = "$$(realpath $(TOP_BUILD)/final.v)" \
+		|| { echo "check-eco-top: FAIL, $(ECO_TOP)/final.v is not release 1.0's netlist"; exit 1; }
+	@echo "check-eco-top: PASS, the top's DEF and netlist are release 1.0's"
