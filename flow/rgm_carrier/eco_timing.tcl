@@ -93,13 +93,17 @@ foreach inst $held_cells {
     }
 }
 
+# The partition's timing view takes its clock's minimum period from the worst path inside, so a
+# slack that only just meets gives the top a minimum period over the clock's (-0.2 ps at +0.2 ps).
+# The repair therefore aims at a margin.
+set setup_margin 10.0           ;# ps
 global_route -start_incremental
 set last_wns [sta::worst_slack -max]
 for {set call 1} {$call <= 4} {incr call} {
-    repair_timing -setup -repair_tns 100
+    repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
     set wns [sta::worst_slack -max]
     puts [format "eco: setup repair call %d, worst slack %.1f ps" $call $wns]
-    if {$wns >= 0 || $wns <= $last_wns} {
+    if {$wns >= $setup_margin || $wns <= $last_wns} {
         break
     }
     set last_wns $wns
