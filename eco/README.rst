@@ -280,18 +280,17 @@ release 1.0's results: the top's GDS differs only in the dates of its
 records, the 46 hand-off files are the same, and the checks report the same
 lines.
 
-Not done yet
-------------
+Open
+----
 
-The ECO layout stages have not run, so ``signoff/rgm_carrier_eco.removed.toml``
-holds an empty list until ``make eco-removed`` writes it from the first
-stage's report.
+Release 1.1 has had whole sign-off runs of both ECO configurations with
+``--record``, but no release run (``make signoff SIGNOFF_FLAGS=--release``
+on a clean checkout), so it is not released. The figures stand in the run
+record of the ECO (``runs/2026-12-22-eco.rst``).
 
-The top's frozen check cannot run as configured. Its start and its final
-layout are the same file, release 1.0's final DEF, and sign-off stops the
-check with "frozen.start is the final layout itself" (a trial with release
-1.0's partition views in place of the ECO's). The top needs a DEF of its
-own for release 1.1 before the table can judge anything.
-
-Neither ECO configuration has had a whole sign-off run, and
-``runs/signoff.csv`` has no figures of them yet. Release 1.1 is not built.
+The top's frozen check is open with a ``tool:`` row in ``signoff/pending``.
+Sign-off stops it with "frozen.start is the final layout itself" whenever the
+final DEF equals the start byte for byte, which release 1.1's top must, since
+it keeps release 1.0's layout. ``make check-eco-top`` stands in: it fails
+unless the top's DEF of release 1.1 is release 1.0's byte for byte and its
+netlist is release 1.0's, and a DEF with one cell moved by a site fails it.

@@ -26,3 +26,16 @@ rgm_carrier,setup_slack_ns,0.018581
 rgm_carrier,synth_cells,62317
 rgm_carrier,timed_endpoints,62408
 rgm_carrier,wire_length_um,739408
+rgm_carrier_eco,bench_cycles_per_subcarrier,16
+rgm_carrier_eco,cell_area_um2,12166.6
+rgm_carrier_eco,core_area_um2,29874.3
+rgm_carrier_eco,die_area_um2,30641.7
+rgm_carrier_eco,excepted_endpoints,0
+rgm_carrier_eco,exceptions,2
+rgm_carrier_eco,hold_slack_ns,0.004413
+rgm_carrier_eco,period_ns,0.678
+rgm_carrier_eco,power_mw,235.593
+rgm_carrier_eco,setup_slack_ns,0.018206
+rgm_carrier_eco,synth_cells,64491
+rgm_carrier_eco,timed_endpoints,62408
+rgm_carrier_eco,wire_length_um,746724

@@ -1,0 +1,223 @@
+ECO of release 1.1: round half to even
+======================================
+
+Release 1.1 changes the output formatter's rounding from half up to half to
+even (interface specification, Mixing and rounding). The change is a patch
+to a copy of the frozen sources (``eco/round_half_even.patch``), and the
+layout is a scripted ECO on release 1.0's routed partition
+(``flow/rgm_carrier/eco_place.tcl``, ``eco_route.tcl``, ``eco_timing.tcl``).
+The top keeps release 1.0's layout and is signed off again with the ECO
+partition's views and GDS. All runs were on 2026-12-22, with the tool
+versions of ``tools/README.rst``, after release 1.0 had been built again from
+its committed files with the release's checksums.
+
+What changed
+------------
+
+Only the 120 rounding registers (``u_out_format.rounded``) take new
+cones. The stage takes release 1.0's cones out (613 cells, repair buffers
+included; 52 cells of those cones stay, since other logic reads them) and
+puts in the cones of the patched netlist (579 cells), joined to the
+database's own nets of the ``sums`` and ``current_shift`` registers. New
+cells are placed with every start cell locked, repaired on global routes,
+routed, and repaired again on extracted wires.
+
+The first form of the patch added bit ``r`` of the sum to half less one.
+Routed, it missed setup on the rounding registers, because the tie bit came
+through a 16-to-1 multiplexer from the shift registers, into the carry-in of
+the adder. The shift registers stand near the east edge (x = 124 to 144 um)
+and are clocked about 50 ps after the rounding registers. The ``sums``
+registers stand in the western pair channel (x = 45 to 71 um), and the
+rounding registers at the east edge (x = 74 to 151 um). The select crosses
+the partition twice before the carry chain starts. The patch now rounds half
+up and clears bit ``r`` of the result on an exact tie, which only an odd
+kept value has set. The tie is found beside the adder, so the carry chain is
+release 1.0's. Both forms give the same outputs. The bench (eleven runs at
+each level, ``ties`` among them) and the model's 57 tests pass on the patched
+copy, and the ties tests fail on release 1.0.
+
+Trials
+------
+
+Flow figures at the slow corner (setup) and fast corner (hold), in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Placed, global routes
+     - Routed
+     - After repair on routed wires
+     - Outcome
+   * - Tie bit at the carry-in, 441 new cone cells
+     - -15.6
+     - -17.6 (rounding registers)
+     - -10.5, start nets held
+     - missed
+   * - Same, synthesis with 100 ps more setup uncertainty (cone 496 ps in
+       place of 572 ps, 480 cells)
+     - -36.6
+     - -39.2
+     - -37.3
+     - worse, dropped
+   * - Tie clears bit ``r`` after the adder, 579 cells
+     - -3.1
+     - -63.3 (corner-turn path of start cells)
+     - not run
+     - first route call left 1,919 violations
+   * - Same, placement without the decode's wide nets
+     - +3.3
+     - -53.3 (corner-turn), -12.9 (rounding)
+     - -53.3, start nets held
+     - missed
+   * - Same, repair may buffer any net
+     - +3.3
+     - -53.3
+     - +0.2 setup, +3.9 hold
+     - the partition's view gave the top a minimum period of 678.2 ps
+   * - Same, repair aims at 10 ps of setup margin
+     - +3.3
+     - -53.3
+     - +8.9 setup, +3.9 hold
+     - kept, minimum period 669.2 ps
+
+The first placement repaired with start cells placed but not locked, and the
+repair's legalisation shifted 9 start cells by one or more sites; the start
+cells are now locked from the first legalisation to the last. The third
+trial placed each new cell at the mean of the cells it connects to, and the
+shift's decode reaches every bit of every cone, so the cones collapsed onto
+one spot: 580 of the 1,149 new cells in one 20 um square. Nets of more than
+8 pins are now left out of the mean. The detailed router still moves
+neighbouring nets around the new cells. One net between start cells of the
+corner turn, driven by a BUFx3, took 261 ps, so the repair on routed wires
+may buffer any net, while each start cell keeps its place and size. At
++0.2 ps the partition passed its own whole run, but its slow timing view took
+the clock's minimum period from the worst path inside (678.2 ps), and the
+top's slack check failed on it by 0.2 ps at all four partition clock pins.
+The repair now aims at a margin of 10 ps:
+
+.. code-block:: text
+
+   eco: 82259 start cells held, 1162 cells of the ECO
+   eco: setup repair call 1, worst slack 10.0 ps
+   eco: 644 nets lose their wires
+   eco: the route leaves 0 violations
+   eco: 0 router violations after fill
+
+Worst paths before and after
+----------------------------
+
+Release 1.0's routed partition, timed at the start of the stage, and the
+ECO's final database, flow extraction, slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.0
+     - Release 1.1
+   * - Worst of the partition
+     - +12.0, ``u_corner_turn.g_select[5].pick`` to ``candidate``
+     - +8.9, ``u_out_format.current_shift[2]`` to ``rounded[0][15]``
+   * - Worst into ``u_out_format.rounded``, from ``current_shift``
+     - +52.9
+     - +8.9
+   * - Hold, fast corner
+     - +5.3
+     - +3.9
+
+Before the last repair, the worst path of release 1.1 was a corner-turn path
+of start cells through three BUFx3 stages of release 1.0, on nets that the
+router had led round the new cells (150.9 ps on one of them)::
+
+   rebuffer5017/Y   (BUFx3_ASAP7_75t_L)    44.5   457.0
+   rebuffer5019/Y   (BUFx3_ASAP7_75t_SL)   56.4   513.4
+   rebuffer5018/Y   (BUFx3_ASAP7_75t_R)   150.9   664.4
+   rebuffer16320/Y  (BUFx3_ASAP7_75t_SL)   65.3   729.7
+   ...
+                                           0.2   slack (MET)
+
+Sign-off
+--------
+
+Partition, ``signoff run signoff/rgm_carrier_eco.toml --record`` (about 45
+minutes, beside the clean-clone CI run)::
+
+   PASS  frozen       7 of 7 items passed, 441 s
+           note: placement: frozen.except allows 613 changes
+   PASS  slack        36 of 36 items passed, 487 s
+   PASS  ir           2 of 2 items passed, 1702 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: ... setup_slack_ns=0.018206 hold_slack_ns=0.004413 ...
+   SIGNOFF PASS rgm_carrier_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (release run)
+     - Release 1.1
+   * - Setup, slow corner
+     - +18.6 ps
+     - +18.2 ps
+   * - Hold, fast corner
+     - +4.2 ps
+     - +4.4 ps
+   * - Cells placed
+     - 75,649
+     - 76,270
+   * - Synthesized cells
+     - 62,317
+     - 64,491 (only the cones are used)
+   * - Power, typical corner, workload
+     - 235.2 mW
+     - 235.6 mW
+   * - IR drop, worst rail
+     - 0.672%
+     - 0.673%
+
+On the patched copy the design's own bench catches every mutant of the
+draw (all and control), and covers 99.5% of lines and of branches.
+
+The frozen figures of the partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Goal
+   * - ``cells_added``
+     - 1,234
+     - at most 1,500
+   * - ``cells_removed``
+     - 613
+     - listed under ``except``
+   * - ``cells_resized``
+     - 0
+     -
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``nets_rerouted``
+     - 7,221
+     -
+
+Ports, pins, pin order, outline and clock tree are release 1.0's. The
+abstract is the same file byte for byte, and the top's GDS merge holds to
+that (``make eco-top-gds``).
+
+TOP_RESULTS
+
+Not run or open
+---------------
+
+- Release 1.1 has no release run yet (``make signoff SIGNOFF_FLAGS=--release``
+  on a clean checkout). The two whole runs above ran with ``--record``.
+- The top's frozen check is open with a ``tool:`` row in ``signoff/pending``:
+  sign-off refuses a start that equals the final layout, and the top of
+  release 1.1 is release 1.0's layout byte for byte. ``make check-eco-top``
+  stands in.
+- The router changed the routes of 7,221 nets, most of them start nets
+  around the new cells. Only timing and the checks of the whole run judge
+  them.
