@@ -217,7 +217,6 @@ reached does not give.
      - 40 (adjusted capacity)
      - 0
      - 137,942 (die)
-
    * - `2026-12-22-handoff-sdc.rst`_
      - ``llobregat_rgm``
      - Hand-off SDC on release 1.0's databases
@@ -227,6 +226,15 @@ reached does not give.
      - \-
      - \-
      - \-
+   * - `2026-12-22-eco.rst`_, release 1.1
+     - ``rgm_carrier``
+     - ECO on the routed partition, fill and GDS, whole sign-off
+     - +8.9 (clk)
+     - 0
+     - +3.9 (fast)
+     - \-
+     - 0
+     - 30,642 (die)
 
 .. _2026-12-21-sizing.rst: 2026-12-21-sizing.rst
 .. _2026-12-21-top-placement.rst: 2026-12-21-top-placement.rst
@@ -244,3 +252,4 @@ reached does not give.
 .. _2026-12-22-top-global-overflow.rst: 2026-12-22-top-global-overflow.rst
 .. _2026-12-22-release.rst: 2026-12-22-release.rst
 .. _2026-12-22-handoff-sdc.rst: 2026-12-22-handoff-sdc.rst
+.. _2026-12-22-eco.rst: 2026-12-22-eco.rst
