@@ -18,6 +18,14 @@ run record). The figures below from the closure run record are equal in the
 release run, whose final DEF and netlists are the same byte for byte. The
 open items are listed at the end.
 
+Release 1.1 changes only how the partition rounds an exact tie, which now
+goes to the even value (interface specification, Mixing and rounding). It
+is an ECO inside the partition. The outline, pins, abstract, supplies, port
+budgets, scan chains and latencies are those of release 1.0, and its
+hand-off views are built from the ECO's databases (``make eco-handoff``, in
+``build/eco/LEVEL/handoff/``). Release 1.1 has no release run yet (ECO run
+record).
+
 Outline
 -------
 

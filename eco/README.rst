@@ -136,9 +136,8 @@ Each has a ``[frozen]`` table against release 1.0's final DEF of its level:
 The partition's goals allow no moved start cell and at most 1,500 added
 cells.
 
-On the patched copy, before any ECO layout, sign-off's lock, design and
-bench pass at both levels (eleven runs each, 16 cycles per subcarrier).
-Mutants and coverage pass too:
+The whole runs of both configurations (ECO run record) give on the patched
+copy:
 
 .. list-table::
    :header-rows: 1
@@ -149,13 +148,13 @@ Mutants and coverage pass too:
      - Lines
      - Branches
    * - ``rgm_carrier``
-     - 30 of 30
-     - 20 of 20
+     - 100%
+     - 100%
      - 99.5%
      - 99.5%
    * - ``llobregat_rgm``
-     - 30 of 30 (28 by the design's own bench)
-     - 20 of 20
+     - 93.3% by the design's own bench
+     - 100%
      - 99.7%
      - 99.4%
 

@@ -7,7 +7,7 @@ to a copy of the frozen sources (``eco/round_half_even.patch``), and the
 layout is a scripted ECO on release 1.0's routed partition
 (``flow/rgm_carrier/eco_place.tcl``, ``eco_route.tcl``, ``eco_timing.tcl``).
 The top keeps release 1.0's layout and is signed off again with the ECO
-partition's views and GDS. All runs were on 2026-12-22, with the tool
+partition's views and GDS. The runs were on 2026-12-22 and 2026-12-23, with the tool
 versions of ``tools/README.rst``, after release 1.0 had been built again from
 its committed files with the release's checksums.
 
@@ -207,13 +207,105 @@ Ports, pins, pin order, outline and clock tree are release 1.0's. The
 abstract is the same file byte for byte, and the top's GDS merge holds to
 that (``make eco-top-gds``).
 
-TOP_RESULTS
+Top, ``signoff run signoff/llobregat_rgm_eco.toml --record``, with the ECO
+partition's views, power and GDS, release 1.0's netlist and DEF, and the
+top's GDS merged again (``make eco-top eco-top-gds``)::
+
+   OPEN  frozen       0 of 1 items passed, 12 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   PASS  slack        39 of 39 items passed, 97 s
+   PASS  power        4 of 4 items passed, 781 s
+   PASS  mutants      2 of 2 items passed, 869 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+   PASS  drc          3 of 3 items passed, 2079 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... power_mw=959.85 ... setup_slack_ns=0.002549 hold_slack_ns=0.006481 ...
+   SIGNOFF OPEN llobregat_rgm_eco (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (release run)
+     - Release 1.1
+   * - Setup, slow corner
+     - +2.8 ps
+     - +2.5 ps
+   * - Hold, fast corner
+     - +6.5 ps
+     - +6.5 ps
+   * - Power, typical corner, workload, with the four partitions
+     - 958.4 mW
+     - 959.9 mW
+   * - IR drop, VDD and VSS
+     - 0.580% and 0.615%
+     - 0.580% and 0.615%
+
+The frozen check is open. Sign-off stops it because the final DEF equals the
+start byte for byte, which is what release 1.1 asks of the top, so it stands
+in ``signoff/pending`` with a ``tool:`` row, and ``make check-eco-top``
+(the DEF and netlist are release 1.0's) passes in its place. A DEF with one
+cell moved by a site fails that check.
+
+The partition's timing views change only slightly at the outputs. The clock
+to ``beam_valid`` arc at the slow corner grew by 0.17 ps (425.95 to 426.12 ps
+at the smallest load and slew), and the top's worst path, from a partition
+output to a merger station register, lost 0.3 ps (+2.8 ps in release 1.0's
+release run):
+
+.. code-block:: text
+
+   Startpoint: u_carrier1 (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_merger.g_carrier[1].station_beat[70]$_DFFE_PP_
+      0.2118 ^ u_carrier1/clk (rgm_carrier)
+      0.6895 ^ u_carrier1/beam_valid (rgm_carrier)
+      0.7487 ^ u_merger._3742_/Y (AND2x4_ASAP7_75t_R)
+      ...
+      1.1350 v u_merger.g_carrier[1].station_beat[70]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+      0.0025   slack (MET)
+
+Own checks on the ECO
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make eco-equiv ECO_NETLIST=final``
+     - the ECO's final netlist is equivalent to the patched RTL
+   * - ``make check-route-eco``
+     - +8.9 ps setup, +3.9 ps hold, 0 router violations
+   * - ``make check-eco-removed``, ``make check-eco-top``
+     - 613 removed cells match the frozen exceptions; the top's DEF and
+       netlist are release 1.0's
+   * - ``make eco-check-scan``
+     - 8 partition chains and 36 top chains shift
+   * - ``make eco-check-latency-final``
+     - input 2, output 3 and strobe 3 cycles on all four carriers
+   * - ``make eco-handoff eco-check-views``
+     - every view reads, and every check of the views passes with 0 faults
+   * - ``make eco-flat-timing``
+     - setup +9.2 ps (func, SS), hold +4.8 ps (FF), against +9.5 and +4.2 ps
+       in release 1.0
+   * - ``make eco-ir-sum``
+     - 1.252% (VDD) and 0.962% (VSS) summed over the levels, within 3%
+
+A clean clone of the ECO's first closing commit (``b8f24cb``) passed
+``.ci/run`` in 29 minutes 46 seconds, beside the partition's whole run. Its
+ECO layout (synthesis of the patched copy, the three stages and GDS) ran
+beside the top's layout, with the stages taking 45 s, 270 s and 36 s.
+
 
 Not run or open
 ---------------
 
 - Release 1.1 has no release run yet (``make signoff SIGNOFF_FLAGS=--release``
-  on a clean checkout). The two whole runs above ran with ``--record``.
+  on a clean checkout). The two whole runs above ran with ``--record`` on
+  the build folder of the trials, and ``make signoff`` has not run as a
+  whole with the ECO in it.
+- The top's whole run says SIGNOFF OPEN, not PASS, because of the frozen
+  check's ``tool:`` row.
 - The top's frozen check is open with a ``tool:`` row in ``signoff/pending``:
   sign-off refuses a start that equals the final layout, and the top of
   release 1.1 is release 1.0's layout byte for byte. ``make check-eco-top``

@@ -235,6 +235,15 @@ reached does not give.
      - \-
      - 0
      - 30,642 (die)
+   * - `2026-12-22-eco.rst`_, release 1.1
+     - ``llobregat_rgm``
+     - Release 1.0's layout with the ECO partition, whole sign-off
+     - +2.5 (clk, sign-off)
+     - 0
+     - +6.5 (fast, sign-off)
+     - \-
+     - 0
+     - 137,942 (die)
 
 .. _2026-12-21-sizing.rst: 2026-12-21-sizing.rst
 .. _2026-12-21-top-placement.rst: 2026-12-21-top-placement.rst

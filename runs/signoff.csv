@@ -13,6 +13,20 @@ llobregat_rgm,setup_slack_ns,0.002775
 llobregat_rgm,synth_cells,10492
 llobregat_rgm,timed_endpoints,16080
 llobregat_rgm,wire_length_um,306012
+llobregat_rgm_eco,bench_cycles_per_subcarrier,16
+llobregat_rgm_eco,cell_area_um2,2574.19
+llobregat_rgm_eco,core_area_um2,137942
+llobregat_rgm_eco,die_area_um2,137942
+llobregat_rgm_eco,excepted_endpoints,1438
+llobregat_rgm_eco,exceptions,17
+llobregat_rgm_eco,hold_slack_ns,0.006481
+llobregat_rgm_eco,max_delays_ns,0.678
+llobregat_rgm_eco,period_ns,0.678
+llobregat_rgm_eco,power_mw,959.846
+llobregat_rgm_eco,setup_slack_ns,0.002549
+llobregat_rgm_eco,synth_cells,10492
+llobregat_rgm_eco,timed_endpoints,16080
+llobregat_rgm_eco,wire_length_um,306012
 rgm_carrier,bench_cycles_per_subcarrier,16
 rgm_carrier,cell_area_um2,12101.1
 rgm_carrier,core_area_um2,29874.3
