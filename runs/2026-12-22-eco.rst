@@ -291,10 +291,20 @@ Own checks on the ECO
    * - ``make eco-ir-sum``
      - 1.252% (VDD) and 0.962% (VSS) summed over the levels, within 3%
 
-A clean clone of the ECO's first closing commit (``b8f24cb``) passed
-``.ci/run`` in 29 minutes 46 seconds, beside the partition's whole run. Its
-ECO layout (synthesis of the patched copy, the three stages and GDS) ran
-beside the top's layout, with the stages taking 45 s, 270 s and 36 s.
+A clean clone of ``b8f24cb`` passed ``.ci/run`` in 29 minutes 46 seconds,
+beside the partition's whole run, and one of ``8335afc`` (the ECO as signed
+off above) in 27 minutes 53 seconds, beside the top's. The ECO's layout
+(synthesis of the patched copy, the three stages and GDS) runs beside the
+top's layout, with the stages taking 45 s, 270 s and 36 s in the first.
+
+In the second clean clone, release 1.0's final DEF and netlist of both
+levels came out with the checksums of the release run record, and the ECO's
+final DEF and netlist equal those of the runs above:
+
+.. code-block:: text
+
+   556d0a8b39ede114bf68e88d7d42b8068cf3b74937ab5c1176e6ecdc66242515  build/eco/rgm_carrier/final.def
+   f1a96900649eb6109f674e8ecf69a2b7168f2013143d05e5803c01c1371656fa  build/eco/rgm_carrier/final.v
 
 
 Not run or open
