@@ -200,6 +200,9 @@ made.
    * - ``make eco-top``
      - The top's final DEF of release 1.0 read against the ECO partition's
        abstract and written to ``build/eco/llobregat_rgm/``.
+   * - ``make eco-top-start``
+     - Release 1.0's top as a database that sign-off's frozen check reads,
+       from release 1.0's final DEF and partition abstract.
    * - ``make check-route-eco``
      - Negative slack or router violations of the ECO's final database that
        ``signoff/pending`` does not list.
@@ -287,9 +290,16 @@ Release 1.1 has had whole sign-off runs of both ECO configurations with
 on a clean checkout), so it is not released. The figures stand in the run
 record of the ECO (``runs/2026-12-22-eco.rst``).
 
-The top's frozen check is open with a ``tool:`` row in ``signoff/pending``.
-Sign-off stops it with "frozen.start is the final layout itself" whenever the
-final DEF equals the start byte for byte, which release 1.1's top must, since
-it keeps release 1.0's layout. ``make check-eco-top`` stands in: it fails
-unless the top's DEF of release 1.1 is release 1.0's byte for byte and its
-netlist is release 1.0's, and a DEF with one cell moved by a site fails it.
+Sign-off stops the top's frozen check with "frozen.start is the final layout
+itself" when its start is release 1.0's final DEF, which release 1.1's top
+DEF equals byte for byte; the top's first whole run of release 1.1 left it
+open with a ``tool:`` row for that. The check cannot read the database that
+the router saved either (a newer schema). Its start is therefore release
+1.0's top as an OpenROAD database, rebuilt from release 1.0's final DEF and
+release 1.0's partition abstract, against which that DEF was routed (``make
+eco-top-start``, ``flow/llobregat_rgm/eco_start.tcl``). The check passes on
+it, 6 of 6 items (``signoff run signoff/llobregat_rgm_eco.toml --only
+frozen``, 2026-12-23), and the row is gone. ``make check-eco-top`` stays as
+an own check: it fails unless the top's DEF of release 1.1 is release 1.0's
+byte for byte and its netlist is release 1.0's, and a DEF with one cell moved
+by a site fails it.

@@ -246,6 +246,18 @@ $(ECO_TOP)/final.def $(ECO_TOP)/final.odb &: $(TOP_BUILD)/final.def \
 .PHONY: eco-top
 eco-top: $(ECO_TOP)/final.def
 
+# The frozen check's start: release 1.0's top as a database that the sign-off timer reads, from
+# release 1.0's final DEF and partition abstract (flow/llobregat_rgm/eco_start.tcl).
+$(ECO_TOP)/start.odb: $(TOP_BUILD)/final.def $(CARRIER_LEF) $(TOP_FLOW)/eco_start.tcl $(TOP_FLOW)/settings.tcl
+	@mkdir -p $(ECO_TOP)/logs
+	@echo "release 1.0's top as the frozen check's start"
+	@ECO_START_DEF=$(TOP_BUILD)/final.def ECO_START_DB=$@ CARRIER_LEF=$(CARRIER_LEF) \
+		$(OPENROAD) -no_init -no_splash -exit $(TOP_FLOW)/eco_start.tcl > $(ECO_TOP)/logs/eco_start.log 2>&1 \
+		|| { tail -20 $(ECO_TOP)/logs/eco_start.log; exit 1; }
+
+.PHONY: eco-top-start
+eco-top-start: $(ECO_TOP)/start.odb
+
 # ROUTE CHECK
 # Negative slack or router violations of the ECO's final database that signoff/pending does not list.
 .PHONY: check-route-eco

@@ -108,7 +108,7 @@ top_signoff=$!
 # run waits for the ECO partition's, which its level check reads, and goes on beside release 1.0's.
 wait $eco_carrier
 collect eco-layout eco-route eco-removed signoff-rgm_carrier_eco eco-equiv
-step eco-top make --no-print-directory eco-top eco-top-gds check-eco-top
+step eco-top make --no-print-directory eco-top eco-top-start eco-top-gds check-eco-top
 later eco-check-views make --no-print-directory eco-handoff eco-check-views
 eco_handoff=$!
 step eco-check-scan make --no-print-directory eco-check-scan

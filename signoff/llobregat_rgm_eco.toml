@@ -10,8 +10,12 @@ def = "build/eco/llobregat_rgm/final.def"
 gds = "build/eco/llobregat_rgm/final.gds"
 
 # ECO
+# The start is release 1.0's top as a database that the check's timer reads, rebuilt from release
+# 1.0's final DEF and partition abstract (make eco-top-start). The check refuses release 1.0's DEF
+# as the start, since it equals the final DEF byte for byte, and cannot read the database that the
+# router saved (a newer schema).
 [frozen]
-start = "build/llobregat_rgm/final.def"
+start = "build/eco/llobregat_rgm/start.odb"
 keep = ["netlist", "placement", "clock_tree", "base_layers", "pins", "outline"]
 reason = "release 1.1 changes the partition alone, and the top keeps release 1.0's layout"
 
