@@ -44,6 +44,13 @@ collect() {
     done
 }
 
+# WHOLE RUNS
+# One whole sign-off run at a time, to keep within the machine's memory. Layout steps and own checks
+# go on beside it.
+whole_run() {
+    flock build/signoff-steps/whole-run.lock signoff run "$@"
+}
+
 # SYNTHESIS
 step synth-rgm_carrier make --no-print-directory synth-rgm_carrier
 step synth-llobregat_rgm make --no-print-directory synth-llobregat_rgm
@@ -53,7 +60,7 @@ step synth-llobregat_rgm make --no-print-directory synth-llobregat_rgm
 # run then goes on beside the top's layout: the top's level check reads that run, so the top's
 # own whole run waits for it.
 step carrier-layout make --no-print-directory carrier-gds carrier-views carrier-check
-later signoff-rgm_carrier signoff run signoff/rgm_carrier.toml $flags
+later signoff-rgm_carrier whole_run signoff/rgm_carrier.toml $flags
 carrier_signoff=$!
 
 # ECO PARTITION
@@ -70,7 +77,7 @@ eco_partition() {
     echo $? > build/signoff-steps/eco-route.rc
     make --no-print-directory check-eco-removed > build/signoff-steps/eco-removed.log 2>&1
     echo $? > build/signoff-steps/eco-removed.rc
-    signoff run signoff/rgm_carrier_eco.toml $flags > build/signoff-steps/signoff-rgm_carrier_eco.log 2>&1
+    whole_run signoff/rgm_carrier_eco.toml $flags > build/signoff-steps/signoff-rgm_carrier_eco.log 2>&1
     echo $? > build/signoff-steps/signoff-rgm_carrier_eco.rc
     make --no-print-directory eco-equiv ECO_NETLIST=final > build/signoff-steps/eco-equiv.log 2>&1
     echo $? > build/signoff-steps/eco-equiv.rc
@@ -100,12 +107,12 @@ done
 
 wait $carrier_signoff
 collect signoff-rgm_carrier
-later signoff-llobregat_rgm signoff run signoff/llobregat_rgm.toml $flags
+later signoff-llobregat_rgm whole_run signoff/llobregat_rgm.toml $flags
 top_signoff=$!
 
 # ECO TOP
 # The top of release 1.1 is release 1.0's layout with the ECO partition's views and GDS. Its whole
-# run waits for the ECO partition's, which its level check reads, and goes on beside release 1.0's.
+# run waits for the ECO partition's, which its level check reads, and for release 1.0's top run.
 wait $eco_carrier
 collect eco-layout eco-route eco-removed signoff-rgm_carrier_eco eco-equiv
 step eco-top make --no-print-directory eco-top eco-top-start eco-top-gds check-eco-top
@@ -113,7 +120,7 @@ later eco-check-views make --no-print-directory eco-handoff eco-check-views
 eco_handoff=$!
 step eco-check-scan make --no-print-directory eco-check-scan
 step eco-latency make --no-print-directory eco-check-latency-final
-step signoff-llobregat_rgm_eco signoff run signoff/llobregat_rgm_eco.toml $flags
+step signoff-llobregat_rgm_eco whole_run signoff/llobregat_rgm_eco.toml $flags
 
 # OWN CHECKS ON THE WHOLE RUNS
 wait $top_signoff
