@@ -23,8 +23,14 @@ goes to the even value (interface specification, Mixing and rounding). It
 is an ECO inside the partition. The outline, pins, abstract, supplies, port
 budgets, scan chains and latencies are those of release 1.0, and its
 hand-off views are built from the ECO's databases (``make eco-handoff``, in
-``build/eco/LEVEL/handoff/``). Release 1.1 has no release run yet (ECO run
-record).
+``build/eco/LEVEL/handoff/``). Release 1.1 is commit ``75c6bf2``: ``make
+signoff SIGNOFF_FLAGS=--release`` on a clean checkout of it said SIGNOFF
+PASS for the ECO partition and for the top of release 1.1, whose layout is
+release 1.0's byte for byte, and every own check passed, the hand-off views
+from the ECO's databases among them (release 1.1 run record). Only the
+partition's timing views, netlist and GDS differ from release 1.0's: the
+top's setup margin on the partition output to merger station path is 2.5
+ps (SS), against 2.8 ps in release 1.0, and hold stays +6.5 ps (FF).
 
 Outline
 -------
@@ -525,6 +531,3 @@ Every open item of the block stands in ``signoff/pending``.
        loads, which no port, status or register shows. Assertions on the
        enable rules catch them in an extra bench, which a release does not
        count (test plan, Mutants).
-   * - ``handoff_sdc_hierarchical_scan_in``
-     - The top's functional SDC on the netlist with the partition as a
-       module (under Views).

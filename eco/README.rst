@@ -282,13 +282,15 @@ release 1.0's results: the top's GDS differs only in the dates of its
 records, the 46 hand-off files are the same, and the checks report the same
 lines.
 
-Open
-----
+Release and open items
+----------------------
 
-Release 1.1 has had whole sign-off runs of both ECO configurations with
-``--record``, but no release run (``make signoff SIGNOFF_FLAGS=--release``
-on a clean checkout), so it is not released. The figures stand in the run
-record of the ECO (``runs/2026-12-22-eco.rst``).
+Release 1.1 is released: ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean checkout of commit ``75c6bf2`` said SIGNOFF PASS for both ECO
+configurations (30 and 31 checks passed) and passed every own check (release
+1.1 run record, ``runs/2026-12-23-release-1.1.rst``). The trials and the
+worst paths before and after stand in the run record of the ECO
+(``runs/2026-12-22-eco.rst``).
 
 Sign-off stops the top's frozen check with "frozen.start is the final layout
 itself" when its start is release 1.0's final DEF, which release 1.1's top
@@ -303,3 +305,7 @@ frozen``, 2026-12-23), and the row is gone. ``make check-eco-top`` stays as
 an own check: it fails unless the top's DEF of release 1.1 is release 1.0's
 byte for byte and its netlist is release 1.0's, and a DEF with one cell moved
 by a site fails it.
+
+Mutants 18 and 19 of the top's draw survive the design's own bench, which is
+all that a release counts; the enable-rule assertions of the extra bench
+catch both (``signoff/pending``, ``mutant_survivors_top``).

@@ -320,6 +320,10 @@ Not run or open
   sign-off refuses a start that equals the final layout, and the top of
   release 1.1 is release 1.0's layout byte for byte. ``make check-eco-top``
   stands in.
+  Later, on 2026-12-23, the check's start became release 1.0's top rebuilt
+  as an OpenROAD database (``make eco-top-start``); the check then passed and
+  the row was removed, and release 1.1 had its release run (release 1.1 run
+  record).
 - The router changed the routes of 7,221 nets, most of them start nets
   around the new cells. Only timing and the checks of the whole run judge
   them.

@@ -244,6 +244,24 @@ reached does not give.
      - \-
      - 0
      - 137,942 (die)
+   * - `2026-12-23-release-1.1.rst`_, release 1.1
+     - ``rgm_carrier``
+     - ECO to GDS on release 1.0's partition, release sign-off
+     - +18.2 (clk, sign-off)
+     - 0
+     - +4.4 (fast, sign-off)
+     - \-
+     - 0
+     - 30,642 (die)
+   * - `2026-12-23-release-1.1.rst`_, release 1.1
+     - ``llobregat_rgm``
+     - Release 1.0's layout with the ECO partition, release sign-off
+     - +2.5 (clk, sign-off)
+     - 0
+     - +6.5 (fast, sign-off)
+     - \-
+     - 0
+     - 137,942 (die)
 
 .. _2026-12-21-sizing.rst: 2026-12-21-sizing.rst
 .. _2026-12-21-top-placement.rst: 2026-12-21-top-placement.rst
@@ -262,3 +280,4 @@ reached does not give.
 .. _2026-12-22-release.rst: 2026-12-22-release.rst
 .. _2026-12-22-handoff-sdc.rst: 2026-12-22-handoff-sdc.rst
 .. _2026-12-22-eco.rst: 2026-12-22-eco.rst
+.. _2026-12-23-release-1.1.rst: 2026-12-23-release-1.1.rst
