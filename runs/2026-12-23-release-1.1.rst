@@ -131,6 +131,27 @@ assertions that catch both (interface specification, Enable rules;
 ``tb/rgm_enable_rules.sv``) run only in the extra bench, which a release
 does not count. They stay in ``signoff/pending``.
 
+Top of release 1.1 with ``--record``
+------------------------------------
+
+The ECO's whole run of the top with ``--record`` (ECO run record) had said
+SIGNOFF OPEN on the frozen check's ``tool:`` row. With the new start it ran
+again after the release run, on the build folder of the trials, whose final
+DEF and netlist of both levels have the checksums above (04:34 to 05:02 UTC,
+28 minutes)::
+
+   PASS  frozen       6 of 6 items passed, 123 s
+   PASS  mutants      2 of 2 items passed, 707 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: control: 100.0% by the design's own bench alone, which is what binds at a release
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles_per_subcarrier=16 synth_cells=10492 die_area_um2=1.3794e+05 core_area_um2=1.3794e+05 cell_area_um2=2574.2 wire_length_um=3.0601e+05 power_mw=959.85 period_ns=0.678 setup_slack_ns=0.002549 hold_slack_ns=0.006481 timed_endpoints=16080 exceptions=17 excepted_endpoints=1438 max_delays_ns=0.678
+   SIGNOFF PASS llobregat_rgm_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The figures it wrote equal those already in ``runs/signoff.csv``, which is
+unchanged. With the extra bench counted, that run caught all 30 drawn
+mutants, 18 and 19 among them.
+
 Verdicts of release 1.0 in the same run
 ---------------------------------------
 
