@@ -56,7 +56,8 @@
       "+test=carriers",
       "+test=slot_switch",
       "+test=nprb_sweep",
-      "+test=latency"
+      "+test=latency",
+      "+test=ties"
     ]
   },
   "spec": "doc/interface.rst",

@@ -422,8 +422,8 @@ Each is then rounded and saturated on its own, a tie going to the even value:
    out = min(max(y, -32768), 32767)
 
 ``acc[r]`` is bit ``r`` of the sum in two's complement, the lowest bit of the
-kept value ``floor(acc / 2^r)``. This is the rule from release 1.1. Release
-1.0 rounds half up, with ``y = floor((acc + 2^(r-1)) / 2^r)`` for ``r > 0``.
+kept value ``floor(acc / 2^r)``. Ties have gone to the even value since
+release 1.1. Release 1.0 rounds half up, with ``y = floor((acc + 2^(r-1)) / 2^r)`` for ``r > 0``.
 
 A term that is not enabled contributes 0, and an entry with no term enabled
 gives 0.

@@ -117,8 +117,12 @@ def unpack_entry(entry):
 # MIXING AND ROUNDING
 
 def round_saturate(acc, shift):
+    """Release 1.1: round half to even, then saturate. Bit shift of acc
+    (two's complement) is the lowest bit of the kept value, which adds
+    itself to half less one, so that a tie goes to the even value.
+    Release 1.0 rounded half up: (acc + (1 << (shift - 1))) >> shift."""
     if shift > 0:
-        acc = (acc + (1 << (shift - 1))) >> shift
+        acc = (acc + (1 << (shift - 1)) - 1 + ((acc >> shift) & 1)) >> shift
     return min(max(acc, -32768), 32767)
 
 

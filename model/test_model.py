@@ -76,13 +76,77 @@ def test_disabled_terms_give_zero():
     assert model.mix_element(elements, terms, 0) == (0, 0)
 
 
-def test_rounding_half_up_for_negative_values():
-    assert model.round_saturate(-3, 1) == -1
+def test_rounding_for_negative_values():
+    assert model.round_saturate(-3, 1) == -2
+    assert model.round_saturate(-1, 1) == 0
     assert model.round_saturate(3, 1) == 2
     assert model.round_saturate(-5, 2) == -1
-    assert model.round_saturate(-6, 2) == -1
+    assert model.round_saturate(-6, 2) == -2
     assert model.round_saturate(-7, 2) == -2
     assert model.round_saturate(-3, 0) == -3
+
+
+# TIES (release 1.1: round half to even)
+
+def tie(kept, shift):
+    """The accumulator half way between kept and kept + 1, kept being the
+    value that the shift keeps, floor(acc / 2^shift)."""
+    return kept * (1 << shift) + (1 << (shift - 1))
+
+
+# Even and odd kept values of both signs, then the saturation edges with
+# their outputs: the tie below 32767 stays even, the one above saturates,
+# the tie above -32768 goes down to it, and the one below saturates.
+TIE_KEPT = [0, -1, 2, 3, -2, -3, 682, 683, -682, -683]
+TIE_EDGES = [(32766, 32766), (32767, 32767), (-32767, -32766), (-32768, -32768),
+             (-32769, -32768)]
+
+
+def even_of(kept):
+    return kept if kept % 2 == 0 else kept + 1
+
+
+@pytest.mark.parametrize("shift", range(1, 16))
+def test_ties_round_to_even(shift):
+    for kept in TIE_KEPT:
+        acc = tie(kept, shift)
+        assert (acc >> shift, acc % (1 << shift)) == (kept, 1 << (shift - 1))
+        assert model.round_saturate(acc, shift) == even_of(kept), (acc, shift)
+        assert model.round_saturate(acc - 1, shift) == kept, (acc - 1, shift)
+        assert model.round_saturate(acc + 1, shift) == kept + 1, (acc + 1, shift)
+    for kept, out in TIE_EDGES:
+        assert model.round_saturate(tie(kept, shift), shift) == out, (kept, shift)
+
+
+def tie_elements(acc_i, acc_q):
+    """Layer elements for terms 0 to 3 on layers 0 to 3 with wi = -512,
+    -512, -512 and 1 and wq = 0, so that the sums are acc_i and acc_q."""
+    layers = [[0, 0] for _ in range(model.LAYERS)]
+    for part, acc in enumerate((acc_i, acc_q)):
+        coarse = -((acc + 256) // 512)
+        layers[3][part] = acc + 512 * coarse
+        for layer in range(3):
+            share = coarse // (3 - layer)
+            layers[layer][part] = share
+            coarse -= share
+    for element in layers:
+        assert all(-32768 <= value <= 32767 for value in element)
+    return [tuple(element) for element in layers]
+
+
+TIE_TERMS = model.unpack_entry(model.pack_entry([-512, -512, -512, 1], [0] * 4,
+                                                [0, 1, 2, 3], [1] * 4))
+
+
+@pytest.mark.parametrize("shift", range(1, 16))
+def test_ties_through_the_mixing(shift):
+    """Sums that the entry and element formats reach exactly at a tie."""
+    cases = [(kept, even_of(kept)) for kept in TIE_KEPT]
+    if shift <= 10:
+        cases += TIE_EDGES
+    for (kept_i, out_i), (kept_q, out_q) in zip(cases, cases[1:] + cases[:1]):
+        elements = tie_elements(tie(kept_i, shift), tie(kept_q, shift))
+        assert model.mix_element(elements, TIE_TERMS, shift) == (out_i, out_q)
 
 
 def test_saturation_after_rounding():
@@ -355,7 +419,7 @@ def direct_beam_ports(name):
                     acc_q = ((xi * wq + xq * wi) * enable).sum(axis=1)
                     for part, acc in enumerate((acc_i, acc_q)):
                         if shift:
-                            acc = (acc + (1 << (shift - 1))) >> shift
+                            acc = (acc + (1 << (shift - 1)) - 1 + ((acc >> shift) & 1)) >> shift
                         out[:, 2 * half_index + part] = numpy.clip(acc, -32768, 32767)
                 for port in range(32):
                     data = 0

@@ -78,7 +78,13 @@ module rgm_out_format #(
   end
 
   // ROUNDING
+  // Ties go to the even value. The sum is rounded half up, and an exact tie
+  // then clears bit r of the result, the kept value's lowest bit, which only
+  // an odd value has set. The tie is found beside the adder, so the carry
+  // chain is that of half up and the shift's decode does not enter it.
   logic signed [29:0] half;
+  logic [28:0]        dropped;    // bits that the shift drops
+  logic [3:0]         tie;
   logic signed [29:0] rounded [4];
   logic               rounded_valid;
   logic [4:0]         rounded_port;
@@ -88,10 +94,17 @@ module rgm_out_format #(
   logic               rounded_start;
 
   assign half = (current_shift == 4'd0) ? 30'sd0 : 30'sd1 <<< (current_shift - 4'd1);
+  assign dropped = 29'(half[28:0] << 1) - 29'd1;
+
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      tie[part] = (current_shift != 4'd0) && ((sums[29*part+:29] & dropped) == half[28:0]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int part = 0; part < 4; part++) begin
-      rounded[part] <= 30'(signed'(sums[29*part+:29])) + half;
+      rounded[part] <= (30'(signed'(sums[29*part+:29])) + half) & ~(tie[part] ? half <<< 1 : 30'sd0);
     end
     rounded_port <= sums_port;
     rounded_shift <= current_shift;
