@@ -12,8 +12,6 @@ include flow/checks.mk
 include flow/flat.mk
 include flow/partition.mk
 include flow/handoff.mk
-include flow/eco.mk
-include flow/eco_handoff.mk
 
 # A LANES trial builds beside the real level, never over it.
 BUILD = build/$(NAME)$(if $(LANES),.lanes$(LANES))
@@ -55,7 +53,6 @@ EFFORT = high
 SLVT_MAX_PCT = 32
 
 # DESIGN
-# The ECO of release 1.1 names the description of the patched copy (flow/eco.mk).
 DESIGN_JSON ?= designs/$(NAME).json
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC_FUNC = constraints/$(NAME).func.sdc
@@ -130,8 +127,8 @@ signoff-design:
 
 # WHOLE SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each, and the project's own
-# checks, then the same for release 1.1's ECO. Its failures are the next work. SIGNOFF_FLAGS go to
-# all four whole runs: a release is make signoff SIGNOFF_FLAGS=--release. A release compares its
+# checks. Its failures are the next work. SIGNOFF_FLAGS go to both whole runs: a release is make
+# signoff SIGNOFF_FLAGS=--release. A release compares its
 # figures with runs/signoff.csv and cannot rewrite it, so the record is renewed by a whole run of
 # its own with --record.
 .PHONY: signoff

@@ -22,8 +22,7 @@ Release 1.1 changes only how the partition rounds an exact tie, which now
 goes to the even value (interface specification, Mixing and rounding). It
 is an ECO inside the partition. The outline, pins, abstract, supplies, port
 budgets, scan chains and latencies are those of release 1.0, and its
-hand-off views are built from the ECO's databases (``make eco-handoff``, in
-``build/eco/LEVEL/handoff/``). Release 1.1 is commit ``75c6bf2``: ``make
+hand-off views were built from the ECO's databases. Release 1.1 is commit ``75c6bf2``: ``make
 signoff SIGNOFF_FLAGS=--release`` on a clean checkout of it said SIGNOFF
 PASS for the ECO partition and for the top of release 1.1, whose layout is
 release 1.0's byte for byte, and every own check passed, the hand-off views

@@ -136,6 +136,14 @@ IR_LIMIT_PCT = 3.0
 ir-sum:
 	@$(PYTHON) scripts/ir_sum.py --limit-pct $(IR_LIMIT_PCT) $(IR_RUNS)
 
+# POWER BY UNIT
+# The power groups of each level's whole run, and its instances summed by design unit.
+POWER_RUNS ?= $(IR_RUNS)
+
+.PHONY: power-units
+power-units:
+	@for run in $(POWER_RUNS); do $(PYTHON) scripts/power_units.py $$run || exit 1; echo; done
+
 # ROUTED SLACK AND ROUTER VIOLATIONS
 # Each level's last figures against the open items.
 .PHONY: check-route-rgm_carrier check-route-llobregat_rgm

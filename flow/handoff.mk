@@ -8,8 +8,7 @@ HANDOFF_LEVELS = rgm_carrier llobregat_rgm
 HANDOFF_SCRIPTS = $(HANDOFF_FLOW)/open.tcl
 
 # Each level's folder below the root holds its final database, DEF, netlist and GDS, and the
-# partition's also its views. The sessions read the root from the environment. The ECO of
-# release 1.1 sets it to build/eco (flow/eco_handoff.mk).
+# partition's also its views. The sessions read the root from the environment.
 HANDOFF_ROOT ?= build
 HANDOFF_CARRIER_BUILD = $(HANDOFF_ROOT)/rgm_carrier
 HANDOFF_TOP_BUILD = $(HANDOFF_ROOT)/llobregat_rgm

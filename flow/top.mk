@@ -67,8 +67,8 @@ $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)
 TOP_GDS_EMPTY = fakeram_256x128 fakeregfile_128x64
 TOP_GDS_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# The ECO of release 1.1 merges the same DEF into a GDS of its own, with its partition's LEF and
-# GDS (flow/eco_handoff.mk). It sets TOP_GDS_CARRIER_LEF, not CARRIER_LEF, which the stages hash.
+# A merge into another GDS sets TOP_GDS and TOP_GDS_CARRIER_LEF, not CARRIER_LEF, which the stages
+# hash.
 TOP_GDS ?= $(TOP_BUILD)/final.gds
 TOP_GDS_CARRIER_LEF ?= $(CARRIER_LEF)
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -67,20 +67,6 @@ for level in rgm_carrier llobregat_rgm; do
         --only lock,design,bench,mutants,coverage --out "build/signoff/$level.ci"
 done
 
-# ECO BENCH
-# Release 1.1's patched copy, its model tests and bench runs, the ties tests on release 1.0, and
-# sign-off's lock, design and bench on both ECO configurations. The copy is made first, since
-# every later step reads it and a second make must not copy it again underneath.
-step eco-source make --no-print-directory eco-source
-later_in_turn eco-model eco-bench eco-bench-top eco-ties-frozen \
-    signoff-sources-rgm_carrier_eco signoff-sources-llobregat_rgm_eco -- \
-    "make --no-print-directory eco-model" \
-    "make --no-print-directory eco-bench" \
-    "make --no-print-directory eco-bench-top" \
-    "make --no-print-directory eco-ties-frozen" \
-    "signoff run signoff/rgm_carrier_eco.toml --only lock,design,bench --out build/signoff/rgm_carrier_eco.ci" \
-    "signoff run signoff/llobregat_rgm_eco.toml --only lock,design,bench --out build/signoff/llobregat_rgm_eco.ci"
-
 # SYNTHESIS
 for level in rgm_carrier llobregat_rgm; do
     step "synth-$level" make --no-print-directory "synth-$level"
@@ -97,14 +83,6 @@ later_in_turn equiv-rgm_carrier checks scan-rgm_carrier -- \
     "make --no-print-directory checks" \
     "make --no-print-directory check-scan-carrier"
 carrier_checks=$!
-
-# ECO LAYOUT
-# Release 1.1's cones go into release 1.0's routed partition, which needs nothing of the top.
-later_in_turn eco-layout eco-route eco-removed eco-equiv -- \
-    "make --no-print-directory eco-gds" \
-    "make --no-print-directory check-route-eco" \
-    "make --no-print-directory check-eco-removed" \
-    "make --no-print-directory eco-equiv ECO_NETLIST=final"
 
 # TOP LAYOUT
 step top-layout make --no-print-directory NAME=llobregat_rgm top-gds top-check

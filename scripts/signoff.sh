@@ -1,7 +1,6 @@
 #!/bin/bash
 # Builds both levels to GDS from the sources, runs the whole sign-off on each and the project's own
-# checks, and the same for release 1.1's ECO as soon as release 1.0's partition stands. SIGNOFF_FLAGS
-# go to all four whole sign-off runs (for a release: --release).
+# checks. SIGNOFF_FLAGS go to both whole sign-off runs (for a release: --release).
 set -u
 cd "$(dirname "$0")/.."
 flags=${SIGNOFF_FLAGS:-}
@@ -63,28 +62,6 @@ step carrier-layout make --no-print-directory carrier-gds carrier-views carrier-
 later signoff-rgm_carrier whole_run signoff/rgm_carrier.toml $flags
 carrier_signoff=$!
 
-# ECO PARTITION
-# Release 1.1's cones go into release 1.0's routed partition, which needs nothing of the top, so
-# the ECO's layout, its checks and its whole run go on beside release 1.0's top.
-eco_partition() {
-    local name
-    for name in eco-layout eco-route eco-removed eco-equiv signoff-rgm_carrier_eco; do
-        rm -f "build/signoff-steps/$name.rc"
-    done
-    make --no-print-directory eco-layout > build/signoff-steps/eco-layout.log 2>&1
-    echo $? > build/signoff-steps/eco-layout.rc
-    make --no-print-directory check-route-eco > build/signoff-steps/eco-route.log 2>&1
-    echo $? > build/signoff-steps/eco-route.rc
-    make --no-print-directory check-eco-removed > build/signoff-steps/eco-removed.log 2>&1
-    echo $? > build/signoff-steps/eco-removed.rc
-    whole_run signoff/rgm_carrier_eco.toml $flags > build/signoff-steps/signoff-rgm_carrier_eco.log 2>&1
-    echo $? > build/signoff-steps/signoff-rgm_carrier_eco.rc
-    make --no-print-directory eco-equiv ECO_NETLIST=final > build/signoff-steps/eco-equiv.log 2>&1
-    echo $? > build/signoff-steps/eco-equiv.rc
-}
-eco_partition &
-eco_carrier=$!
-
 # TOP
 step top-layout make --no-print-directory NAME=llobregat_rgm top-gds top-check
 later handoff-views make --no-print-directory views check-views
@@ -110,30 +87,15 @@ collect signoff-rgm_carrier
 later signoff-llobregat_rgm whole_run signoff/llobregat_rgm.toml $flags
 top_signoff=$!
 
-# ECO TOP
-# The top of release 1.1 is release 1.0's layout with the ECO partition's views and GDS. Its whole
-# run waits for the ECO partition's, which its level check reads, and for release 1.0's top run.
-wait $eco_carrier
-collect eco-layout eco-route eco-removed signoff-rgm_carrier_eco eco-equiv
-step eco-top make --no-print-directory eco-top eco-top-start eco-top-gds check-eco-top
-later eco-check-views make --no-print-directory eco-handoff eco-check-views
-eco_handoff=$!
-step eco-check-scan make --no-print-directory eco-check-scan
-step eco-latency make --no-print-directory eco-check-latency-final
-step signoff-llobregat_rgm_eco whole_run signoff/llobregat_rgm_eco.toml $flags
-
 # OWN CHECKS ON THE WHOLE RUNS
 wait $top_signoff
 collect signoff-llobregat_rgm
 step flat-timing make --no-print-directory flat-timing FLAT_TOP_DIR=build/signoff/llobregat_rgm
 step ir-sum make --no-print-directory ir-sum
-step eco-flat-timing make --no-print-directory eco-flat-timing
-step eco-ir-sum make --no-print-directory eco-ir-sum
+step power-units make --no-print-directory power-units
 
 wait $handoff
 collect handoff-views
-wait $eco_handoff
-collect eco-check-views
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"
