@@ -227,6 +227,7 @@ module rgm_carrier #(
   rgm_grid_banks u_grid_banks (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .write_valid   (grid_write_valid),
     .write_bank    (grid_write_bank),
     .write_address (grid_write_address),
@@ -261,6 +262,7 @@ module rgm_carrier #(
   rgm_weight_store u_weight_store (
     .clk              (clk),
     .rst_n            (reset_n),
+    .scan_en          (scan_en),
     .wt_valid_q       (wt_valid_q),
     .wt_data_q        (wt_data_q),
     .wt_address_q     (wt_address_q),

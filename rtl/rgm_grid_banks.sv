@@ -2,6 +2,7 @@
 module rgm_grid_banks (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          write_valid,
   input  logic [3:0]    write_bank,
@@ -59,6 +60,7 @@ module rgm_grid_banks (
 
   rgm_bank_ram u_bank [15:0] (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (bank_write),
     .write_address ({{8{bank_address[1]}}, {8{bank_address[0]}}}),
     .write_data    ({{8{bank_write_data[1]}}, {8{bank_write_data[0]}}}),

@@ -1,6 +1,7 @@
 // One weight table, a 256 x 128 single-port RAM.
 module rgm_weight_ram (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -8,8 +9,19 @@ module rgm_weight_ram (
   output logic [127:0] read_data
 );
 
+  // CLOCK GATE
+  logic table_clk;
+
+  rgm_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (table_clk)
+  );
+
+  // MACRO
   fakeram_256x128 u_ram (
-    .clk     (clk),
+    .clk     (table_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -2,6 +2,7 @@
 module rgm_weight_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        wt_valid_q,
   input  logic [63:0] wt_data_q,
@@ -80,6 +81,7 @@ module rgm_weight_store (
 
   rgm_weight_ram u_table0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (table_write[0] || table_read[0]),
     .write      (table_write[0]),
     .address    (table_write[0] ? write_address : read_address),
@@ -89,6 +91,7 @@ module rgm_weight_store (
 
   rgm_weight_ram u_table1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (table_write[1] || table_read[1]),
     .write      (table_write[1]),
     .address    (table_write[1] ? write_address : read_address),
