@@ -69,9 +69,28 @@ module rgm_grid_banks (
     .read_data     (read_data)
   );
 
-  // read registers beside the macros
+  // READ DATA REGISTERS
+  // Beside the macros. A macro's output changes only at a read, so each bank's
+  // register is clocked only in the cycle after its read.
+  logic [1:0] data_load;   // one copy for each column pair, as bank_read
+
   always_ff @(posedge clk) begin
-    bank_data <= read_data;
+    data_load <= bank_read;
+  end
+
+  for (genvar bank = 0; bank < 16; bank++) begin : g_bank
+    logic data_clk;
+
+    rgm_clock_gate u_data_gate (
+      .clk       (clk),
+      .enable    (data_load[bank/8]),
+      .scan_en   (scan_en),
+      .gated_clk (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      bank_data[64*bank+:64] <= read_data[64*bank+:64];
+    end
   end
 
 endmodule
