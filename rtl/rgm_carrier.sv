@@ -246,6 +246,7 @@ module rgm_carrier #(
   ) u_corner_turn (
     .clk         (clk),
     .rst_n       (reset_n),
+    .scan_en     (scan_en),
     .read_valid  (grid_read_valid),
     .read_pair   (grid_read_pair),
     .read_buffer (grid_read_buffer),

@@ -4,6 +4,7 @@ module rgm_corner_turn #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                read_valid,
   input  logic [3:0]          read_pair,
@@ -64,8 +65,20 @@ module rgm_corner_turn #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      rotated[half] <= gathered;
+    // one gate per output word, open in the cycle that ends with a real rotation
+    for (genvar word = 0; word < 8; word++) begin : g_word
+      logic rotate_clk;
+
+      rgm_clock_gate u_rotate_gate (
+        .clk       (clk),
+        .enable    (stage_valid[2]),
+        .scan_en   (scan_en),
+        .gated_clk (rotate_clk)
+      );
+
+      always_ff @(posedge rotate_clk) begin
+        rotated[half][word] <= gathered[word];
+      end
     end
   end
 
@@ -95,12 +108,22 @@ module rgm_corner_turn #(
     load[1] <= {16{stage_valid[2] && stage_buffer[2]}};
   end
 
-  always_ff @(posedge clk) begin
-    for (int buffer = 0; buffer < 2; buffer++) begin
-      for (int layer = 0; layer < 16; layer++) begin
-        if (load[buffer][layer]) begin
-          operand[buffer][layer] <= layer_word[layer];
-        end
+  // OPERAND BUFFERS
+  // Each layer word of a buffer has its own gate, opened by its copy of the
+  // load.
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+    for (genvar layer = 0; layer < 16; layer++) begin : g_layer
+      logic operand_clk;
+
+      rgm_clock_gate u_operand_gate (
+        .clk       (clk),
+        .enable    (load[buffer][layer]),
+        .scan_en   (scan_en),
+        .gated_clk (operand_clk)
+      );
+
+      always_ff @(posedge operand_clk) begin
+        operand[buffer][layer] <= layer_word[layer];
       end
     end
   end
