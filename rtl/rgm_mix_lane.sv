@@ -73,21 +73,34 @@ module rgm_mix_lane #(
 
   // WEIGHT ENTRY
   // Loaded in the cycle that the shared entry register holds this lane's
-  // port, and used for the port's eight steps. The load enable is decoded
-  // from the incoming command a cycle early, with one copy for each quarter
-  // of the entry, so that no decode drives all 100 enables.
+  // port, and used for the port's eight steps. The load is decoded from the
+  // incoming command a cycle early, with one copy for each quarter of the
+  // entry, and each quarter is clocked through its own gate behind the
+  // lane's. The load is reset, so that a reset that cuts a command leaves no
+  // load standing while the lane's gate closes.
   logic [3:0]  load_entry;
   logic [99:0] lane_entry;
 
   always_ff @(posedge gated_clk) begin
-    load_entry <= {4{command_valid && incoming_used && command_step == 3'd0}};
+    if (!rst_n) begin
+      load_entry <= 4'd0;
+    end else begin
+      load_entry <= {4{command_valid && incoming_used && command_step == 3'd0}};
+    end
   end
 
-  always_ff @(posedge gated_clk) begin
-    for (int quarter = 0; quarter < 4; quarter++) begin
-      if (load_entry[quarter]) begin
-        lane_entry[25*quarter+:25] <= entry[25*quarter+:25];
-      end
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+    logic entry_clk;
+
+    rgm_clock_gate u_entry_gate (
+      .clk       (gated_clk),
+      .enable    (load_entry[quarter]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      lane_entry[25*quarter+:25] <= entry[25*quarter+:25];
     end
   end
 
