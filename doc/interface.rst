@@ -807,12 +807,53 @@ Enable rules
 ~~~~~~~~~~~~
 
 Each partition has two weight tables, ``u_weight_store.u_table<t>`` (macro
-``fakeram_256x128``, pins ``ce_in`` and ``we_in``), and eight mixing lanes,
-``g_lane[j].u_lane``, each clocked through its own clock gate (cell
-``ICGx1_ASAP7_75t_L``, pin ``ENA``). These enables are high exactly in the
-cycles below and low in every other cycle, so a table or lane with no work
-takes no clock power. The partition's reset here is ``rst_n`` as registered
-at the pin, asserted from the cycle after ``rst_n`` is low.
+``fakeram_256x128``, pins ``ce_in`` and ``we_in``), sixteen grid banks,
+``u_grid_banks.u_bank[k]`` (macro ``fakeregfile_128x64``, pins ``wen_in``
+and ``ren_in``), and eight mixing lanes, ``g_lane[j].u_lane``. Since release
+2.0 every macro clock pin and each large register group that loads rarely
+is clocked through a clock gate (cell ``ICGx1_ASAP7_75t_L``, enable ``ENA``,
+test enable ``SE`` on ``scan_en``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Instance in the partition
+     - Clocks
+   * - Lane busy gate
+     - ``g_lane[j].u_lane.u_clock_gate``
+     - Lane ``j``'s registers
+   * - Bank write gate
+     - ``u_grid_banks.u_bank[k].u_write_gate``
+     - ``wclk`` of bank ``k``
+   * - Bank read gate
+     - ``u_grid_banks.u_bank[k].u_read_gate``
+     - ``rclk`` of bank ``k``
+   * - Table gate
+     - ``u_weight_store.u_table<t>.u_clock_gate``
+     - ``clk`` of table ``t``
+   * - Read-register gate
+     - ``u_grid_banks.g_bank[k].u_data_gate``
+     - The 64 read data registers beside bank ``k``
+   * - Rotator gate
+     - ``u_corner_turn.g_half[h].g_word[i].u_rotate_gate``
+     - Word ``i`` of half ``h`` of the rotator stage (64 flops)
+   * - Operand gate
+     - ``u_corner_turn.g_buffer[b].g_layer[l].u_operand_gate``
+     - Layer ``l`` of operand buffer ``b`` (64 flops)
+   * - Lane weight gate
+     - ``g_lane[j].u_lane.g_quarter[q].u_entry_gate``
+     - Quarter ``q`` of lane ``j``'s weight entry (25 flops), behind the
+       lane's busy gate
+
+The macro pins and gate enables below are high exactly in the cycles given
+and low in every other cycle, so a unit with no work takes no clock power.
+The partition's reset here is ``rst_n`` as registered at the pin, asserted
+from the cycle after ``rst_n`` is low. A grid read is a cycle in which the
+banks' ``ren_in`` is high, and all sixteen banks are read in the same
+cycle. A register with a synchronous reset is clocked only through a gate
+whose enable is high in every cycle in which that reset is asserted, as the
+lane busy gate's is. The registers behind the other gates have no reset.
 
 .. list-table::
    :header-rows: 1
@@ -839,12 +880,43 @@ at the pin, asserted from the cycle after ``rst_n`` is low.
        takes it from lane ``j - 1`` one cycle later. A command keeps its
        lane busy for 11 cycles, and for 12 when its step is 7 (the eighth
        read of its group).
+   * - Bank ``k``, write gate ``ENA``
+     - bank ``k``'s ``wen_in`` is high, which is when a beat is written into
+       bank ``k``
+   * - Bank ``k``, read gate ``ENA``
+     - bank ``k``'s ``ren_in`` is high (a grid read)
+   * - Table ``t``, table gate ``ENA``
+     - table ``t``'s ``ce_in`` is high
+   * - Bank ``k``, read-register gate ``ENA``
+     - the cycle before, bank ``k``'s ``ren_in`` was high, so that the
+       registers take the word that the read puts on the macro's output.
+       There is no reset term.
+   * - Half ``h``, word ``i``, rotator gate ``ENA``
+     - two cycles before, there was a grid read, and the reset was asserted
+       neither in the read's cycle nor in the next
+   * - Buffer ``b``, layer ``l``, operand gate ``ENA``
+     - three cycles before, there was a grid read that loads buffer ``b``,
+       and the reset was asserted neither in the read's cycle nor in the
+       next. The first grid read after a reset loads buffer 0, and each
+       later read loads the other buffer.
+   * - Lane ``j``, weight gate ``ENA`` (all four quarters)
+     - the reset was not asserted in the cycle before, and lane ``j`` took a
+       command of step 0 (the first of a port's eight) in the cycle before.
+       Lane 0 takes that command in the cycle after the table read of
+       schedule cycle ``8g``. A reset or a disabling strobe that clears it
+       also clears the read of cycle ``8g + 1``, so lane 0's gate is enabled
+       two cycles after a read of cycle ``8g`` that the read of cycle
+       ``8g + 1`` follows. Lane ``j`` takes the command from lane ``j - 1``
+       one cycle later.
 
 So, outside reset, lane ``j``'s enable in a cycle equals lane ``j - 1``'s
 in the cycle before, and lane 0's is high only in the 11 cycles after a
 table read, or in the 12th after the eighth read of a group, with no reset
-in between. Assertions in ``tb/rgm_enable_rules.sv`` check these rules in
-every partition (test plan, Mutants).
+in between. Lane ``j``'s weight gate enable equals lane ``j - 1``'s in the
+cycle before, and is low after a cycle in which the reset was asserted.
+Assertions in
+``tb/rgm_enable_rules.sv`` check these rules in every partition (test plan,
+Enable-rule assertions).
 
 Scan
 ----

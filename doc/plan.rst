@@ -66,17 +66,22 @@ All units run on ``clk``.
   It lowers ``lm_ready`` while the region it needs still holds an unread
   bundle.
 - Grid banks (``rgm_grid_banks``). Sixteen two-port ``fakeregfile_128x64``
-  macros behind the wrapper ``rgm_bank_ram``, with both clock pins on
-  ``clk`` and the write mask tied high.
+  macros behind the wrapper ``rgm_bank_ram``, with the write mask tied high.
+  Each clock pin has its own clock gate, opened by the pin's enable, and the
+  read registers beside a bank are clocked only in the cycle after its read.
 - Corner-turn read (``rgm_corner_turn``). Reads all banks at one address once
   per pair, registers the 1,024 read bits at the macros, unskews them into 16
   layers by 2 subcarriers and holds them in a double-buffered operand
-  register. Each lane's element select sits beside that register.
+  register. Each lane's element select sits beside that register. The
+  rotator and operand registers are clocked through gates by word, only in
+  the cycles that load them.
 - Mixing lanes (``rgm_mix_lane``, ``LANES`` instances). One complex
   multiply-accumulate per lane and cycle, with the multiply over two pipeline
-  stages and the accumulate in a third. Lanes are clock-gated when idle.
+  stages and the accumulate in a third. Lanes are clock-gated when idle,
+  and each lane's weight entry has gates of its own behind the lane's.
 - Weight store (``rgm_weight_store``). Two ``fakeram_256x128`` tables behind
   ``rgm_weight_ram``, one per slot parity, with the in-use state of each.
+  Each table's clock is gated by its chip enable.
 - Output formatter (``rgm_out_format``). Rounds by the symbol's shift, a
   tie going to the even value from release 1.1 (half up in release 1.0),
   saturates to 16-bit I/Q and drives the ``beam_`` pins from flops.
@@ -387,6 +392,16 @@ rests on their models is an estimate. In the terms of the ASTRON common RAM
 package (common_ram_pkg, the t_c_mem record), both have a read latency of
 one cycle, the bank 7 address and 64 data bits, and the table 8 address and
 128 data bits.
+
+Each macro clock pin draws 1.345 pJ at each edge in the kit's Liberty, which
+is 4.0 mW at 1,474.56 MHz for a pin clocked in every cycle. Since release
+2.0 every macro clock pin passes a clock gate opened by the pin's enable.
+A bank is written in one cycle of 32 on average and read in one of 32, so
+its two pins fall from 7.9 mW to about 0.25 mW, and the sixteen banks of a
+partition from 127 mW to about 4 mW while a symbol is mixed. The table in
+use is read in every cycle of a lane schedule and keeps its 4.0 mW, and the
+other table drops to nearly nothing. These are estimates from the Liberty
+energy alone. A power check on a layout of release 2.0 has not been run.
 
 Clocks, resets and modes
 ------------------------
@@ -742,7 +757,8 @@ add, we give 1% to the partition, fed at its M6 pins, and 2% to the top.
 
 - The macros alone draw 16 x 1.6 + 2 x 2.4 = 30.4 mW per partition (the
   specification's estimates), about 1.1 W/mm2 over the outline before any
-  cell power. The corner-turn registers are not gated and add to this.
+  cell power. The corner-turn registers, ungated before release 2.0, add
+  to this.
 - Measured at the typical corner (whole sign-off run record), a partition
   draws 235.7 mW, or 8.5 W/mm2 over its outline. With the top's own 18 mW
   the die draws 961 mW, which is 1.37 A per rail at 0.7 V.
