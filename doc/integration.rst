@@ -526,8 +526,10 @@ Every open item of the block stands in ``signoff/pending``.
      - The top's global route ends 40 tracks over its adjusted capacity on
        40 gcell edges, all with free physical tracks. Detailed routing is
        clean, so this has no effect on the views.
-   * - ``mutant_survivors_top``
-     - Two mutants of the top add only idle table reads and idle lane
-       loads, which no port, status or register shows. Assertions on the
-       enable rules catch them in an extra bench, which a release does not
-       count (test plan, Mutants).
+   * - ``mutant_survivors_top``, ``mutant_survivors_carrier``
+     - Three mutants, two of the top and one of the partition, hold an
+       idle enable high (a grid bank's write gate, a weight table's chip
+       enable, a lane's busy gate), which no port, status or register
+       shows. Assertions on the enable rules catch them in an extra bench,
+       which a release does not count (test plan, Clock gates of release
+       2.0).
