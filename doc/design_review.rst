@@ -9,7 +9,10 @@ first review, and S1 to S6 from a second review of the corrected plan. The
 plan was fixed for each finding. T1 to T8 come from a review of the
 partition's placement regions, which hold each unit where the floorplan
 puts it and so count as an architecture change, given the requirements and
-the changed Floorplan section alone.
+the changed Floorplan section alone. P1 to P3 come from a review of the clock
+gating of release 2.0 (SRAM clock pins and rarely loaded registers behind
+clock gates), given the requirements and the plan alone. It recomputed the
+expected saving from the SRAM models and found the split right.
 
 Tests are runs of the top testbench ``llobregat_rgm_tb``, named by their
 ``+test`` value. Run records are under ``runs/``.
@@ -231,3 +234,33 @@ Tests are runs of the top testbench ``llobregat_rgm_tb``, named by their
      - Minor
      - The width is rounded up to whole placement sites (5,988 of 0.054 um).
      - Top floorplan check
+   * - P1
+     - The power goal does not close on the plan's figures. SRAM gating
+       leaves about 108.6 mW per partition, and the corner turn's flops are
+       about 8.3 mW in all, so 100 mW was out of reach.
+     - Serious
+     - The goals are 105 mW per partition and 440 mW for the block. The
+       candidate register groups include the lanes' weight registers, and
+       each group's figure is taken from the baseline report before it is
+       gated.
+     - Power run record (baseline whole run by group and unit, and each
+       change's figures after it)
+   * - P2
+     - A gated register with a synchronous reset misses its reset. The
+       operand register's buffer select stays X and every beam word with
+       it, and a sticky error or counter keeps its value through a reset.
+     - Serious
+     - A register with a reset goes behind a gate only if that gate is
+       enabled by load or reset. The enable rules of the interface
+       specification state each gate's enable with its reset term.
+     - Four-state reset check (``make check-reset-x``), ``core_reset`` in
+       mid-traffic, and an enable-rule assertion for each new gate, seen to
+       fail once on a gate enabled by load alone
+   * - P3
+     - A smaller cell area moves the 62% outline. About 1% less area would
+       start release 1.1's outline near 61%.
+     - Minor
+     - The outline is derived again by the 62% rule, the top follows it,
+       and nothing is added to keep the old outline.
+     - Partition floorplan check at placement start, top floorplan check
+       (channels and die goal)
