@@ -7,23 +7,50 @@ file mkdir $report_dir
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
-# SRAM CLOCK PINS
-# The tree builder would hang the macros on a tree of their own, clocked far ahead of the
-# flops. Their clock pins are taken off the net for the build. Each macro then gets a buffer
-# of its own beside the leaf buffer of the nearest ungated flop, fed from the same net, because
-# the 25 fF of each macro clock pin would slow a leaf net that already drives its flops.
-set macro_pins [dict create]
+# SRAM CLOCK GATES
+# Each macro clock pin has a clock gate of its own. The tree builder would hang the gates on a
+# tree of their own, clocked far ahead of the flops, so they are taken off the net for the build.
+# Each gate is then fed from the same net as the leaf buffer of the nearest ungated flop and
+# stands beside its macro's clock pin, so that it takes the place of one leaf buffer and the macro
+# is clocked with the flops.
+proc feeds_macro {inst} {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        return 0
+    }
+    foreach iterm [[$output getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc macro_pin_of {inst} {
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return $iterm
+        }
+    }
+}
+
+set macro_gates [dict create]
 set ungated_flops [list]
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-        dict lappend macro_pins $inst $iterm
-        $iterm disconnect
-    } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        error "cts: [$inst getName] has its clock pin on the clock net, with no gate"
+    } elseif {[string match ICG* [$master getName]]} {
+        if {[feeds_macro $inst]} {
+            dict set macro_gates $inst $iterm
+            $iterm disconnect
+        }
+    } else {
         lappend ungated_flops $iterm
     }
 }
-puts "cts: [dict size $macro_pins] macros off the tree, [llength $ungated_flops] ungated flops"
+puts "cts: [dict size $macro_gates] macro clock gates off the tree, [llength $ungated_flops] ungated flops"
 
 # TREE
 # LVT buffers, the tree's skew held below the port registers' bar of 30 ps.
@@ -42,10 +69,8 @@ proc pin_location {iterm} {
     return [list $x $y]
 }
 
-set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set index 0
-dict for {macro iterms} $macro_pins {
-    lassign [pin_location [lindex $iterms 0]] x y
+dict for {gate iterm} $macro_gates {
+    lassign [pin_location [macro_pin_of $gate]] x y
     set best ""
     set best_distance inf
     foreach flop $ungated_flops {
@@ -56,26 +81,16 @@ dict for {macro iterms} $macro_pins {
             set best_distance $distance
         }
     }
-    foreach iterm [[$best getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set leaf [$iterm getInst]
+    foreach leaf_iterm [[$best getNet] getITerms] {
+        if {[$leaf_iterm isOutputSignal]} {
+            set leaf [$leaf_iterm getInst]
         }
     }
     set feed [[$leaf findITerm A] getNet]
-
-    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
-    set net [odb::dbNet_create $block clknet_macro_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-        $iterm connect $net
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s from %s, beside %s" [$macro getName] [$feed getName] \
-        [$leaf getName]]
-    incr index
+    $iterm connect $feed
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts [format "cts: %s from %s, beside %s" [$gate getName] [$feed getName] [$leaf getName]]
 }
 detailed_placement
 global_connect
