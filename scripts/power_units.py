@@ -34,6 +34,14 @@ TOP_UNITS = [
 ]
 
 CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|u_carrier\d+_clock_delay)")
+FLOP = re.compile(r"^(DFF|SDF)")
+GROUPS_SHOWN = 15
+
+
+def register_group(instance):
+    name = instance.replace("\\", "")
+    name = re.sub(r"\$.*$", "", name)
+    return re.sub(r"\[\d+\]", "[]", name)
 
 
 def unit_of(instance, cell, units):
@@ -63,6 +71,8 @@ def main():
 
     sums = {}
     counts = {}
+    flop_sums = {}
+    flop_counts = {}
     total = 0.0
     rows = 0
     with open(f"{arguments.run}/power/instances.tsv") as handle:
@@ -77,6 +87,10 @@ def main():
             counts[unit] = counts.get(unit, 0) + 1
             total += watts * 1000
             rows += 1
+            if FLOP.match(row["cell"]):
+                group = register_group(row["instance"])
+                flop_sums[group] = flop_sums.get(group, 0.0) + watts * 1000
+                flop_counts[group] = flop_counts.get(group, 0) + 1
     if rows == 0:
         sys.exit("power_units: instances.tsv lists no instance")
 
@@ -92,6 +106,10 @@ def main():
     # The rest is what the power check adds beyond the instances: the SRAMs' access estimates of
     # the specification, and at the top the partitions' own runs.
     print(f"{'power_mw less the sum of the instances':50} {'':7} {figures['power_mw'] - total:9.2f}")
+    print()
+    print(f"register group (flops alone, the {GROUPS_SHOWN} largest)          flops        mW")
+    for group in sorted(flop_sums, key=lambda key: -flop_sums[key])[:GROUPS_SHOWN]:
+        print(f"{group:50} {flop_counts[group]:7d} {flop_sums[group]:9.2f}")
 
 
 if __name__ == "__main__":
