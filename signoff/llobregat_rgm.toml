@@ -11,6 +11,13 @@ synth = "build/llobregat_rgm/1_synth.v"
 def = "$layout"
 gds = "build/llobregat_rgm/final.gds"
 
+# GOALS OF RELEASE 2.0
+# Power at the typical corner on the bench's workload, after clock gating of the SRAMs and of the
+# registers that load rarely. The included limits stay as they are.
+[[goal]]
+figure = "power_mw"
+max = 440
+
 # MODES
 [[mode]]
 name = "func"

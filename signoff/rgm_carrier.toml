@@ -10,6 +10,13 @@ synth = "build/rgm_carrier/1_synth.v"
 def = "$layout"
 gds = "build/rgm_carrier/final.gds"
 
+# GOALS OF RELEASE 2.0
+# Power at the typical corner on the bench's workload, after clock gating of the SRAMs and of the
+# registers that load rarely. The included limits stay as they are.
+[[goal]]
+figure = "power_mw"
+max = 105
+
 # MODES
 [[mode]]
 name = "func"
