@@ -148,7 +148,7 @@ power-units:
 # Each level's last figures against the open items.
 .PHONY: check-route-rgm_carrier check-route-llobregat_rgm
 check-route-rgm_carrier:
-	@$(PYTHON) scripts/check_route.py --level rgm_carrier --figures build/rgm_carrier/reports/8_drt.txt \
+	@$(PYTHON) scripts/check_route.py --level rgm_carrier --figures build/rgm_carrier/reports/8_2_drt_eco.txt \
 		--violations build/rgm_carrier/reports/9_fill_violations.rpt
 
 check-route-llobregat_rgm:

@@ -98,8 +98,18 @@ $(CARRIER)/8_drt.odb $(CARRIER)/8_drt.def &: $(CARRIER)/8_drt.stamp
 	$(call carrier_stage,8_drt,drt)
 	@grep -E '^(slow|fast|port)' $(CARRIER)/reports/8_drt.txt
 
+# 8.2 ROUTE ECO
+# The nets at the violations that the detailed route leaves are routed again.
+$(CARRIER)/8_2_drt_eco.stamp: $(CARRIER)/8_drt.odb FORCE
+	$(call content_stamp,$< $(CARRIER)/reports/8_drt_drc.rpt $(CARRIER_SDC) $(CARRIER_COMMON) \
+		$(CARRIER_MEASURE) $(CARRIER_FLOW)/drt_eco.tcl,$(CARRIER_SETTINGS))
+
+$(CARRIER)/8_2_drt_eco.odb $(CARRIER)/8_2_drt_eco.def &: $(CARRIER)/8_2_drt_eco.stamp
+	$(call carrier_stage,8_2_drt_eco,drt_eco)
+	@grep -E '^(slow|fast|port)' $(CARRIER)/reports/8_2_drt_eco.txt
+
 # 9 FILL AND FINAL DATABASE
-$(CARRIER)/9_fill.stamp: $(CARRIER)/8_drt.odb FORCE
+$(CARRIER)/9_fill.stamp: $(CARRIER)/8_2_drt_eco.odb FORCE
 	$(call content_stamp,$< $(CARRIER_COMMON) $(CARRIER_FLOW)/finish.tcl,$(CARRIER_SETTINGS))
 
 $(CARRIER)/9_fill.odb $(CARRIER)/9_fill.def $(CARRIER)/final.odb $(CARRIER)/final.def \
@@ -169,7 +179,7 @@ $(CARRIER)/reports/column_crossings.txt: $(CARRIER)/7_grt.odb scripts/column_cro
 carrier-floorplan: $(CARRIER)/2_floorplan.odb
 carrier-place: $(CARRIER)/5_2_dplace.odb
 carrier-cts: $(CARRIER)/6_cts.odb
-carrier-route: $(CARRIER)/8_drt.odb
+carrier-route: $(CARRIER)/8_2_drt_eco.odb
 carrier-final: $(CARRIER)/final.def $(CARRIER)/final.v
 carrier-gds: $(CARRIER)/final.gds
 carrier-views: $(CARRIER_VIEWS)

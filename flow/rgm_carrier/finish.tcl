@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] open.tcl]
 
 set ::clock_tree_built 1
-open_stage 8_drt
+open_stage 8_2_drt_eco
 file mkdir $report_dir
 
 # FILL
