@@ -52,7 +52,7 @@ set bank_gap 4.32               ;# between macros of a column, 16 rows
 set array_south_share 0.5       ;# of the rows' height beside the bank array, left south of it
 set table_channel 6.48          ;# between the two weight tables, both facing it
 set pair_channel 13.5           ;# between the two columns of a bank pair
-set middle_strip 23.76          ;# between the pairs: last rotator stage, operands, selects
+set middle_strip 28.08          ;# between the pairs: last rotator stage, operands, selects
 # The eastern strip holds only the port registers, so it is kept narrow. Wider, it filled with
 # corner-turn logic whose nets crossed the eastern column.
 set east_strip 5.4              ;# between the eastern pair and the spine edge
