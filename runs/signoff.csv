@@ -1,18 +1,18 @@
 name,figure,value
 llobregat_rgm,bench_cycles_per_subcarrier,16
-llobregat_rgm,cell_area_um2,2574.19
-llobregat_rgm,core_area_um2,137942
-llobregat_rgm,die_area_um2,137942
+llobregat_rgm,cell_area_um2,2596.73
+llobregat_rgm,core_area_um2,138075
+llobregat_rgm,die_area_um2,138075
 llobregat_rgm,excepted_endpoints,1438
 llobregat_rgm,exceptions,17
-llobregat_rgm,hold_slack_ns,0.006481
+llobregat_rgm,hold_slack_ns,0.006414
 llobregat_rgm,max_delays_ns,0.678
 llobregat_rgm,period_ns,0.678
-llobregat_rgm,power_mw,958.365
-llobregat_rgm,setup_slack_ns,0.002775
+llobregat_rgm,power_mw,962.544
+llobregat_rgm,setup_slack_ns,-0.00868
 llobregat_rgm,synth_cells,10492
 llobregat_rgm,timed_endpoints,16080
-llobregat_rgm,wire_length_um,306012
+llobregat_rgm,wire_length_um,314823
 llobregat_rgm_eco,bench_cycles_per_subcarrier,16
 llobregat_rgm_eco,cell_area_um2,2574.19
 llobregat_rgm_eco,core_area_um2,137942
@@ -28,18 +28,18 @@ llobregat_rgm_eco,synth_cells,10492
 llobregat_rgm_eco,timed_endpoints,16080
 llobregat_rgm_eco,wire_length_um,306012
 rgm_carrier,bench_cycles_per_subcarrier,16
-rgm_carrier,cell_area_um2,12101.1
-rgm_carrier,core_area_um2,29874.3
-rgm_carrier,die_area_um2,30641.7
+rgm_carrier,cell_area_um2,12120.7
+rgm_carrier,core_area_um2,29936.5
+rgm_carrier,die_area_um2,30729.5
 rgm_carrier,excepted_endpoints,0
 rgm_carrier,exceptions,2
-rgm_carrier,hold_slack_ns,0.004193
+rgm_carrier,hold_slack_ns,-0.021112
 rgm_carrier,period_ns,0.678
-rgm_carrier,power_mw,235.223
-rgm_carrier,setup_slack_ns,0.018581
-rgm_carrier,synth_cells,62317
+rgm_carrier,power_mw,236.152
+rgm_carrier,setup_slack_ns,-0.078169
+rgm_carrier,synth_cells,64491
 rgm_carrier,timed_endpoints,62408
-rgm_carrier,wire_length_um,739408
+rgm_carrier,wire_length_um,777177
 rgm_carrier_eco,bench_cycles_per_subcarrier,16
 rgm_carrier_eco,cell_area_um2,12166.6
 rgm_carrier_eco,core_area_um2,29874.3
