@@ -144,6 +144,15 @@ POWER_RUNS ?= $(IR_RUNS)
 power-units:
 	@for run in $(POWER_RUNS); do $(PYTHON) scripts/power_units.py $$run || exit 1; echo; done
 
+# CLOCK-GATE AND SRAM PATHS
+# The worst setup and hold slack of the partition's whole run on the gate enables, the bank and
+# table reads and the SRAM inputs.
+GATE_PATHS_RUN ?= build/signoff/rgm_carrier
+
+.PHONY: gate-paths
+gate-paths:
+	@$(PYTHON) scripts/gate_paths.py --expect-gates $(GATE_PATHS_RUN)
+
 # ROUTED SLACK AND ROUTER VIOLATIONS
 # Each level's last figures against the open items.
 .PHONY: check-route-rgm_carrier check-route-llobregat_rgm

@@ -93,6 +93,7 @@ collect signoff-llobregat_rgm
 step flat-timing make --no-print-directory flat-timing FLAT_TOP_DIR=build/signoff/llobregat_rgm
 step ir-sum make --no-print-directory ir-sum
 step power-units make --no-print-directory power-units
+step gate-paths make --no-print-directory gate-paths
 
 wait $handoff
 collect handoff-views
