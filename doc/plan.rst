@@ -491,6 +491,12 @@ pipelined further for 678 ps. The cells take 11,222 um2, 0.18 um2 a cell
 against the 0.13 assumed. At 62.01% at placement start the outline is
 153.528 x 199.584 um (core 151.368 x 197.424 um).
 
+Release 2.0's clock gates replace the load-enable feedback of the operand
+and lane weight registers and add 130 gate cells. Synthesis gives 58,999
+cells, and at 61.97% at placement start the outline is 151.992 x 197.664 um
+(core 150.876 x 196.560 um). The outline follows the 62% rule, and no cell
+is added to keep the earlier one.
+
 The master is drawn for the north-west place, with the spine on its east
 edge. The four instances are NW R0, NE MY, SW MX and SE R180.
 
@@ -516,7 +522,9 @@ edge. The four instances are NW R0, NE MY, SW MX and SE R180.
   half. A strip of 23.55 um between the pairs holds the pass-or-swap stage,
   the operand register and the element selects, which also take the rows
   north of the array. The columns' west edges stand at x 62.80, 84.89,
-  116.80 and 138.89 um.
+  116.80 and 138.89 um. From release 2.0 the strip is 28.08 um asked,
+  taken from the western rows, because the global route put its tightest
+  areas there (power run record).
 - West. The lanes, next to the weight tables at the west edge. The tables
   stand side by side with a pin channel between them, about 40 x 84 um.
   Stacked, they would take 172 um of the core's 197 um height and leave the
@@ -657,10 +665,12 @@ From the partition outline (estimate):
 - height 2 x 190 + 12 (channel) + 10 (foot) + 10 (head) = 412 um
 
 Measured on the placed partition's view (run record of the top's
-placement), the die is 323.352 x 426.600 um, with a spine of 16.248 um, a
-channel of 7.776 um, a foot of 8.640 um and a head of 11.016 um. The width
-is rounded up to whole placement sites (5,988 of 0.054 um), which leaves
-0.048 um east of the eastern partitions.
+placement), the die of releases 1.0 and 1.1 is 323.352 x 426.600 um, with a
+spine of 16.248 um, a channel of 7.776 um, a foot of 8.640 um and a head of
+11.016 um. The width is rounded up to whole placement sites (5,988 of 0.054
+um), which leaves 0.048 um east of the eastern partitions. With release
+2.0's smaller partition the die is 320.058 x 424.710 um (spine 16.056 um,
+channel 9.696 um, foot 8.640 um, head 11.046 um).
 
 The spine width comes from the bits it carries, counted at each cut. Below
 the southern partitions' pins, the spine carries the four layer-mapper
