@@ -19,7 +19,14 @@ global_route -congestion_report_file $report_dir/7_grt_congestion.rpt -verbose
 # 1,442 buffers here added 100 router violations in the crowded western pair channel.
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# The functional constraints hold the test controls at 0, which hides the slew of the scan_en
+# tree from the repair, while sign-off checks it. The case is lifted for the load repair, as at
+# placement.
+set test_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_controls
 repair_design
+set_case_analysis 0 $test_controls
 repair_timing -setup -repair_tns 50
 detailed_placement
 global_route -end_incremental
