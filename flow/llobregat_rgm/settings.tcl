@@ -132,7 +132,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 set place_density 0.60
 # The partition's insertion delay at the slow corner, from its routed run record. Until the top's
 # tree exists its registers are ideal, so the partitions' clock pins are taken early by this much.
-set carrier_clock_insertion 321.9 ;# ps, inside the partition from its clk pin to its registers
+set carrier_clock_insertion 339.8 ;# ps, inside the partition from its clk pin to its registers
 set wns_goal -34.0               ;# ps, 5% of the period
 
 # Every port meets a buffer of its own, next to its pin.
