@@ -28,18 +28,18 @@ llobregat_rgm_eco,synth_cells,10492
 llobregat_rgm_eco,timed_endpoints,16080
 llobregat_rgm_eco,wire_length_um,306012
 rgm_carrier,bench_cycles_per_subcarrier,16
-rgm_carrier,cell_area_um2,12120.7
-rgm_carrier,core_area_um2,29936.5
-rgm_carrier,die_area_um2,30729.5
+rgm_carrier,cell_area_um2,12124.8
+rgm_carrier,core_area_um2,29282.1
+rgm_carrier,die_area_um2,30043.3
 rgm_carrier,excepted_endpoints,0
 rgm_carrier,exceptions,2
-rgm_carrier,hold_slack_ns,-0.021112
+rgm_carrier,hold_slack_ns,0.003728
 rgm_carrier,period_ns,0.678
-rgm_carrier,power_mw,236.152
-rgm_carrier,setup_slack_ns,-0.078169
-rgm_carrier,synth_cells,64491
-rgm_carrier,timed_endpoints,62408
-rgm_carrier,wire_length_um,777177
+rgm_carrier,power_mw,97.462
+rgm_carrier,setup_slack_ns,0.017259
+rgm_carrier,synth_cells,58999
+rgm_carrier,timed_endpoints,62676
+rgm_carrier,wire_length_um,790728
 rgm_carrier_eco,bench_cycles_per_subcarrier,16
 rgm_carrier_eco,cell_area_um2,12166.6
 rgm_carrier_eco,core_area_um2,29874.3
