@@ -2,9 +2,9 @@
 # The router's own command: it repairs on extracted wires, routes the changes and extracts
 # again, and takes back a round that brings violations.
 # It is bounded by rounds alone: a wall-clock limit made the result follow the machine's load.
-proc repair_routed_wires {extraction route_options {hold_margin 0.0}} {
+proc repair_routed_wires {extraction route_options {hold_margin 0.0} {setup_margin 0.0}} {
     repair_routed_timing -rounds 3 -extract_args $extraction -hold_margin $hold_margin \
-        -route_args $route_options
+        -setup_margin $setup_margin -route_args $route_options
 }
 
 # EXTRACTION OF A LAYOUT WITH OPEN FAULTS
