@@ -14,7 +14,7 @@ detailed_route -output_drc $drc_report -droute_end_iter $route_iterations
 if {[info exists ::env(LAYOUT_STEPS)]} {
     source $::env(LAYOUT_STEPS)
     repair_routed_wires [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-        [list -output_drc $drc_report] $hold_margin
+        [list -output_drc $drc_report] $hold_margin $setup_margin
 }
 save_stage 8_drt
 

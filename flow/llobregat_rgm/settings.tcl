@@ -158,6 +158,12 @@ set carrier_clock_step 15.0      ;# ps, about one buffer stage at the slow corne
 set carrier_clock_buffers_max 8
 set cts_max_skew 20.0            ;# ps, within the 30 ps that port registers may stand from the mean
 set hold_margin 5.0              ;# ps
+# The repair on the routed wires aims this far above zero. On release 2.0's first top the flow's
+# own extraction gave +0.8 ps on an input path (wt_valid to the weight distribution's beat
+# register) that sign-off's extraction put at -1.4 ps. The stages before the detailed route keep
+# no margin: one build that asked it of every repair moved the placement and the tree, and the
+# global route then missed by 13 ps on the port registers of the input distribution.
+set setup_margin 10.0            ;# ps
 
 # ROUTING
 # Capacity the global router takes off each layer. The second routed top's detailed route filled
