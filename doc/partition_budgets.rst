@@ -47,8 +47,10 @@ Clock insertion delay
 The partition's tree is built from its ``clk`` pin. Its insertion delay,
 from the pin to the mean register, is fixed here and the top balances its
 tree to it. Figures are from the partition's routed database with extracted
-wires, after the placement regions (column crossings run record). Before
-them the mean was 297.6 ps (SS) and 172.7 ps (FF).
+wires, after the route ECO stage of release 2.0 (power run record). They are
+taken at the registers' clock pins, without the SRAMs and the clock gates.
+In release 1.0 the mean was 321.9 ps (SS) and 185.9 ps (FF) (column
+crossings run record).
 
 .. list-table::
    :header-rows: 1
@@ -57,15 +59,19 @@ them the mean was 297.6 ps (SS) and 172.7 ps (FF).
      - Mean (ps)
      - Registers, earliest to latest (ps)
    * - Slow (SS)
-     - 321.9
-     - 307.2 to 353.3
+     - 339.8
+     - 321.8 to 469.6
    * - Fast (FF)
-     - 185.9
-     - 177.9 to 202.4
+     - 200.8
+     - 188.8 to 266.5
 
 The registers at the pins must lie within 30 ps of the mean in both levels.
-The partition's port registers are within 14.9 ps of it at the slow corner
-and 6.1 ps at the fast one.
+The partition's port registers are within 25.5 ps of it at the slow corner
+and 21.1 ps at the fast one.
+
+The top sees the partition through its timing views, whose ``clk`` pin has
+a clock tree path of 289.1 to 449.9 ps at the slow corner and 174.6 to
+260.7 ps at the fast one (rising edge, zero input slew).
 
 The top's placement takes each partition's clock pin early by the slow-corner
 mean, as the balanced tree will have it. Once the tree is built, that
@@ -73,6 +79,8 @@ latency is removed. The tree builder balances the pins by the latest
 register of the timing views, not the mean, so the top then puts buffers in
 front of each clock pin until the pin's arrival plus the slow-corner mean
 reaches the mean arrival of the top's own registers, within half a buffer.
+The top of release 2.0 balances its clock pins for the slow-corner mean of
+339.8 ps.
 
 Flat timing
 -----------
@@ -83,8 +91,8 @@ from the mean over the top's own registers alone, as at the top's sign-off,
 where the partitions are macros. A mean over every register would take in
 the 59,284 partition registers with the 3,151 of the top, and at the slow
 corner it would fall from 513.0 ps to 443.9 ps on the whole sign-off runs
-(flat timing run record). Every input budget of the top would then launch
-69.1 ps early, and every output budget end as much early.
+of release 1.0 (flat timing run record). Every input budget of the top would
+then launch 69.1 ps early, and every output budget end as much early.
 
 The same run shows the balance above only in part. The partitions' registers
 are reached 72.8 ps before the top's at the slow corner and 50.7 ps at the
