@@ -1,18 +1,18 @@
 name,figure,value
 llobregat_rgm,bench_cycles_per_subcarrier,16
-llobregat_rgm,cell_area_um2,2596.73
-llobregat_rgm,core_area_um2,138075
-llobregat_rgm,die_area_um2,138075
+llobregat_rgm,cell_area_um2,2735.54
+llobregat_rgm,core_area_um2,135932
+llobregat_rgm,die_area_um2,135932
 llobregat_rgm,excepted_endpoints,1438
 llobregat_rgm,exceptions,17
-llobregat_rgm,hold_slack_ns,0.006414
+llobregat_rgm,hold_slack_ns,0.007097
 llobregat_rgm,max_delays_ns,0.678
 llobregat_rgm,period_ns,0.678
-llobregat_rgm,power_mw,962.544
-llobregat_rgm,setup_slack_ns,-0.00868
+llobregat_rgm,power_mw,407.932
+llobregat_rgm,setup_slack_ns,0.00184
 llobregat_rgm,synth_cells,10492
 llobregat_rgm,timed_endpoints,16080
-llobregat_rgm,wire_length_um,314823
+llobregat_rgm,wire_length_um,319297
 llobregat_rgm_eco,bench_cycles_per_subcarrier,16
 llobregat_rgm_eco,cell_area_um2,2574.19
 llobregat_rgm_eco,core_area_um2,137942
