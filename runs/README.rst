@@ -262,6 +262,42 @@ reached does not give.
      - \-
      - 0
      - 137,942 (die)
+   * - `2026-12-23-power.rst`_, baseline
+     - ``rgm_carrier``
+     - Mainline with release 1.1's rounding, no new gate, whole sign-off
+     - -78.2 (clk, sign-off)
+     - \-
+     - -21.1 (fast, sign-off)
+     - \-
+     - 1,508
+     - 30,729 (die)
+   * - `2026-12-23-power.rst`_, baseline
+     - ``llobregat_rgm``
+     - Top of the baseline, whole sign-off
+     - -8.7 (clk, sign-off)
+     - \-
+     - +6.4 (fast, sign-off)
+     - \-
+     - \-
+     - 138,075 (die)
+   * - `2026-12-23-power.rst`_, release 2.0
+     - ``rgm_carrier``
+     - Clock-gated partition to GDS, whole sign-off with ``--record``
+     - +17.3 (clk, sign-off)
+     - 0
+     - +3.7 (fast, sign-off)
+     - \-
+     - 0
+     - 30,043 (die)
+   * - `2026-12-23-power.rst`_, release 2.0
+     - ``llobregat_rgm``
+     - Top on the gated partition, whole sign-off with ``--record``
+     - +1.8 (clk, sign-off)
+     - 0
+     - +7.1 (fast, sign-off)
+     - 124
+     - 0
+     - 135,932 (die)
 
 .. _2026-12-21-sizing.rst: 2026-12-21-sizing.rst
 .. _2026-12-21-top-placement.rst: 2026-12-21-top-placement.rst
@@ -281,3 +317,4 @@ reached does not give.
 .. _2026-12-22-handoff-sdc.rst: 2026-12-22-handoff-sdc.rst
 .. _2026-12-22-eco.rst: 2026-12-22-eco.rst
 .. _2026-12-23-release-1.1.rst: 2026-12-23-release-1.1.rst
+.. _2026-12-23-power.rst: 2026-12-23-power.rst
