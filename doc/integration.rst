@@ -10,26 +10,29 @@ central spine. These notes are for the team that places the block in the
 SoC. The function at the ports is given in the interface specification, and
 the design in the design plan.
 
-The design is signed off at both levels: release 1.0 (commit ``8b04acf``) was
-built from a clean checkout by ``make signoff SIGNOFF_FLAGS=--release``, the
-sign-off command's release run said SIGNOFF PASS for the partition and for
-the top, and flat timing across both levels meets the same targets (release
-run record). The figures below from the closure run record are equal in the
-release run, whose final DEF and netlists are the same byte for byte. The
-open items are listed at the end.
+The figures in these notes are those of release 2.0, measured on its final
+databases, netlists and hand-off views (power run record). Release 2.0 adds
+clock gates inside the partition, on every SRAM clock pin and on the grid
+read registers, the rotator, the operand registers and the lane weight
+registers (interface specification, Enable rules). It also widens the middle
+strip of the partition floorplan to 28.08 um and adds a route ECO stage to
+the partition flow. The partition's outline and the die are smaller than in
+release 1.1. Because the SRAM clock pins are gated inside the block, nothing
+changes at the block's ports: their names, directions, clocks, resets and
+budgets are those of release 1.1. The open items are listed at the end.
 
-Release 1.1 changes only how the partition rounds an exact tie, which now
-goes to the even value (interface specification, Mixing and rounding). It
-is an ECO inside the partition. The outline, pins, abstract, supplies, port
-budgets, scan chains and latencies are those of release 1.0, and its
-hand-off views were built from the ECO's databases. Release 1.1 is commit ``75c6bf2``: ``make
-signoff SIGNOFF_FLAGS=--release`` on a clean checkout of it said SIGNOFF
-PASS for the ECO partition and for the top of release 1.1, whose layout is
-release 1.0's byte for byte, and every own check passed, the hand-off views
-from the ECO's databases among them (release 1.1 run record). Only the
-partition's timing views, netlist and GDS differ from release 1.0's: the
-top's setup margin on the partition output to merger station path is 2.5
-ps (SS), against 2.8 ps in release 1.0, and hold stays +6.5 ps (FF).
+Release 2.0 is commit ``ad38a3e``. ``make signoff SIGNOFF_FLAGS=--release``
+on a clean checkout of it built both levels to GDS and said SIGNOFF PASS for
+the partition (29 checks passed) and for the top (30), and every own check
+passed, the hand-off views among them (release 2.0 run record). The figures
+below are those of that run, whose final DEF and netlists equal those of
+the whole runs in the power run record byte for byte.
+
+Release 1.0 is commit ``8b04acf`` and release 1.1 is commit ``75c6bf2``, an
+ECO inside the partition that rounds an exact tie to the even value. Each
+was built from a clean checkout by ``make signoff SIGNOFF_FLAGS=--release``
+and said SIGNOFF PASS at both levels. Their figures stand in the release run
+record and the release 1.1 run record.
 
 Outline
 -------
@@ -47,29 +50,29 @@ route over it only on M9, between the straps.
      - Value
      - Source
    * - Die
-     - 323.352 x 426.600 um (137,942 um2)
-     - top placement run record
+     - 320.058 x 424.710 um (135,932 um2)
+     - power run record (final DEF)
    * - Partition outline
-     - 153.528 x 199.584 um
-     - partition placement run record
+     - 151.992 x 197.664 um
+     - power run record (final DEF)
    * - Spine, channel, foot, head
-     - 16.248, 7.776, 8.640 and 11.016 um
-     - top placement run record
+     - 16.056, 9.696, 8.640 and 11.046 um
+     - power run record (final DEF)
    * - ``u_carrier0`` (carrier 0)
      - NW, R0, at (0, 216.000) um
-     - hand-off views run record
+     - power run record (final DEF)
    * - ``u_carrier1`` (carrier 1)
-     - NE, mirrored east to west (MY), at (169.776, 216.000) um
-     - hand-off views run record
+     - NE, mirrored east to west (MY), at (168.048, 216.000) um
+     - power run record (final DEF)
    * - ``u_carrier2`` (carrier 2)
      - SW, mirrored north to south (MX), at (0, 8.640) um
-     - hand-off views run record
+     - power run record (final DEF)
    * - ``u_carrier3`` (carrier 3)
-     - SE, R180, at (169.776, 8.640) um
-     - hand-off views run record
+     - SE, R180, at (168.048, 8.640) um
+     - power run record (final DEF)
    * - Standard cells at the top, in both levels
-     - 18,413 and 321,009 (fill and taps left out), with 72 SRAM macros
-     - closure run record (final netlists)
+     - 20,324 and 328,620 (fill and taps left out), with 72 SRAM macros
+     - power run record (final netlists)
 
 Pins
 ----
@@ -77,8 +80,8 @@ Pins
 All 847 signal pins are on M5, 0.024 um wide and 0.084 um deep, at a pitch
 of 0.144 um (three M5 tracks), and centred on the spine. Each bus stands in
 ascending bit order from west to east, and each carrier's inputs stand on
-the side of its partition. Figures are from the hand-off abstract (hand-off
-views run record).
+the side of its partition. Figures are from the hand-off abstract (power run
+record).
 
 .. list-table:: South edge, west to east (518 pins)
    :header-rows: 1
@@ -88,28 +91,28 @@ views run record).
      - x (um)
    * - ``lm2_*`` (carrier 2, SW)
      - 73
-     - 124.428 to 134.796
+     - 122.796 to 133.164
    * - ``lm0_*`` (carrier 0, NW)
      - 73
-     - 134.940 to 145.308
+     - 133.308 to 143.676
    * - ``wt_*``
      - 67
-     - 145.452 to 154.956
+     - 143.820 to 153.324
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - 74
-     - 155.100 to 165.612
+     - 153.468 to 163.980
    * - ``clk``, ``rst_n``, ``pclk``, ``presetn``
      - 4
-     - 165.756 to 166.188
+     - 164.124 to 164.556
    * - ``apb_*``
      - 81
-     - 166.332 to 177.852
+     - 164.700 to 176.220
    * - ``lm1_*`` (carrier 1, NE)
      - 73
-     - 177.996 to 188.364
+     - 176.364 to 186.732
    * - ``lm3_*`` (carrier 3, SE)
      - 73
-     - 188.508 to 198.876
+     - 186.876 to 197.244
 
 Within a layer-mapper group the order is ``valid``, ``ready``,
 ``symbol_start``, ``symbol_number``, ``slot_parity``, ``slot_end`` and
@@ -123,19 +126,19 @@ Within a layer-mapper group the order is ``valid``, ``ready``,
      - x (um)
    * - Lane of carrier 0 (NW)
      - 81
-     - 138.012 to 149.532
+     - 136.380 to 147.900
    * - Lane of carrier 2 (SW)
      - 81
-     - 149.676 to 161.196
+     - 148.044 to 159.564
    * - ``bp_strobe``, ``bp_strobe_symbol``
      - 5
-     - 161.340 to 161.916
+     - 159.708 to 160.284
    * - Lane of carrier 3 (SE)
      - 81
-     - 162.060 to 173.580
+     - 160.428 to 171.948
    * - Lane of carrier 1 (NE)
      - 81
-     - 173.724 to 185.244
+     - 172.092 to 183.612
 
 A lane holds ``bp_valid[c]``, ``bp_symbol_start[c]`` and then carrier
 ``c``'s bits of ``bp_symbol_number``, ``bp_port``, ``bp_bundle`` and
@@ -143,7 +146,7 @@ A lane holds ``bp_valid[c]``, ``bp_symbol_start[c]`` and then carrier
 
 Inside the block, each partition has its 310 pins on M6 on its spine edge,
 in the half of that edge that faces the die centre. In the partition's own
-frame they run from y 4.112 to 95.504 um, bottom to top in the groups
+frame they run from y 4.112 to 94.672 um, bottom to top in the groups
 ``lm_``, ``wt_``, ``rst_n`` and ``cfg_``, ``beam_strobe`` and ``clk``,
 ``beam_``, ``sts_`` and ``scan_``, every bus in ascending bit order. The
 southern instances are mirrored north to south, so there the same order runs
@@ -165,7 +168,7 @@ rail, so that three straps of a rail lie under each of its pads. The
 abstract's supply pins are the pieces of those straps under the bumps,
 three a bump.
 
-.. list-table:: Bumps (hand-off views run record)
+.. list-table:: Bumps (power run record)
    :header-rows: 1
 
    * - Rail
@@ -174,11 +177,11 @@ three a bump.
      - Rows, y (um)
    * - ``VDD``
      - 70
-     - 15.426 + 45k, k = 0 to 6
+     - 13.779 + 45k, k = 0 to 6
      - 8.0 + 45n, n = 0 to 9
    * - ``VSS``
      - 63
-     - 37.926 + 45k, k = 0 to 6
+     - 36.279 + 45k, k = 0 to 6
      - 30.5 + 45n, n = 0 to 8
 
 Each supply pin is 1.8 x 16 um on M9, under its bump. The bump pad is 16 um
@@ -198,21 +201,16 @@ bump pins themselves.
    * - Figure
      - Value
      - Source
-   * - Partition static drop, ``VDD`` and ``VSS``
-     - 0.67% and 0.35% (share 1%)
-     - closure run record
-   * - Top static drop, ``VDD`` and ``VSS``
-     - 0.58% and 0.61% (share 2%)
-     - closure run record
-   * - Drop summed over the levels
-     - 1.25% and 0.96% (limit 3%)
-     - closure run record (``make ir-sum``)
-   * - Partition power on the workload, typical corner
-     - 235.2 mW, of which 167.7 mW in the SRAMs (estimate)
-     - closure run record
-   * - Block power on the workload, typical corner
-     - 958 mW (estimate)
-     - closure run record
+   * - Static drop of ``VDD`` and ``VSS`` in the partition (share 1%), at
+       the top (share 2%) and summed over the levels (limit 3%)
+     - partition 0.231% (``VDD``) and 0.202% (``VSS``), top 0.575% and
+       0.542%, summed 0.805% and 0.745%
+     - release 2.0 sign-off runs (power run record)
+   * - Partition and block power on the workload, typical corner
+     - partition 97.46 mW, of which 40.40 mW in the SRAMs (10.00 mW from
+       the SRAM models and 30.40 mW of the specification's access
+       estimates); block 407.93 mW with its four partitions (estimates)
+     - release 2.0 sign-off runs (power run record)
 
 The drops are taken with the bumps as ideal sources. The SRAM powers come
 from the platform's SRAM models and are estimates, well above the
@@ -254,7 +252,7 @@ and net delays) and, on the SRAMs, which have a typical view only, 10%. The
 SoC's tree must balance the block's ``clk`` pin against its own registers by
 the clock tree path of the top's timing model:
 
-.. list-table:: Clock insertion inside the block, from the pin to the registers (hand-off views run record)
+.. list-table:: Clock insertion inside the block, from the pin to the registers (power run record)
    :header-rows: 1
 
    * - Corner
@@ -262,21 +260,28 @@ the clock tree path of the top's timing model:
      - ``pclk``, early to late (ps)
      - ``clk`` pin capacitance (fF)
    * - Slow (SS)
-     - 393.3 to 518.6
-     - 159.9 to 170.3
-     - 12.0
+     - 538.0 to 707.0
+     - 113.9 to 131.0
+     - 13.4
    * - Typical (TT)
-     - 301.1 to 402.1
-     - 123.5 to 131.2
-     - 12.2
+     - 407.0 to 525.4
+     - 85.9 to 103.7
+     - 13.6
    * - Fast (FF)
-     - 248.6 to 335.2
-     - 102.1 to 108.7
-     - 12.4
+     - 330.5 to 421.8
+     - 69.3 to 88.4
+     - 13.9
 
-The figures are the model's values at zero input slew. Flat timing measured
-a mean clock arrival of 514.1 ps at the top's own registers and 499.1 ps at
-the partitions' registers at the slow corner (closure run record).
+The figures are the model's values for the rising edge at zero input slew.
+The clock gates of release 2.0 stand inside the partitions, between their
+``clk`` pins and the gated registers and SRAM clock pins, so they are part of
+the insertion above and need nothing from the SoC. Flat timing measures the
+mean clock arrival at the top's own registers and at the partitions'
+registers.
+
+At the slow corner flat timing measured a mean clock arrival of 614.7 ps at
+the top's 3,151 own registers of ``clk`` and 588.2 ps at the partitions'
+59,292 registers (release 2.0 sign-off runs, power run record).
 
 Resets
 ------
@@ -408,11 +413,23 @@ with 10 fF.
      - at most 678 to the synchronizer, not timed for hold
      - held at 1
 
-Sign-off times these budgets at the slow and fast corners with setup and
-hold met (closure run record). Flat timing of both levels, with the port
-delays counted from the mean arrival over the top's own registers as at the
-top's sign-off, meets them too: setup +9.5 ps at the slow corner and hold
-+4.2 ps at the fast one (closure run record).
+Sign-off times these budgets at the slow and fast corners. Flat timing of
+both levels times them again, with the port delays counted from the mean
+arrival over the top's own registers as at the top's sign-off (release 2.0
+sign-off runs, power run record).
+
+At the top's sign-off the worst input path meets setup by 1.8 ps at the
+slow corner (``lm0_data[50]`` to the input distribution's port register of
+carrier 0), the worst output path by 48.0 ps (a merger output register to
+``bp_data[165]``); hold is met by 7.1 ps at the fast corner (``scan_in[35]``
+to the scan input of an APB register) and by 52.7 ps at the outputs. Flat
+timing gives setup +1.6 ps on the same input path and hold +3.7 ps, the
+latter inside a partition, so no port path is tighter. The input margin is
+small because the input distribution's port registers are clocked early:
+at sign-off the port register of that path sees the clock at 567.9 ps
+against 653.1 ps at the register from which the input delay counts, and
+the hold buffers that the fast corner then needs on those paths take the
+slow corner's room (power run record).
 
 Scan
 ----
@@ -432,7 +449,7 @@ the scan input of the next, so a chain inverts at every flop.
    * - ``scan_in[8c+7:8c]``, ``scan_out[8c+7:8c]``
      - 8 in carrier ``c``
      - ``clk``
-     - 1,850 or 1,851 (14,803 flops a partition, design plan, Partition)
+     - 1,850 or 1,851 (14,805 flops a partition)
    * - ``scan_in[34:32]``, ``scan_out[34:32]``
      - 3 at the top
      - ``clk``
@@ -442,10 +459,12 @@ the scan input of the next, so a chain inverts at every flop.
      - ``pclk``
      - 329
 
-The lengths are those of the final netlists, and a shift through every
-chain showed each pattern after exactly its length (``make check-scan-carrier
-check-scan-top``, hand-off views run record). No ATPG patterns exist for the
-block.
+Inside the partitions ``scan_en`` is the test enable of every clock gate, so
+in scan shift the gated registers are clocked at every edge with the rest.
+The lengths are those of the final netlists. A shift through every chain
+showed each pattern after exactly its length, and every ``scan_out`` then
+held 0 for 64 functional cycles (``make check-scan-carrier check-scan-top``,
+power run record). No ATPG patterns exist for the block.
 
 Views
 -----
@@ -522,8 +541,8 @@ Every open item of the block stands in ``signoff/pending``.
    * - Item
      - Effect on integration
    * - ``top_global_overflow``
-     - The top's global route ends 40 tracks over its adjusted capacity on
-       40 gcell edges, all with free physical tracks. Detailed routing is
+     - The top's global route ends 124 tracks over its adjusted capacity on
+       123 gcell edges, all with free physical tracks. Detailed routing is
        clean, so this has no effect on the views.
    * - ``mutant_survivors_top``, ``mutant_survivors_carrier``
      - Three mutants, two of the top and one of the partition, hold an

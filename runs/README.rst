@@ -298,6 +298,24 @@ reached does not give.
      - 124
      - 0
      - 135,932 (die)
+   * - `2026-12-23-release-2.0.rst`_, release 2.0
+     - ``rgm_carrier``
+     - Clean checkout of ``ad38a3e`` to GDS, release sign-off
+     - +17.3 (clk, sign-off)
+     - 0
+     - +3.7 (fast, sign-off)
+     - \-
+     - 0
+     - 30,043 (die)
+   * - `2026-12-23-release-2.0.rst`_, release 2.0
+     - ``llobregat_rgm``
+     - Clean checkout of ``ad38a3e`` to GDS, release sign-off
+     - +1.8 (clk, sign-off)
+     - 0
+     - +7.1 (fast, sign-off)
+     - 124
+     - 0
+     - 135,932 (die)
 
 .. _2026-12-21-sizing.rst: 2026-12-21-sizing.rst
 .. _2026-12-21-top-placement.rst: 2026-12-21-top-placement.rst
@@ -318,3 +336,4 @@ reached does not give.
 .. _2026-12-22-eco.rst: 2026-12-22-eco.rst
 .. _2026-12-23-release-1.1.rst: 2026-12-23-release-1.1.rst
 .. _2026-12-23-power.rst: 2026-12-23-power.rst
+.. _2026-12-23-release-2.0.rst: 2026-12-23-release-2.0.rst
