@@ -453,3 +453,9 @@ folder, on the replaced machine, beside the two whole runs above (12:33 to
 minutes. It takes both levels of release 2.0 through detailed routing,
 fill and GDS, and runs sign-off's design, bench (with the enable-rule
 extra bench), mutant and coverage checks at both levels beside the layout.
+
+A second clean clone, of commit ``095b6ff`` (this record, the release
+record and the notes on top of the same sources), on an otherwise idle
+machine (15:35 to 16:10 UTC): 22 passed, 0 failed, 35 min 1 s, over the
+aim. The two runs' times differ by 8 minutes on the same sources; the
+cause was not looked into.
