@@ -2946,6 +2946,144 @@ module llobregat_rgm_tb;
     check_all_status("ties end");
   endtask
 
+  // RELEASE ORDER
+  // Every carrier holds two symbols of 8 PRBs that arrive out of step with
+  // the strobes, which come ORDER_PERIOD cycles apart. Case 1: after an
+  // enabling strobe 0, symbol 5 and then symbol 2, and strobes 1 to 5.
+  // Symbol 2 leaves at strobe 2 although symbol 5 came first, and symbol 5
+  // waits for strobe 5. Case 2: after an enabling strobe 3, symbol 4 and
+  // then symbol 5, the last of its slot, and strobes 5 and 6. Strobe 5
+  // releases symbol 5 and discards symbol 4. A core reset comes between the
+  // cases. Beats and flags are judged as in every run. The status is also
+  // read after strobe 2, with the LATE of strobe 1 cleared, and after strobe
+  // 5 of case 2, so that a LATE of the releasing strobe shows. At the end of
+  // each case every symbol due must have left whole at the strobe with its
+  // number.
+  localparam int ORDER_N_PRB = 8;
+  localparam int ORDER_PERIOD = 3044;
+  longint order_strobe_at [16];
+
+  // a strobe with this number, ORDER_PERIOD cycles after the last one
+  // unless it enables the carriers
+  task automatic order_strobe(int number, bit enabling = 1'b0);
+    if (!enabling) begin
+      if (cycle + 2 > last_strobe_cycle + ORDER_PERIOD)
+        bench_fault($sformatf("strobe %0d comes %0d cycles after the last one", number, cycle + 2 - last_strobe_cycle));
+      while (cycle + 2 < last_strobe_cycle + ORDER_PERIOD)
+        @(cycle_done);
+    end
+    manual_number = number;
+    manual_strobe = 1'b1;
+    wait_cycles(2);
+    if (last_strobe_cycle != cycle || last_strobe_number != number)
+      bench_fault($sformatf("strobe %0d not taken when placed", number));
+    order_strobe_at[number] = last_strobe_cycle;
+  endtask
+
+  // counts the carriers whose last symbol with this number left whole at its strobe
+  function automatic int order_released(string where, int number);
+    int r;
+    int good;
+    good = 0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      r = record_of(c, number);
+      if (r < 0 || sym[c][r].state != RELEASED || sym[c][r].release_cycle != order_strobe_at[number])
+        fail($sformatf("%s: carrier %0d did not release symbol %0d at strobe %0d", where, c, number, number));
+      else if (!sym[c][r].finished || sym[c][r].sent != output_beats(c, r))
+        fail($sformatf("%s: carrier %0d sent %0d of the %0d beats of symbol %0d", where, c, sym[c][r].sent, output_beats(c, r), number));
+      else
+        good++;
+    end
+    return good;
+  endfunction
+
+  // counts the carriers whose last symbol with this number was discarded
+  function automatic int order_discarded(string where, int number);
+    int r;
+    int good;
+    good = 0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      r = record_of(c, number);
+      if (r < 0 || sym[c][r].state != DISCARDED || sym[c][r].sent != 0)
+        fail($sformatf("%s: carrier %0d did not discard symbol %0d", where, c, number));
+      else
+        good++;
+    end
+    return good;
+  endfunction
+
+  // the sources have taken every symbol in before the first strobe that judges them
+  task automatic order_inputs_taken(string where);
+    for (int c = 0; c < CARRIERS; c++)
+      if (!source_idle(c) || in_sym[c] < 0 || !sym[c][in_sym[c]].closed)
+        bench_fault($sformatf("%s: carrier %0d has not taken its symbols in", where, c));
+  endtask
+
+  task automatic order_released_since(string where, int earlier [CARRIERS], int count);
+    for (int c = 0; c < CARRIERS; c++)
+      if (released_total[c] - earlier[c] != count)
+        fail($sformatf("%s: carrier %0d released %0d symbols, %0d expected", where, c, released_total[c] - earlier[c], count));
+  endtask
+
+  task automatic test_release_order();
+    int n_prb [CARRIERS];
+    int shift [CARRIERS];
+    int earlier [CARRIERS];
+    int first;
+    int second;
+    error_limit = 64;                       // both cases report on every carrier
+    n_prb = '{ORDER_N_PRB, ORDER_N_PRB, ORDER_N_PRB, ORDER_N_PRB};
+    for (int c = 0; c < CARRIERS; c++)
+      shift[c] = 4 + urand(8);
+    bring_up(n_prb, shift);
+
+    // case 1: symbol 2 held behind symbol 5
+    earlier = released_total;
+    order_strobe(0, 1'b1);
+    wait_cycles(46);
+    for (int c = 0; c < CARRIERS; c++) begin
+      add_symbol(c, 5, 1'b0, 1'b0, 96 * ORDER_N_PRB);
+      add_symbol(c, 2, 1'b0, 1'b0, 96 * ORDER_N_PRB);
+    end
+    wait_cycles(ORDER_PERIOD - 100);
+    order_inputs_taken("release_order case 1");
+    order_strobe(1);
+    for (int c = 0; c < CARRIERS; c++)
+      clear_status(c, 3'b010);
+    order_strobe(2);
+    check_all_status("release_order case 1, strobe 2");
+    for (int number = 3; number <= 5; number++)
+      order_strobe(number);
+    drain();
+    order_released_since("release_order case 1", earlier, 2);
+    first = order_released("release_order case 1", 2);
+    second = order_released("release_order case 1", 5);
+    $display("release_order case 1: symbol 2 left whole at strobe 2 on %0d of 4 carriers, symbol 5 at strobe 5 on %0d of 4", first, second);
+    check_all_status("release_order case 1 end");
+
+    // case 2: strobe 5 after an enabling strobe 3 skips symbol 4
+    core_reset(4);
+    wait_landed();
+    earlier = released_total;
+    order_strobe(3, 1'b1);
+    wait_cycles(46);
+    for (int c = 0; c < CARRIERS; c++) begin
+      add_symbol(c, 4, 1'b0, 1'b0, 96 * ORDER_N_PRB);
+      add_symbol(c, 5, 1'b0, 1'b1, 96 * ORDER_N_PRB);
+    end
+    wait_cycles(ORDER_PERIOD - 100);
+    order_inputs_taken("release_order case 2");
+    order_strobe(5);
+    check_all_status("release_order case 2, strobe 5");
+    order_strobe(6);
+    drain();
+    order_released_since("release_order case 2", earlier, 1);
+    first = order_discarded("release_order case 2", 4);
+    second = order_released("release_order case 2", 5);
+    $display("release_order case 2: symbol 4 discarded on %0d of 4 carriers, symbol 5 left whole at strobe 5 on %0d of 4", first, second);
+    check_all_status("release_order case 2 end");
+  endtask
+
   // WATCHDOG
   initial begin
     string name;
@@ -3098,10 +3236,18 @@ module llobregat_rgm_tb;
   end
 
   initial begin
-    string names [11];
+    wait (started);
+    if (test_name == "release_order") begin
+      test_release_order();
+      finish_run();
+    end
+  end
+
+  initial begin
+    string names [12];
     bit known;
     wait (started);
-    names = '{"workload", "stalls", "apb", "core_reset", "apb_reset", "framing", "carriers", "slot_switch", "nprb_sweep", "latency", "ties"};
+    names = '{"workload", "stalls", "apb", "core_reset", "apb_reset", "framing", "carriers", "slot_switch", "nprb_sweep", "latency", "ties", "release_order"};
     known = 1'b0;
     foreach (names[i])
       if (names[i] == test_name)
