@@ -57,7 +57,8 @@
       "+test=slot_switch",
       "+test=nprb_sweep",
       "+test=latency",
-      "+test=ties"
+      "+test=ties",
+      "+test=release_order"
     ]
   },
   "spec": "doc/interface.rst",

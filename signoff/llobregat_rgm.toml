@@ -98,4 +98,4 @@ reason = "APB write data bits 31 to 9 are ignored, since no register has a writa
 [[extra_bench]]
 top = "llobregat_rgm_tb"
 files = ["tb/llobregat_rgm_tb.sv", "tb/rgm_enable_rules.sv"]
-plusargs = ["+test=workload", "+test=stalls +seed=1", "+test=apb", "+test=core_reset +seed=2", "+test=apb_reset +seed=3", "+test=framing", "+test=carriers", "+test=slot_switch", "+test=nprb_sweep", "+test=latency", "+test=ties"]
+plusargs = ["+test=workload", "+test=stalls +seed=1", "+test=apb", "+test=core_reset +seed=2", "+test=apb_reset +seed=3", "+test=framing", "+test=carriers", "+test=slot_switch", "+test=nprb_sweep", "+test=latency", "+test=ties", "+test=release_order"]

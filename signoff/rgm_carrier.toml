@@ -71,4 +71,4 @@ reason = "flops are swapped to scan flops after the floorplan and stitched by lo
 [[extra_bench]]
 top = "llobregat_rgm_tb"
 files = ["rtl/rgm_reset_sync.sv", "rtl/rgm_station.sv", "rtl/rgm_apb_regs.sv", "rtl/rgm_config_core.sv", "rtl/rgm_input_dist.sv", "rtl/rgm_weight_dist.sv", "rtl/rgm_merger.sv", "rtl/llobregat_rgm.sv", "tb/llobregat_rgm_tb.sv", "tb/rgm_enable_rules.sv"]
-plusargs = ["+test=workload", "+test=stalls +seed=1", "+test=apb", "+test=core_reset +seed=2", "+test=apb_reset +seed=3", "+test=framing", "+test=carriers", "+test=slot_switch", "+test=nprb_sweep", "+test=latency", "+test=ties"]
+plusargs = ["+test=workload", "+test=stalls +seed=1", "+test=apb", "+test=core_reset +seed=2", "+test=apb_reset +seed=3", "+test=framing", "+test=carriers", "+test=slot_switch", "+test=nprb_sweep", "+test=latency", "+test=ties", "+test=release_order"]
