@@ -64,39 +64,95 @@ module rgm_read_control #(
   localparam int DRAIN = SCHEDULE + LAST_LANE + 19;
 
   // TAG QUEUE
-  // At most three bundles and three markers can wait, one per region.
+  // Tags stay in arrival order and any entry can leave, so a held symbol
+  // behind a newer one is still found at its strobe. At most three bundles
+  // and three markers can wait, one per region. A bundle or marker after the
+  // first of its symbol carries the fate of that first bundle once it has
+  // left: sent with the released symbol or discarded with it.
   localparam int QUEUE_DEPTH = 8;
 
-  logic [29:0] queue [QUEUE_DEPTH];
-  logic [2:0]  queue_write;
-  logic [2:0]  queue_read;
-  logic [3:0]  queue_count;
-  logic        queue_pop;
+  localparam logic [1:0] FATE_WAIT = 2'd0;
+  localparam logic [1:0] FATE_SEND = 2'd1;
+  localparam logic [1:0] FATE_DROP = 2'd2;
 
-  always_ff @(posedge clk) begin
-    if (tag_valid) begin
-      queue[queue_write] <= {tag_marker, tag_region, tag_pairs, tag_first, tag_last, tag_parity, tag_slot_end, tag_symbol, tag_shift, tag_bundle, tag_subband};
+  logic [29:0] queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_send;          // sent with the released symbol
+  logic [QUEUE_DEPTH-1:0] queue_drop;          // discarded with its symbol
+  logic [3:0]  queue_count;
+  logic [1:0]  input_fate;                     // of the symbol still arriving
+  logic [1:0]  input_fate_next;
+
+  logic [QUEUE_DEPTH-1:0] entry_valid;
+  logic [QUEUE_DEPTH-1:0] entry_marker;
+  logic [QUEUE_DEPTH-1:0] entry_first;
+  logic [QUEUE_DEPTH-1:0] entry_lead;          // first bundle of a held symbol
+  logic [QUEUE_DEPTH-1:0] entry_match;
+  logic [QUEUE_DEPTH-1:0] entry_stale;
+  logic [QUEUE_DEPTH-1:0] entry_sent;
+  logic [QUEUE_DEPTH-1:0] entry_bound;         // no later entry of the picked symbol
+  logic [QUEUE_DEPTH-1:0] candidates;
+  logic [QUEUE_DEPTH-1:0] pick;
+  logic [QUEUE_DEPTH-1:0] at_or_above;
+  logic [QUEUE_DEPTH-1:0] follower;            // rest of the picked symbol
+  logic [QUEUE_DEPTH-1:0] send_marked;
+  logic [QUEUE_DEPTH-1:0] drop_marked;
+  logic [QUEUE_DEPTH-1:0] lead_above;
+  logic [3:0]  last_strobe;
+
+  always_comb begin
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      entry_valid[k] = 4'(k) < queue_count;
+      entry_marker[k] = queue[k][29];
+      entry_first[k] = queue[k][20];
+      entry_lead[k] = entry_valid[k] && entry_first[k] && !entry_marker[k];
+      entry_match[k] = entry_lead[k] && queue[k][16:13] == strobe_symbol;
+      entry_stale[k] = entry_valid[k] && (queue_drop[k] || (entry_lead[k] && 4'(last_strobe - queue[k][16:13]) <= 4'd7));
+      entry_sent[k] = entry_valid[k] && queue_send[k];
+      entry_bound[k] = !entry_valid[k] || entry_first[k] || queue_send[k] || queue_drop[k];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || !enabled) begin
-      queue_write <= 3'd0;
-      queue_read <= 3'd0;
-      queue_count <= 4'd0;
-    end else begin
-      if (tag_valid) begin
-        queue_write <= queue_write + 3'd1;
+  // ENTRY CHOICE
+  // The oldest candidate leaves: the first bundle of the strobe's symbol at
+  // a strobe, the next entry of the released symbol while it is sent, and a
+  // stale entry otherwise.
+  logic       active;
+  logic       have_bundle;
+  logic [6:0] drain;
+  logic       release_now;
+  logic       discard;
+  logic       fetch;
+  logic       fetch_next;
+  logic       launch;
+  logic       load_bundle;
+  logic       remove;
+
+  assign candidates = active ? entry_sent : strobe ? entry_match : entry_stale;
+
+  always_comb begin
+    pick = '0;
+    for (int k = QUEUE_DEPTH - 1; k >= 0; k--) begin
+      if (candidates[k]) begin
+        pick = '0;
+        pick[k] = 1'b1;
       end
-      if (queue_pop) begin
-        queue_read <= queue_read + 3'd1;
-      end
-      queue_count <= queue_count + {3'd0, tag_valid} - {3'd0, queue_pop};
+    end
+  end
+
+  always_comb begin
+    at_or_above[0] = pick[0];
+    follower[0] = 1'b0;
+    lead_above[QUEUE_DEPTH-1] = 1'b0;
+    for (int k = 1; k < QUEUE_DEPTH; k++) begin
+      at_or_above[k] = at_or_above[k-1] || pick[k];
+      follower[k] = (pick[k-1] || follower[k-1]) && !entry_bound[k];
+    end
+    for (int k = QUEUE_DEPTH - 2; k >= 0; k--) begin
+      lead_above[k] = lead_above[k+1] || entry_lead[k+1];
     end
   end
 
   logic [29:0] head;
-  logic        head_valid;
   logic        head_marker;
   logic [1:0]  head_region;
   logic [5:0]  head_pairs;
@@ -108,33 +164,86 @@ module rgm_read_control #(
   logic [3:0]  head_shift;
   logic [5:0]  head_bundle;
   logic [2:0]  head_subband;
+  logic        head_lead_latest;
 
-  assign head = queue[queue_read];
-  assign head_valid = queue_count != 4'd0;
+  always_comb begin
+    head = '0;
+    head_lead_latest = 1'b0;
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      if (pick[k]) begin
+        head = head | queue[k];
+        head_lead_latest = !lead_above[k];
+      end
+    end
+  end
+
   assign {head_marker, head_region, head_pairs, head_first, head_last, head_parity, head_slot_end, head_symbol, head_shift, head_bundle, head_subband} = head;
 
   // RELEASE AND DISCARD
-  logic       active;
-  logic       have_bundle;
-  logic [3:0] last_strobe;
-  logic [6:0] drain;
-  logic [3:0] age;
-  logic       head_ready;
-  logic       release_now;
-  logic       discard;
-  logic       fetch;
-  logic       fetch_next;
-  logic       launch;
-  logic       load_bundle;
+  logic       drop_lead;
 
-  assign age = last_strobe - head_symbol;
-  assign head_ready = head_valid && !head_marker && head_first && head_symbol == strobe_symbol;
-  assign release_now = strobe && strobe_enable && !active && drain == 7'd0 && head_ready;
-  assign discard = !active && !strobe && head_valid && (head_marker || !head_first || age <= 4'd7);
-  assign fetch = active && !have_bundle && head_valid;
+  assign release_now = strobe && strobe_enable && !active && drain == 7'd0 && |entry_match;
+  assign discard = !active && !strobe && |entry_stale;
+  assign fetch = active && !have_bundle && |entry_sent;
   assign fetch_next = fetch && !head_marker;
   assign load_bundle = release_now || fetch_next;
-  assign queue_pop = release_now || discard || fetch;
+  assign remove = release_now || discard || fetch;
+  assign drop_lead = discard && head_first && !head_marker;
+
+  assign send_marked = queue_send | (release_now ? follower : '0);
+  assign drop_marked = queue_drop | (drop_lead ? follower : '0);
+
+  always_comb begin
+    input_fate_next = input_fate;
+    if (tag_valid && tag_first && !tag_marker) begin
+      input_fate_next = FATE_WAIT;
+    end else if (input_fate == FATE_WAIT && head_lead_latest) begin
+      if (release_now) begin
+        input_fate_next = FATE_SEND;
+      end else if (drop_lead) begin
+        input_fate_next = FATE_DROP;
+      end
+    end
+  end
+
+  // QUEUE UPDATE
+  logic [3:0] push_slot;
+
+  assign push_slot = queue_count - {3'd0, remove};
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      if (tag_valid && 4'(k) == push_slot) begin
+        queue[k] <= {tag_marker, tag_region, tag_pairs, tag_first, tag_last, tag_parity, tag_slot_end, tag_symbol, tag_shift, tag_bundle, tag_subband};
+      end else if (remove && at_or_above[k] && k < QUEUE_DEPTH - 1) begin
+        queue[k] <= queue[(k + 1) % QUEUE_DEPTH];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !enabled) begin
+      queue_count <= 4'd0;
+      queue_send <= '0;
+      queue_drop <= '0;
+      input_fate <= FATE_DROP;
+    end else begin
+      queue_count <= queue_count + {3'd0, tag_valid} - {3'd0, remove};
+      input_fate <= input_fate_next;
+      for (int k = 0; k < QUEUE_DEPTH; k++) begin
+        if (tag_valid && 4'(k) == push_slot) begin
+          queue_send[k] <= !tag_first && input_fate_next == FATE_SEND;
+          queue_drop[k] <= !tag_first && input_fate_next == FATE_DROP;
+        end else if (remove && at_or_above[k]) begin
+          queue_send[k] <= k < QUEUE_DEPTH - 1 && send_marked[(k + 1) % QUEUE_DEPTH];
+          queue_drop[k] <= k < QUEUE_DEPTH - 1 && drop_marked[(k + 1) % QUEUE_DEPTH];
+        end else begin
+          queue_send[k] <= send_marked[k];
+          queue_drop[k] <= drop_marked[k];
+        end
+      end
+    end
+  end
 
   // CURRENT BUNDLE
   logic [1:0] bundle_region;
