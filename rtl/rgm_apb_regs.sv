@@ -298,7 +298,7 @@ module rgm_apb_regs (
     end
   end
 
-  // The port drops as soon as the reset is asserted, ahead of the register.
+  // The ready flop falls at the first pclk edge after the reset is asserted.
   assign apb_pready = ready;
 
 endmodule
