@@ -274,6 +274,10 @@ current symbol has not ended:
   the next ``symbol_start`` are accepted and discarded, and ``FRAMING_ERROR``
   is set once for each such run of beats.
 
+``FRAMING_ERROR`` is set only once the beats ahead of the one that causes it
+have gone into the grid, which while the grid is full can be long after
+``lm<c>`` accepted that beat (`Flow control`_).
+
 A symbol that was cut short has fewer bundles on the beam-port bus. Its last
 bundle sent is the last complete one. The next symbol starts at bundle 0 and
 subband 0 in every case.
@@ -285,8 +289,9 @@ Flow control
 
 - while the core is in reset, and after a core reset until the configuration
   has been copied into the core (see `Configuration crossing`_);
-- while the grid region that the next beat is written to still holds a bundle
-  that has not been read out.
+- while 12 accepted beats wait between ``lm<c>`` and the grid, because the
+  grid region that the first of them is written to still holds a bundle that
+  has not been read out.
 
 In steady state at 273 PRBs the block accepts one beat every two cycles on
 average and at most one beat per cycle. A source that offers a beat in every
