@@ -241,11 +241,12 @@ symbols are released by ``bp_strobe``, which the SoC raises for one ``clk``
 cycle once per symbol period, 52,608 cycles for a normal cyclic prefix and
 53,376 for a long one. A 273-PRB symbol leaves in 52,416 cycles, only 192
 fewer than a normal symbol period (design plan, Rates and throughput), and a
-strobe that comes while the previous symbol is still leaving finds the
-carrier late, so that symbol is lost (interface specification, Release of
-symbols). The strobe must therefore keep to the symbol period of the same
-reference. The first beat of a released symbol leaves 34 cycles after its
-strobe on every carrier (test plan, Results).
+strobe that comes 6 or more cycles before the previous symbol's last ``bp``
+beat finds the carrier late, and the strobe's symbol is lost. The strobes keep to
+the symbol period of the same reference so that no full-size symbol is late.
+Other spacings are allowed, with the outcome given in the interface
+specification, Release of symbols. The first beat of a released symbol
+leaves 34 cycles after its strobe on every carrier (test plan, Results).
 
 Timing is given with 5% on-chip variation (derates of 0.95 and 1.05 on cell
 and net delays) and, on the SRAMs, which have a typical view only, 10%. The

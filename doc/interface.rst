@@ -491,13 +491,19 @@ each carrier that is enabled at that strobe:
   (or has seen no strobe since a core reset) is not late at the strobe that
   enables it.
 
+A carrier has finished sending its previous symbol if that symbol's last
+``bp`` beat comes at most 5 cycles after the strobe cycle, and at the
+partition pins if its last ``beam`` beat came before the ``beam_strobe``
+cycle.
+
 A symbol ``T`` held by a carrier is compared with the last strobe's ``S``:
 
 - ``T`` newer than ``S`` (``(T - S) mod 16`` from 1 to 8): it waits for a strobe
   with ``S`` = ``T``.
 - ``T`` equal to or older than ``S`` (``(S - T) mod 16`` from 0 to 7) and not
-  released at that strobe: it is discarded. Its beats are accepted and
-  dropped as they arrive, and it sends nothing on ``bp``.
+  released at that strobe: it is discarded and sends nothing on ``bp``. Its
+  beats are taken only as the grid has room (`Flow control`_) while the
+  carrier is still sending an earlier symbol, and after that as they arrive.
 
 Before the first strobe after a core reset, every carrier is disabled and
 discards its beats.
@@ -517,8 +523,8 @@ enabled at a later strobe it is out of step until the next symbol start.
 ``SYMBOL_COUNT`` counts the symbols that each carrier has released.
 
 Strobes normally come every 52,608 cycles, once per symbol period. A strobe
-that comes early, while the previous symbol is still being sent, finds the
-carrier busy: the carrier is late for it, as above.
+that comes before the carrier has finished sending its previous symbol finds
+the carrier busy, and the carrier is late for it, as above.
 
 APB registers
 -------------
