@@ -391,7 +391,10 @@ In port events, for carrier ``c`` and table ``t``:
   and before ``lm<c>`` accepts the first beat of the next symbol of parity
   ``t``. This is the write window. Where a slot of parity ``t`` ended without a
   ``slot_end`` symbol, the window opens with the first ``bp`` beat of a symbol of
-  the other parity instead.
+  the other parity instead. Where the ``slot_end`` symbol is cut short by a
+  symbol start that ``lm<c>`` accepts after that symbol's last ``bp`` beat,
+  the window opens 4 cycles after that acceptance, and entries accepted
+  before it are dropped.
 - An entry is dropped if its second beat is accepted on ``wt`` from the first
   ``bp`` beat of a symbol of parity ``t`` up to 32 cycles before the last ``bp``
   beat of the last symbol of that slot.
@@ -765,7 +768,9 @@ in the ``clk`` domain; the configuration and status ports carry held data.
    * - ``beam_valid``, ``beam_ready``
      - out, in
      - 1, 1
-     - Beam-port stream; ``beam_ready`` is high except while the top is in reset
+     - Beam-port stream; ``beam_ready`` is high except while the top is in
+       reset. A beat due two cycles after a cycle with ``beam_ready`` low is
+       dropped, not held.
    * - ``beam_data``
      - out
      - 64
@@ -802,6 +807,16 @@ in the ``clk`` domain; the configuration and status ports carry held data.
      - in, out
      - 8 each
      - Scan chains; outputs are 0 in the RTL
+
+At the pins, the write window of `Table use and the write window`_ is counted
+at the cycle in which an entry's high beat (``wt_high`` set) is on ``wt``,
+with ``beam`` beats in place of ``bp`` beats and the ``lm`` pins in place of
+``lm<c>``. For ``LANES`` from 4 to 8 it opens ``16 + (31 mod LANES)`` cycles
+before the last ``beam`` beat of the slot's ``slot_end`` symbol (23 at
+``LANES`` 8), or 5 cycles after the ``lm`` pins take a symbol start that cuts
+that symbol short after its last ``beam`` beat. An entry is dropped from the
+first ``beam`` beat of a symbol of parity ``t`` until the window opens, and
+``sts_table_open`` follows the window 3 cycles late.
 
 Top to partition
 ~~~~~~~~~~~~~~~~
