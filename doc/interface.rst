@@ -535,7 +535,8 @@ APB registers
 APB3, with byte addresses on ``apb_paddr``. Registers are 32 bits wide and
 word aligned; bits not listed read 0 and ignore writes. An access to an
 address not in the table completes with ``apb_pslverr`` high, writes nothing
-and reads 0.
+and reads 0. An address that is not word aligned is not in the table. A write
+to a read-only register completes without error and changes nothing.
 
 Carrier ``c`` has its registers at ``0x100 + 0x40 * c``.
 
