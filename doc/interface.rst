@@ -631,14 +631,16 @@ Core reset (``rst_n``) alone:
   Everything held in the grid and in flight is lost, tables go out of use,
   and the sticky flags and counters of the status registers clear.
   The weight tables keep their contents.
-- The APB side keeps running. Accesses complete as usual. Status reads show
-  the last status received, until the first exchange after the reset brings
-  the cleared status.
+- The APB side keeps running. Accesses complete as usual. Status reads
+  during the reset show either the status from before it or the cleared
+  status. The first exchange after the reset ends brings the cleared status.
 - When it ends, the core asks for the configuration again. ``lm<c>_ready``
   stays low until the copy has landed, which takes at most one crossing
   period. ``wt_ready`` rises within 16 cycles, and entry beats are discarded
   until the first header. Every carrier is disabled until the first strobe,
-  and out of step until its next symbol start after that.
+  and out of step until its next symbol start after that. A strobe before the
+  configuration copy has landed, 3 or more cycles before ``lm<c>_ready``
+  rises, finds every carrier disabled.
 
 APB reset (``presetn``) alone:
 

@@ -431,9 +431,12 @@ set ``scan_en`` and ``scan_mode`` by case analysis (both 0 in
   core reset therefore reaches each partition as a pipelined synchronous
   reset, with the same number of stages for all four.
 - Configuration and status cross by a request and acknowledge handshake
-  with held data. Only the request and acknowledge bits pass synchronizers
-  (``rgm_sync``, one bit each), and the held data is taken when they
-  arrive. This leaves both copies equal when one domain is reset alone.
+  with held data. Only the request and acknowledge bits and the core's reset
+  state pass synchronizers (``rgm_sync``, one bit each), and the held data is
+  taken when request or acknowledge arrives. The APB registers take the
+  core's reset state into ``pclk`` to start no exchange while the core is in
+  reset and to end a fetch that finds it there. This leaves both copies equal
+  when one domain is reset alone.
 - Clock gates are instances of ``rgm_clock_gate``, with their test enable on
   ``scan_en``.
 - What a reset of one domain alone does at the ports is stated in the
