@@ -113,9 +113,9 @@ module rgm_read_control #(
   end
 
   // ENTRY CHOICE
-  // The oldest candidate leaves: the first bundle of the strobe's symbol at
-  // a strobe, the next entry of the released symbol while it is sent, and a
-  // stale entry otherwise.
+  // The oldest candidate leaves: the next entry of the released symbol when
+  // the lanes need it, the first bundle of the strobe's symbol at a strobe,
+  // and a stale entry otherwise.
   logic       active;
   logic       have_bundle;
   logic [6:0] drain;
@@ -124,10 +124,11 @@ module rgm_read_control #(
   logic       fetch;
   logic       fetch_next;
   logic       launch;
+  logic       pair_last;
   logic       load_bundle;
   logic       remove;
 
-  assign candidates = active ? entry_sent : strobe ? entry_match : entry_stale;
+  assign candidates = fetch ? entry_sent : strobe ? entry_match : entry_stale;
 
   always_comb begin
     pick = '0;
@@ -182,9 +183,12 @@ module rgm_read_control #(
   // RELEASE AND DISCARD
   logic       drop_lead;
 
+  // Stale symbols are freed while another is sent too, since the symbol
+  // being sent may need their regions. The freed region waits a cycle for
+  // the one that a launch frees, as there is one free port.
   assign release_now = strobe && strobe_enable && !active && drain == 7'd0 && |entry_match;
-  assign discard = !active && !strobe && |entry_stale;
   assign fetch = active && !have_bundle && |entry_sent;
+  assign discard = !strobe && !fetch && !(launch && pair_last) && |entry_stale;
   assign fetch_next = fetch && !head_marker;
   assign load_bundle = release_now || fetch_next;
   assign remove = release_now || discard || fetch;
@@ -278,7 +282,6 @@ module rgm_read_control #(
   logic       next_buffer;
   logic       end_pending;
   logic       end_parity;
-  logic       pair_last;
   logic [6:0] region_base;
   logic       phase_valid;
   logic       schedule_idle;

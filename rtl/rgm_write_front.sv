@@ -145,11 +145,31 @@ module rgm_write_front (
   logic       pair_end;
   logic       bundle_end;
 
+  // REGION CHOICE
+  // A full bundle takes the older of A and B, and a partial one takes P.
+  // When that region is still held, the bundle takes another free region
+  // that it fits, because a symbol waiting for its strobe can hold a region
+  // that the symbol being sent needs.
+  logic       preferred_free;
+  logic       other_free;
+
   assign pairs = last_bundle ? last_pairs : FULL_PAIRS;
   assign bundle_begin = layer == 4'd0 && pair == 6'd0;
   assign partial = pairs <= 6'd30;
-  assign next_region = partial ? REGION_P : {1'b0, alternate};
-  assign next_held = partial ? held[2] : alternate ? held[1] : held[0];
+  assign preferred_free = alternate ? !held[1] : !held[0];
+  assign other_free = alternate ? !held[0] : !held[1];
+
+  always_comb begin
+    if (partial && !held[2]) begin
+      next_region = REGION_P;
+    end else if (preferred_free || !other_free) begin
+      next_region = {1'b0, alternate};
+    end else begin
+      next_region = {1'b0, !alternate};
+    end
+  end
+
+  assign next_held = !preferred_free && !other_free && !(partial && !held[2]);
   assign write_region = bundle_begin ? next_region : region;
   assign region_base = (write_region == REGION_A) ? 7'd0 : (write_region == REGION_B) ? 7'd48 : 7'd96;
 
@@ -219,7 +239,7 @@ module rgm_write_front (
         if (bundle_end) begin
           bundle <= bundle + 6'd1;
           if (write_region != REGION_P) begin
-            alternate <= ~alternate;
+            alternate <= !write_region[0];
           end
           if (last_bundle) begin
             symbol_done <= 1'b1;
