@@ -469,7 +469,8 @@ Once a symbol is released, its beats come one per cycle without gaps as long
 as the layer-mapper stream keeps the grid ahead of the mixing. At 273 PRBs a
 symbol takes 52,416 cycles from its first to its last beat, 16 cycles per
 subcarrier, when the source is never idle. A gap appears only when the source
-falls behind.
+falls behind, or when a newer symbol that the carrier holds (Release of
+symbols) keeps a grid region that the symbol being sent needs next.
 
 The bundle number counts bundles from the symbol start, as a block sequence
 number counts blocks from a sync in the ASTRON reorder transpose (ddr_stream,
@@ -506,7 +507,7 @@ A symbol ``T`` held by a carrier is compared with the last strobe's ``S``:
 - ``T`` equal to or older than ``S`` (``(S - T) mod 16`` from 0 to 7) and not
   released at that strobe: it is discarded and sends nothing on ``bp``. Its
   beats are taken only as the grid has room (`Flow control`_) while the
-  carrier is still sending an earlier symbol, and after that as they arrive.
+  carrier is still sending another symbol, and after that as they arrive.
 
 Before the first strobe after a core reset, every carrier is disabled and
 discards its beats.

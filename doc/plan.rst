@@ -209,8 +209,14 @@ Each bank has 128 words of 64 bits, split into three regions.
 
 The alternation of A and B runs on across symbol boundaries. A partial
 bundle of 6 or 7 PRBs (36 or 42 pairs) does not fit in P and takes the next
-of A and B instead. Because the front end writes a region only after the
-lanes have freed it, a read and a write cannot meet on one address.
+of A and B instead. When the region that a bundle would take is still held,
+the bundle takes another free region that it fits (a partial bundle of 1 to
+5 PRBs A or B, a full bundle the other of A and B). In normal operation the
+regions are freed in the order they were filled, so this happens only when a
+symbol waits for a later strobe while another is sent, and it keeps that
+waiting symbol from stalling the one being sent for good. Because the front
+end writes a region only after the lanes have freed it, a read and a write
+cannot meet on one address.
 
 At a bundle switch the lanes read one full region for 48 x 32 = 1,536
 cycles while the front end fills the other with the next bundle's 768 beats.
@@ -345,14 +351,22 @@ slot ahead.
      - Subband and ``beam_bundle``
 
 The release rule of the interface specification (Release of symbols) is
-applied inside the partition, by the read side, when it reaches a region
-with the first-of-symbol flag. It compares the tag's symbol number with the
-number of the last strobe (``beam_strobe_symbol``) and either waits,
-releases the symbol, or frees the symbol's regions without mixing them. The
-front end drops further beats of a discarded symbol. ``beam_strobe`` reaches
-the four partitions in the same cycle, and the released symbol's first beat
-leaves a fixed number of cycles later, which makes ``L_release`` equal
-across the carriers.
+applied inside the partition, by the read side. Its tag queue keeps the tags
+in arrival order, and any entry can leave it. At a strobe the oldest
+first-of-symbol tag whose symbol number equals the strobe's
+(``beam_strobe_symbol``) is released, wherever it stands in the queue, while
+newer symbols keep waiting. The oldest symbol that is equal to or older
+than the last strobe's number is freed without mixing, one tag per cycle,
+in any cycle without a strobe in which the read side neither fetches a tag
+nor frees a region at the end of a bundle, also while another symbol is
+sent, since that symbol may need the stale symbol's regions. The later tags of a symbol, and the
+marker that ends a symbol cut short, follow its first tag: they are fetched
+with the released symbol or freed with the discarded one, also when they
+arrive afterwards. The beats of a discarded symbol still go into the grid,
+and each of its regions is freed when its tag leaves the queue.
+``beam_strobe`` reaches the four partitions in the same cycle, and the
+released symbol's first beat leaves a fixed number of cycles later, which
+makes ``L_release`` equal across the carriers.
 
 Because a partition holds each symbol until its release, the merger FIFO
 holds only beats in flight, and all beats see the same latency to the north
