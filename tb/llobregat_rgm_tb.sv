@@ -2947,19 +2947,27 @@ module llobregat_rgm_tb;
   endtask
 
   // RELEASE ORDER
-  // Every carrier holds two symbols of 8 PRBs that arrive out of step with
-  // the strobes, which come ORDER_PERIOD cycles apart. Case 1: after an
-  // enabling strobe 0, symbol 5 and then symbol 2, and strobes 1 to 5.
-  // Symbol 2 leaves at strobe 2 although symbol 5 came first, and symbol 5
-  // waits for strobe 5. Case 2: after an enabling strobe 3, symbol 4 and
-  // then symbol 5, the last of its slot, and strobes 5 and 6. Strobe 5
-  // releases symbol 5 and discards symbol 4. A core reset comes between the
-  // cases. Beats and flags are judged as in every run. The status is also
-  // read after strobe 2, with the LATE of strobe 1 cleared, and after strobe
-  // 5 of case 2, so that a LATE of the releasing strobe shows. At the end of
-  // each case every symbol due must have left whole at the strobe with its
-  // number.
+  // Every carrier holds two symbols that arrive out of step with the
+  // strobes, which come ORDER_PERIOD cycles apart. Cases 1 and 2 run at 8
+  // PRBs. Case 1: after an enabling strobe 0, symbol 5 and then symbol 2,
+  // and strobes 1 to 5. Symbol 2 leaves at strobe 2 although symbol 5 came
+  // first, and symbol 5 waits for strobe 5. Case 2: after an enabling strobe
+  // 3, symbol 4 and then symbol 5, the last of its slot, and strobes 5 and
+  // 6. Strobe 5 releases symbol 5 and discards symbol 4. Cases 3 and 4 run
+  // at 9 PRBs, one full bundle and one of 1 PRB per symbol, so that the held
+  // symbol that came first keeps a grid region that the other one needs.
+  // Case 3: after an enabling strobe 4, symbol 5 and then symbol 6, and
+  // strobes 6 and 7. Strobe 6 releases symbol 6 and discards symbol 5, and
+  // strobe 7 is late. Case 4: after an enabling strobe 5, symbol 7 and then
+  // symbol 6, and strobes 6 and 7. Symbol 6 leaves at strobe 6 while symbol
+  // 7 waits for strobe 7. A core reset comes between the cases. Beats and
+  // flags are judged as in every run. The status is also read after strobe
+  // 2, with the LATE of strobe 1 cleared, and after the first releasing
+  // strobe of cases 2 to 4, so that a LATE of that strobe shows. At the end
+  // of each case every symbol due must have left whole at the strobe with
+  // its number.
   localparam int ORDER_N_PRB = 8;
+  localparam int ORDER_SPLIT_N_PRB = 9;     // one full bundle and one of 1 PRB
   localparam int ORDER_PERIOD = 3044;
   longint order_strobe_at [16];
 
@@ -3019,6 +3027,18 @@ module llobregat_rgm_tb;
         bench_fault($sformatf("%s: carrier %0d has not taken its symbols in", where, c));
   endtask
 
+  // Only first bundles are required before the strobe, because at 9 PRBs
+  // the second bundle of the symbol that came last waits for a grid region
+  // that the strobe frees.
+  task automatic order_first_bundle_taken(string where, int number);
+    int r;
+    for (int c = 0; c < CARRIERS; c++) begin
+      r = find_held(c, number);
+      if (r < 0 || complete_bundles(c, r) == 0)
+        bench_fault($sformatf("%s: carrier %0d has not taken in the first bundle of symbol %0d", where, c, number));
+    end
+  endtask
+
   task automatic order_released_since(string where, int earlier [CARRIERS], int count);
     for (int c = 0; c < CARRIERS; c++)
       if (released_total[c] - earlier[c] != count)
@@ -3031,7 +3051,7 @@ module llobregat_rgm_tb;
     int earlier [CARRIERS];
     int first;
     int second;
-    error_limit = 64;                       // both cases report on every carrier
+    error_limit = 64;                       // every case reports on every carrier
     n_prb = '{ORDER_N_PRB, ORDER_N_PRB, ORDER_N_PRB, ORDER_N_PRB};
     for (int c = 0; c < CARRIERS; c++)
       shift[c] = 4 + urand(8);
@@ -3082,6 +3102,56 @@ module llobregat_rgm_tb;
     second = order_released("release_order case 2", 5);
     $display("release_order case 2: symbol 4 discarded on %0d of 4 carriers, symbol 5 left whole at strobe 5 on %0d of 4", first, second);
     check_all_status("release_order case 2 end");
+
+    // case 3: strobe 6 after an enabling strobe 4 skips symbol 5
+    core_reset(4);
+    wait_landed();
+    for (int c = 0; c < CARRIERS; c++)
+      cfg_write(carrier_addr(c, N_PRB_REG), ORDER_SPLIT_N_PRB);
+    earlier = released_total;
+    order_strobe(4, 1'b1);
+    wait_cycles(46);
+    for (int c = 0; c < CARRIERS; c++) begin
+      add_symbol(c, 5, 1'b0, 1'b0, 96 * ORDER_SPLIT_N_PRB);
+      add_symbol(c, 6, 1'b0, 1'b0, 96 * ORDER_SPLIT_N_PRB);
+    end
+    wait_cycles(ORDER_PERIOD - 100);
+    order_first_bundle_taken("release_order case 3", 5);
+    order_first_bundle_taken("release_order case 3", 6);
+    order_strobe(6);
+    check_all_status("release_order case 3, strobe 6");
+    order_strobe(7);
+    // The output gets one strobe period to finish, because a bundle that
+    // never gets a grid region would otherwise hold drain() past the watchdog.
+    drain(ORDER_PERIOD);
+    order_released_since("release_order case 3", earlier, 1);
+    first = order_discarded("release_order case 3", 5);
+    second = order_released("release_order case 3", 6);
+    $display("release_order case 3: symbol 5 discarded on %0d of 4 carriers, symbol 6 left whole at strobe 6 on %0d of 4", first, second);
+    check_all_status("release_order case 3 end");
+
+    // case 4: symbol 6 released from behind a held symbol 7
+    core_reset(4);
+    wait_landed();
+    earlier = released_total;
+    order_strobe(5, 1'b1);
+    wait_cycles(46);
+    for (int c = 0; c < CARRIERS; c++) begin
+      add_symbol(c, 7, 1'b0, 1'b0, 96 * ORDER_SPLIT_N_PRB);
+      add_symbol(c, 6, 1'b0, 1'b0, 96 * ORDER_SPLIT_N_PRB);
+    end
+    wait_cycles(ORDER_PERIOD - 100);
+    order_first_bundle_taken("release_order case 4", 7);
+    order_first_bundle_taken("release_order case 4", 6);
+    order_strobe(6);
+    check_all_status("release_order case 4, strobe 6");
+    order_strobe(7);
+    drain(ORDER_PERIOD);
+    order_released_since("release_order case 4", earlier, 2);
+    first = order_released("release_order case 4", 6);
+    second = order_released("release_order case 4", 7);
+    $display("release_order case 4: symbol 6 left whole at strobe 6 on %0d of 4 carriers, symbol 7 at strobe 7 on %0d of 4", first, second);
+    check_all_status("release_order case 4 end");
   endtask
 
   // WATCHDOG
