@@ -13,6 +13,13 @@ the changed Floorplan section alone. P1 to P3 come from a review of the clock
 gating of release 2.0 (SRAM clock pins and rarely loaded registers behind
 clock gates), given the requirements and the plan alone. It recomputed the
 expected saving from the SRAM models and found the split right.
+Q1 and Q2 come from a review of the out-of-order release (the read side's
+tag queue, which lets a held symbol leave from behind another), given the
+requirements, the plan and the interface specification. It worked symbols
+out of order, skipped and backward strobe numbers, a number held twice, cut
+symbols with their markers, later bundles that arrive after their first
+left, a disabling strobe and the queue depth, and found the rule right in
+all of them but the two hangs below.
 
 Tests are runs of the top testbench ``llobregat_rgm_tb``, named by their
 ``+test`` value. Run records are under ``runs/``.
@@ -264,3 +271,24 @@ Tests are runs of the top testbench ``llobregat_rgm_tb``, named by their
        and nothing is added to keep the old outline.
      - Partition floorplan check at placement start, top floorplan check
        (channels and die goal)
+   * - Q1
+     - A stale symbol keeps a region that the symbol being sent needs. At 9
+       PRBs, strobe 4, then symbols 5 and 6, then strobe 6: symbol 6 is
+       released, but its partial bundle needs P, which stale symbol 5 keeps,
+       and stale symbols were freed only while no symbol was sent. Symbol 6
+       stops after bundle 0, and every later strobe is late.
+     - Serious
+     - Stale symbols are freed while another symbol is sent too, in every
+       cycle without a strobe, a fetch or a launch's region free.
+     - ``release_order``, third case
+   * - Q2
+     - A newer waiting symbol keeps the region that the released one needs.
+       At 9 PRBs, strobe 5, then symbols 7 and 6, then strobe 6: symbol 6
+       is released from behind symbol 7, and its partial bundle waits for P,
+       which symbol 7 keeps until its own strobe. That strobe then finds
+       the carrier busy.
+     - Serious
+     - A bundle whose region is still held takes another free region that
+       it fits. While a newer symbol keeps a full region, the symbol being
+       sent can have gaps, which the interface specification states.
+     - ``release_order``, fourth case
