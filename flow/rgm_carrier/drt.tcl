@@ -29,7 +29,10 @@ puts "drt: the first call leaves $count violations"
 # directly, because after several calls that stopped gaining it found the route too far from
 # closing and repaired nothing.
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
-set hold_margin 5.0             ;# ps, since hold inside a block reads a few ps worse when timed flat
+# Hold inside a block reads a few ps worse when timed flat, and sign-off times a pin's hold
+# against its own register nearest the mean clock arrival, about 6 ps earlier than the flow's.
+# The scan inputs that reach gated operand registers, whose clock comes late, need both.
+set hold_margin 10.0            ;# ps
 if {[info exists ::env(LAYOUT_STEPS)]} {
     source $::env(LAYOUT_STEPS)
     repair_routed_wires $extraction [list -output_drc $drc_report] $hold_margin
