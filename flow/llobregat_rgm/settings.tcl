@@ -108,7 +108,7 @@ set cut_pitch_m6_m7 0.08
 set cut_pitch_m8_m9 0.114
 set m8_resistance 10.0e-3       ;# kohm/um at 0.04 um, the kit's 0.4 ohm per square
 set m9_resistance 10.0e-3
-set carrier_power 0.2357        ;# W, the partition's own sign-off figure at the typical corner
+set carrier_power 0.0979        ;# W, the partition's own sign-off figure at the typical corner
 
 # SCAN
 # Plain flops and their scan twins, by name without the threshold suffix.
@@ -130,9 +130,13 @@ set scan_place_density 0.6
 # PLACEMENT
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 set place_density 0.60
-# The partition's insertion delay at the slow corner, from its routed run record. Until the top's
-# tree exists its registers are ideal, so the partitions' clock pins are taken early by this much.
-set carrier_clock_insertion 339.8 ;# ps, inside the partition from its clk pin to its registers
+# The insertion delay that the top balances the partitions' clock pins for. Until the top's tree
+# exists its registers are ideal, so the partitions' clock pins are taken early by this much.
+# It stands 15.7 ps above the partition's slow-corner mean of 324.1 ps, so the partitions'
+# registers run that much early. This gives the paths from the partitions' beam outputs into
+# the merger, which also carry hold buffers for the fast corner, the setup margin they lack
+# with the tree balanced to the mean.
+set carrier_clock_insertion 339.8 ;# ps
 set wns_goal -34.0               ;# ps, 5% of the period
 
 # Every port meets a buffer of its own, next to its pin.
