@@ -20,6 +20,11 @@ out of order, skipped and backward strobe numbers, a number held twice, cut
 symbols with their markers, later bundles that arrive after their first
 left, a disabling strobe and the queue depth, and found the rule right in
 all of them but the two hangs below.
+A second review of the two fixes, given the same documents, worked the
+region choice against reads and writes on one address, the one region-free
+port, the table use and the queue depth (at most six tags wait), and ran
+random symbol sequences through one partition with checkers for these. It
+found no fault.
 
 Tests are runs of the top testbench ``llobregat_rgm_tb``, named by their
 ``+test`` value. Run records are under ``runs/``.

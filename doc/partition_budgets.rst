@@ -45,9 +45,9 @@ Clock insertion delay
 ---------------------
 
 The partition's tree is built from its ``clk`` pin. Its insertion delay,
-from the pin to the mean register, is fixed here and the top balances its
-tree to it. Figures are from the partition's routed database with extracted
-wires, after the route ECO stage of release 2.0 (power run record). They are
+from the pin to the mean register, is fixed here, and the top balances its
+tree to it with the skew given below. Figures are from the partition's routed database with extracted
+wires, after the route ECO stage of release 2.1 (release order run record). They are
 taken at the registers' clock pins, without the SRAMs and the clock gates.
 In release 1.0 the mean was 321.9 ps (SS) and 185.9 ps (FF) (column
 crossings run record).
@@ -59,28 +59,32 @@ crossings run record).
      - Mean (ps)
      - Registers, earliest to latest (ps)
    * - Slow (SS)
-     - 339.8
-     - 321.8 to 469.6
+     - 324.1
+     - 310.7 to 451.6
    * - Fast (FF)
-     - 200.8
-     - 188.8 to 266.5
+     - 190.5
+     - 179.2 to 249.8
 
 The registers at the pins must lie within 30 ps of the mean in both levels.
-The partition's port registers are within 25.5 ps of it at the slow corner
-and 21.1 ps at the fast one.
+The partition's port registers are within 20.2 ps of it at the slow corner
+and 11.2 ps at the fast one.
 
 The top sees the partition through its timing views, whose ``clk`` pin has
-a clock tree path of 289.1 to 449.9 ps at the slow corner and 174.6 to
-260.7 ps at the fast one (rising edge, zero input slew).
+a clock tree path of 278.7 to 433.4 ps at the slow corner and 166.5 to
+243.9 ps at the fast one (rising edge, zero input slew).
 
-The top's placement takes each partition's clock pin early by the slow-corner
-mean, as the balanced tree will have it. Once the tree is built, that
+The top's placement takes each partition's clock pin early by the insertion
+delay that the top balances for, as the balanced tree will have it. Once the tree is built, that
 latency is removed. The tree builder balances the pins by the latest
 register of the timing views, not the mean, so the top then puts buffers in
-front of each clock pin until the pin's arrival plus the slow-corner mean
+front of each clock pin until the pin's arrival plus that insertion delay
 reaches the mean arrival of the top's own registers, within half a buffer.
-The top of release 2.0 balances its clock pins for the slow-corner mean of
-339.8 ps.
+The top balances its clock pins for 339.8 ps, 15.7 ps above the
+partition's slow-corner mean, so the partitions' registers run that much
+early. Balanced to the mean, the paths from the partitions' beam outputs
+into the merger, which also carry hold buffers for the fast corner, missed
+setup by 5.4 ps at sign-off. With the skew the top's setup margin is
++4.4 ps (release order run record).
 
 Flat timing
 -----------
