@@ -2947,7 +2947,7 @@ module llobregat_rgm_tb;
   endtask
 
   // RELEASE ORDER
-  // Every carrier holds two symbols that arrive out of step with the
+  // Every carrier holds symbols that arrive out of step with the
   // strobes, which come ORDER_PERIOD cycles apart. Cases 1 and 2 run at 8
   // PRBs. Case 1: after an enabling strobe 0, symbol 5 and then symbol 2,
   // and strobes 1 to 5. Symbol 2 leaves at strobe 2 although symbol 5 came
@@ -2960,7 +2960,20 @@ module llobregat_rgm_tb;
   // strobes 6 and 7. Strobe 6 releases symbol 6 and discards symbol 5, and
   // strobe 7 is late. Case 4: after an enabling strobe 5, symbol 7 and then
   // symbol 6, and strobes 6 and 7. Symbol 6 leaves at strobe 6 while symbol
-  // 7 waits for strobe 7. A core reset comes between the cases. Beats and
+  // 7 waits for strobe 7. Case 5 runs at 9 PRBs: after an enabling strobe
+  // 4, symbols 5, 7, 8, 6, 4 and 9, and strobes 6 to 9. Strobe 6 finds no
+  // symbol 6 and discards symbol 5 while symbol 7 waits, and the second
+  // bundle of symbol 7 comes in only after that. Symbols 6 and 4 come in
+  // stale. Symbols 7, 8 and 9 can leave whole at their strobes only if
+  // every region of the discarded symbols was freed. Case 6 mixes 5 and 9
+  // PRBs so that five tags wait at once: after an enabling strobe 3, symbol
+  // 6 of 5 PRBs, symbols 9, 5 and 8 of 9 PRBs, each cut after its first
+  // bundle, and symbol 7 of 5 PRBs. Strobe 4 finds nothing, and strobes 5
+  // to 9 each release a symbol from behind the tags of the others. Case 7
+  // runs at 17 PRBs: after an enabling strobe 3, symbol 5 cut after two
+  // bundles and symbol 4. Strobe 5 releases symbol 5, symbol 4 comes in
+  // stale while symbol 5 is still sent, and the strobes 3 and 4 that follow
+  // must not bring it back. A core reset comes between the cases. Beats and
   // flags are judged as in every run. The status is also read after strobe
   // 2, with the LATE of strobe 1 cleared, and after the first releasing
   // strobe of cases 2 to 4, so that a LATE of that strobe shows. At the end
@@ -2968,6 +2981,13 @@ module llobregat_rgm_tb;
   // its number.
   localparam int ORDER_N_PRB = 8;
   localparam int ORDER_SPLIT_N_PRB = 9;     // one full bundle and one of 1 PRB
+  localparam int ORDER_SMALL_N_PRB = 5;     // one bundle, placed in P
+  localparam int ORDER_LONG_N_PRB = 17;     // two full bundles and one of 1 PRB
+
+  // The source of case 7 pauses after the first bundle of symbol 5, so that
+  // the second lands about 400 cycles after the first has been read. Symbol
+  // 4 then comes in before strobe 3, and symbol 5 is still sent after it.
+  localparam int ORDER_PAUSE = 3400;
   localparam int ORDER_PERIOD = 3044;
   longint order_strobe_at [16];
 
@@ -3051,6 +3071,7 @@ module llobregat_rgm_tb;
     int earlier [CARRIERS];
     int first;
     int second;
+    int third;
     error_limit = 64;                       // every case reports on every carrier
     n_prb = '{ORDER_N_PRB, ORDER_N_PRB, ORDER_N_PRB, ORDER_N_PRB};
     for (int c = 0; c < CARRIERS; c++)
@@ -3152,6 +3173,97 @@ module llobregat_rgm_tb;
     second = order_released("release_order case 4", 7);
     $display("release_order case 4: symbol 6 left whole at strobe 6 on %0d of 4 carriers, symbol 7 at strobe 7 on %0d of 4", first, second);
     check_all_status("release_order case 4 end");
+
+    // case 5: symbol 5 discarded by strobe 6 while symbol 7 waits
+    core_reset(4);
+    wait_landed();
+    earlier = released_total;
+    order_strobe(4, 1'b1);
+    wait_cycles(46);
+    for (int c = 0; c < CARRIERS; c++) begin
+      add_symbol(c, 5, 1'b0, 1'b0, 96 * ORDER_SPLIT_N_PRB);
+      add_symbol(c, 7, 1'b0, 1'b0, 96 * ORDER_SPLIT_N_PRB);
+      add_symbol(c, 8, 1'b0, 1'b0, 96 * ORDER_SPLIT_N_PRB);
+      add_symbol(c, 6, 1'b0, 1'b0, 96 * ORDER_SPLIT_N_PRB);
+      add_symbol(c, 4, 1'b0, 1'b0, 96 * ORDER_SPLIT_N_PRB);
+      add_symbol(c, 9, 1'b0, 1'b0, 96 * ORDER_SPLIT_N_PRB);
+    end
+    wait_cycles(ORDER_PERIOD - 100);
+    order_first_bundle_taken("release_order case 5", 5);
+    order_first_bundle_taken("release_order case 5", 7);
+    order_strobe(6);
+    check_all_status("release_order case 5, strobe 6");
+    for (int number = 7; number <= 9; number++)
+      order_strobe(number);
+    drain(ORDER_PERIOD);
+    order_released_since("release_order case 5", earlier, 3);
+    first = order_discarded("release_order case 5", 5) + order_discarded("release_order case 5", 6) + order_discarded("release_order case 5", 4);
+    second = order_released("release_order case 5", 7);
+    third = order_released("release_order case 5", 8) + order_released("release_order case 5", 9);
+    $display("release_order case 5: symbols 5, 6 and 4 discarded in %0d of 12, symbol 7 left whole at strobe 7 on %0d of 4 carriers, symbols 8 and 9 at their strobes in %0d of 8", first, second, third);
+    check_all_status("release_order case 5 end");
+
+    // case 6: cut symbols released from behind other tags
+    core_reset(4);
+    wait_landed();
+    for (int c = 0; c < CARRIERS; c++)
+      cfg_write(carrier_addr(c, N_PRB_REG), ORDER_SMALL_N_PRB);
+    earlier = released_total;
+    order_strobe(3, 1'b1);
+    wait_cycles(46);
+    for (int c = 0; c < CARRIERS; c++) begin
+      add_symbol(c, 6, 1'b0, 1'b0, 96 * ORDER_SMALL_N_PRB);
+      add_symbol(c, 9, 1'b0, 1'b0, 768);
+      add_symbol(c, 5, 1'b0, 1'b0, 768);
+      add_symbol(c, 8, 1'b0, 1'b0, 768);
+      add_symbol(c, 7, 1'b0, 1'b0, 96 * ORDER_SMALL_N_PRB);
+    end
+
+    // symbols 9, 5 and 8 at 9 PRBs
+    for (int c = 0; c < CARRIERS; c++)
+      wait_input_of(c, 6, 1);
+    for (int c = 0; c < CARRIERS; c++)
+      cfg_write(carrier_addr(c, N_PRB_REG), ORDER_SPLIT_N_PRB);
+    order_strobe(4);
+    order_first_bundle_taken("release_order case 6", 5);
+    order_strobe(5);
+
+    // symbol 7 at 5 PRBs
+    for (int c = 0; c < CARRIERS; c++)
+      cfg_write(carrier_addr(c, N_PRB_REG), ORDER_SMALL_N_PRB);
+    for (int number = 6; number <= 9; number++)
+      order_strobe(number);
+    drain(ORDER_PERIOD);
+    order_released_since("release_order case 6", earlier, 5);
+    first = 0;
+    for (int number = 5; number <= 9; number++)
+      first += order_released("release_order case 6", number);
+    $display("release_order case 6: symbols 5 to 9 left whole at their strobes in %0d of 20", first);
+    check_all_status("release_order case 6 end");
+
+    // case 7: symbol 4 comes in stale while symbol 5 is sent, then strobe 3
+    core_reset(4);
+    wait_landed();
+    for (int c = 0; c < CARRIERS; c++)
+      cfg_write(carrier_addr(c, N_PRB_REG), ORDER_LONG_N_PRB);
+    earlier = released_total;
+    order_strobe(3, 1'b1);
+    wait_cycles(46);
+    for (int c = 0; c < CARRIERS; c++) begin
+      add_symbol(c, 5, 1'b0, 1'b0, 2 * 768, 0, 1'b0, 768, ORDER_PAUSE);
+      add_symbol(c, 4, 1'b0, 1'b0, 96 * ORDER_LONG_N_PRB);
+    end
+    wait_cycles(ORDER_PERIOD - 100);
+    order_first_bundle_taken("release_order case 7", 5);
+    order_strobe(5);
+    order_strobe(3);
+    order_strobe(4);
+    drain(ORDER_PERIOD);
+    order_released_since("release_order case 7", earlier, 1);
+    first = order_released("release_order case 7", 5);
+    second = order_discarded("release_order case 7", 4);
+    $display("release_order case 7: symbol 5 left whole at strobe 5 on %0d of 4 carriers, symbol 4 discarded on %0d of 4", first, second);
+    check_all_status("release_order case 7 end");
   endtask
 
   // WATCHDOG
