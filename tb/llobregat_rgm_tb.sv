@@ -2973,12 +2973,16 @@ module llobregat_rgm_tb;
   // runs at 17 PRBs: after an enabling strobe 3, symbol 5 cut after two
   // bundles and symbol 4. Strobe 5 releases symbol 5, symbol 4 comes in
   // stale while symbol 5 is still sent, and the strobes 3 and 4 that follow
-  // must not bring it back. A core reset comes between the cases. Beats and
-  // flags are judged as in every run. The status is also read after strobe
-  // 2, with the LATE of strobe 1 cleared, and after the first releasing
-  // strobe of cases 2 to 4, so that a LATE of that strobe shows. At the end
-  // of each case every symbol due must have left whole at the strobe with
-  // its number.
+  // must not bring it back. Case 8 runs at 9 PRBs: after an enabling strobe
+  // 4, symbols 2, 3 and 4 come in stale, so the tag of each partial bundle
+  // arrives after its symbol's first bundle was discarded, and symbols 6
+  // and 7 follow. Strobe 5 is late, and symbols 6 and 7 can leave whole at
+  // strobes 6 and 7 only if the three partial bundles freed their regions.
+  // A core reset comes between the cases. Beats and flags are judged as in
+  // every run. The status is also read after strobe 2, with the LATE of
+  // strobe 1 cleared, and after the first releasing strobe of cases 2 to 4,
+  // so that a LATE of that strobe shows. At the end of each case every
+  // symbol due must have left whole at the strobe with its number.
   localparam int ORDER_N_PRB = 8;
   localparam int ORDER_SPLIT_N_PRB = 9;     // one full bundle and one of 1 PRB
   localparam int ORDER_SMALL_N_PRB = 5;     // one bundle, placed in P
@@ -3264,6 +3268,33 @@ module llobregat_rgm_tb;
     second = order_discarded("release_order case 7", 4);
     $display("release_order case 7: symbol 5 left whole at strobe 5 on %0d of 4 carriers, symbol 4 discarded on %0d of 4", first, second);
     check_all_status("release_order case 7 end");
+
+    // case 8: three stale symbols ahead of symbols 6 and 7
+    core_reset(4);
+    wait_landed();
+    for (int c = 0; c < CARRIERS; c++)
+      cfg_write(carrier_addr(c, N_PRB_REG), ORDER_SPLIT_N_PRB);
+    earlier = released_total;
+    order_strobe(4, 1'b1);
+    wait_cycles(46);
+    for (int c = 0; c < CARRIERS; c++) begin
+      for (int number = 2; number <= 4; number++)
+        add_symbol(c, number, 1'b0, 1'b0, 96 * ORDER_SPLIT_N_PRB);
+      add_symbol(c, 6, 1'b0, 1'b0, 96 * ORDER_SPLIT_N_PRB);
+      add_symbol(c, 7, 1'b0, 1'b0, 96 * ORDER_SPLIT_N_PRB);
+    end
+    order_strobe(5);
+    check_all_status("release_order case 8, strobe 5");
+    order_strobe(6);
+    order_strobe(7);
+    drain(ORDER_PERIOD);
+    order_released_since("release_order case 8", earlier, 2);
+    first = 0;
+    for (int number = 2; number <= 4; number++)
+      first += order_discarded("release_order case 8", number);
+    second = order_released("release_order case 8", 6) + order_released("release_order case 8", 7);
+    $display("release_order case 8: symbols 2, 3 and 4 discarded in %0d of 12, symbols 6 and 7 left whole at their strobes in %0d of 8", first, second);
+    check_all_status("release_order case 8 end");
   endtask
 
   // WATCHDOG
