@@ -511,8 +511,10 @@ against the 0.13 assumed. At 62.01% at placement start the outline is
 Release 2.0's clock gates replace the load-enable feedback of the operand
 and lane weight registers and add 130 gate cells. Synthesis gives 58,999
 cells, and at 61.97% at placement start the outline is 151.992 x 197.664 um
-(core 150.876 x 196.560 um). The outline follows the 62% rule, and no cell
-is added to keep the earlier one.
+(core 150.876 x 196.560 um). Release 2.1's tag queue, from which any tag
+can leave, brings synthesis to 60,296 cells, and at 62.04% at placement
+start the outline is 152.280 x 198.048 um (core 150.120 x 195.750 um). The
+outline follows the 62% rule, and no cell is added to keep an earlier one.
 
 The master is drawn for the north-west place, with the spine on its east
 edge. The four instances are NW R0, NE MY, SW MX and SE R180.
@@ -687,7 +689,9 @@ spine of 16.248 um, a channel of 7.776 um, a foot of 8.640 um and a head of
 11.016 um. The width is rounded up to whole placement sites (5,988 of 0.054
 um), which leaves 0.048 um east of the eastern partitions. With release
 2.0's smaller partition the die is 320.058 x 424.710 um (spine 16.056 um,
-channel 9.696 um, foot 8.640 um, head 11.046 um).
+channel 9.696 um, foot 8.640 um, head 11.046 um), and with release 2.1's
+partition it is 320.760 x 424.980 um (spine 16.200 um, channel 9.312 um,
+foot 8.640 um, head 10.932 um).
 
 The spine width comes from the bits it carries, counted at each cut. Below
 the southern partitions' pins, the spine carries the four layer-mapper
