@@ -2978,6 +2978,13 @@ module llobregat_rgm_tb;
   // arrives after its symbol's first bundle was discarded, and symbols 6
   // and 7 follow. Strobe 5 is late, and symbols 6 and 7 can leave whole at
   // strobes 6 and 7 only if the three partial bundles freed their regions.
+  // Case 9 runs at 9 PRBs, with 5 PRBs for symbols that must hold P, and
+  // queues the partial bundle of a stale symbol behind three, two and one
+  // waiting tags: after an enabling strobe 4, symbol 6, symbol 7 cut after
+  // its first bundle and the stale symbol 3, and strobes 6 and 7; then symbol
+  // 9 cut the same way and the stale symbol 5, and strobe 9; then symbol 10,
+  // the stale symbol 8 and symbol 11, and strobes 10 and 11. A partial bundle
+  // left in the queue would be sent with a later symbol.
   // A core reset comes between the cases. Beats and flags are judged as in
   // every run. The status is also read after strobe 2, with the LATE of
   // strobe 1 cleared, and after the first releasing strobe of cases 2 to 4,
@@ -3295,6 +3302,64 @@ module llobregat_rgm_tb;
     second = order_released("release_order case 8", 6) + order_released("release_order case 8", 7);
     $display("release_order case 8: symbols 2, 3 and 4 discarded in %0d of 12, symbols 6 and 7 left whole at their strobes in %0d of 8", first, second);
     check_all_status("release_order case 8 end");
+
+    // case 9: partial bundles of stale symbols behind three, two and one tags
+    core_reset(4);
+    wait_landed();
+    for (int c = 0; c < CARRIERS; c++)
+      cfg_write(carrier_addr(c, N_PRB_REG), ORDER_SMALL_N_PRB);
+    earlier = released_total;
+    order_strobe(4, 1'b1);
+    wait_cycles(46);
+
+    // symbols 6 and 7 waiting, symbol 3 stale
+    for (int c = 0; c < CARRIERS; c++)
+      add_symbol(c, 6, 1'b0, 1'b0, 96 * ORDER_SMALL_N_PRB);
+    for (int c = 0; c < CARRIERS; c++)
+      wait_input_of(c, 6, 1);
+    for (int c = 0; c < CARRIERS; c++)
+      cfg_write(carrier_addr(c, N_PRB_REG), ORDER_SPLIT_N_PRB);
+    for (int c = 0; c < CARRIERS; c++) begin
+      add_symbol(c, 7, 1'b0, 1'b0, 768);
+      add_symbol(c, 3, 1'b0, 1'b0, 96 * ORDER_SPLIT_N_PRB);
+    end
+    order_strobe(6);
+    order_strobe(7);
+
+    // symbol 9 waiting, symbol 5 stale
+    // Symbol 9 starts 1,000 cycles after strobe 7, so that the marker of
+    // symbol 7, taken about 1,500 cycles after that strobe, has left before
+    // symbol 5 comes in.
+    wait_cycles(1000);
+    for (int c = 0; c < CARRIERS; c++) begin
+      add_symbol(c, 9, 1'b0, 1'b0, 768);
+      add_symbol(c, 5, 1'b0, 1'b0, 96 * ORDER_SPLIT_N_PRB);
+    end
+    order_strobe(9);
+
+    // symbol 10 waiting, symbol 8 stale, then symbol 11
+    for (int c = 0; c < CARRIERS; c++)
+      cfg_write(carrier_addr(c, N_PRB_REG), ORDER_SMALL_N_PRB);
+    for (int c = 0; c < CARRIERS; c++)
+      add_symbol(c, 10, 1'b0, 1'b0, 96 * ORDER_SMALL_N_PRB);
+    for (int c = 0; c < CARRIERS; c++)
+      wait_input_of(c, 10, 1);
+    for (int c = 0; c < CARRIERS; c++)
+      cfg_write(carrier_addr(c, N_PRB_REG), ORDER_SPLIT_N_PRB);
+    for (int c = 0; c < CARRIERS; c++) begin
+      add_symbol(c, 8, 1'b0, 1'b0, 96 * ORDER_SPLIT_N_PRB);
+      add_symbol(c, 11, 1'b0, 1'b0, 96 * ORDER_SPLIT_N_PRB);
+    end
+    order_strobe(10);
+    order_strobe(11);
+    drain(ORDER_PERIOD);
+    order_released_since("release_order case 9", earlier, 5);
+    first = order_discarded("release_order case 9", 3) + order_discarded("release_order case 9", 5) + order_discarded("release_order case 9", 8);
+    second = order_released("release_order case 9", 6) + order_released("release_order case 9", 7);
+    for (int number = 9; number <= 11; number++)
+      second += order_released("release_order case 9", number);
+    $display("release_order case 9: symbols 3, 5 and 8 discarded in %0d of 12, symbols 6, 7 and 9 to 11 left whole at their strobes in %0d of 20", first, second);
+    check_all_status("release_order case 9 end");
   endtask
 
   // WATCHDOG
