@@ -10,29 +10,35 @@ central spine. These notes are for the team that places the block in the
 SoC. The function at the ports is given in the interface specification, and
 the design in the design plan.
 
-The figures in these notes are those of release 2.0, measured on its final
-databases, netlists and hand-off views (power run record). Release 2.0 adds
-clock gates inside the partition, on every SRAM clock pin and on the grid
-read registers, the rotator, the operand registers and the lane weight
-registers (interface specification, Enable rules). It also widens the middle
-strip of the partition floorplan to 28.08 um and adds a route ECO stage to
-the partition flow. The partition's outline and the die are smaller than in
-release 1.1. Because the SRAM clock pins are gated inside the block, nothing
-changes at the block's ports: their names, directions, clocks, resets and
-budgets are those of release 1.1. The open items are listed at the end.
+The figures in these notes are those of release 2.1, measured on its final
+databases, netlists and hand-off views (release 2.1 run record). Release 2.1
+changes how the read side of the partition releases held symbols
+(interface specification, Release of symbols). A held symbol is released at
+the strobe with its number wherever it stands among the held symbols, stale
+symbols are freed while another symbol is sent, and a bundle takes another
+free grid region when its own is still held. The read side has more logic,
+and the partition's outline and the die are slightly larger than in release
+2.0. Nothing changes at the block's ports except that the beats of a released
+symbol can have gaps while a newer held symbol keeps a grid region that the
+symbol needs (interface specification, Beam-port bus). Port names,
+directions, clocks, resets and budgets are those of release 2.0. The open
+items are listed at the end.
 
-Release 2.0 is commit ``ad38a3e``. ``make signoff SIGNOFF_FLAGS=--release``
+Release 2.1 is commit ``1a303ac``. ``make signoff SIGNOFF_FLAGS=--release``
 on a clean checkout of it built both levels to GDS and said SIGNOFF PASS for
 the partition (29 checks passed) and for the top (30), and every own check
-passed, the hand-off views among them (release 2.0 run record). The figures
+passed, the hand-off views among them (release 2.1 run record). The figures
 below are those of that run, whose final DEF and netlists equal those of
-the whole runs in the power run record byte for byte.
+the whole runs in the release order run record byte for byte.
 
-Release 1.0 is commit ``8b04acf`` and release 1.1 is commit ``75c6bf2``, an
-ECO inside the partition that rounds an exact tie to the even value. Each
-was built from a clean checkout by ``make signoff SIGNOFF_FLAGS=--release``
-and said SIGNOFF PASS at both levels. Their figures stand in the release run
-record and the release 1.1 run record.
+Release 1.0 is commit ``8b04acf``, release 1.1 is commit ``75c6bf2``, an ECO
+inside the partition that rounds an exact tie to the even value, and
+release 2.0 is commit ``ad38a3e``, which adds clock gates inside the
+partition on every SRAM clock pin and on the rarely loaded register groups
+(interface specification, Enable rules). Each was built from a clean
+checkout by ``make signoff SIGNOFF_FLAGS=--release`` and said SIGNOFF PASS
+at both levels. Their figures stand in the release run record, the release
+1.1 run record and the release 2.0 run record.
 
 Outline
 -------
@@ -50,29 +56,29 @@ route over it only on M9, between the straps.
      - Value
      - Source
    * - Die
-     - 320.058 x 424.710 um (135,932 um2)
-     - power run record (final DEF)
+     - 320.760 x 424.980 um (136,317 um2)
+     - release 2.1 run record (final DEF)
    * - Partition outline
-     - 151.992 x 197.664 um
-     - power run record (final DEF)
+     - 152.280 x 198.048 um
+     - release 2.1 run record (final DEF)
    * - Spine, channel, foot, head
-     - 16.056, 9.696, 8.640 and 11.046 um
-     - power run record (final DEF)
+     - 16.200, 9.312, 8.640 and 10.932 um
+     - release 2.1 run record (final DEF)
    * - ``u_carrier0`` (carrier 0)
      - NW, R0, at (0, 216.000) um
-     - power run record (final DEF)
+     - release 2.1 run record (final DEF)
    * - ``u_carrier1`` (carrier 1)
-     - NE, mirrored east to west (MY), at (168.048, 216.000) um
-     - power run record (final DEF)
+     - NE, mirrored east to west (MY), at (168.480, 216.000) um
+     - release 2.1 run record (final DEF)
    * - ``u_carrier2`` (carrier 2)
      - SW, mirrored north to south (MX), at (0, 8.640) um
-     - power run record (final DEF)
+     - release 2.1 run record (final DEF)
    * - ``u_carrier3`` (carrier 3)
-     - SE, R180, at (168.048, 8.640) um
-     - power run record (final DEF)
+     - SE, R180, at (168.480, 8.640) um
+     - release 2.1 run record (final DEF)
    * - Standard cells at the top, in both levels
-     - 20,324 and 328,620 (fill and taps left out), with 72 SRAM macros
-     - power run record (final netlists)
+     - 20,336 and 326,888 (fill and taps left out), with 72 SRAM macros
+     - release 2.1 run record (final netlists)
 
 Pins
 ----
@@ -80,8 +86,8 @@ Pins
 All 847 signal pins are on M5, 0.024 um wide and 0.084 um deep, at a pitch
 of 0.144 um (three M5 tracks), and centred on the spine. Each bus stands in
 ascending bit order from west to east, and each carrier's inputs stand on
-the side of its partition. Figures are from the hand-off abstract (power run
-record).
+the side of its partition. Figures are from the hand-off abstract (release
+2.1 run record).
 
 .. list-table:: South edge, west to east (518 pins)
    :header-rows: 1
@@ -91,28 +97,28 @@ record).
      - x (um)
    * - ``lm2_*`` (carrier 2, SW)
      - 73
-     - 122.796 to 133.164
+     - 123.132 to 133.500
    * - ``lm0_*`` (carrier 0, NW)
      - 73
-     - 133.308 to 143.676
+     - 133.644 to 144.012
    * - ``wt_*``
      - 67
-     - 143.820 to 153.324
+     - 144.156 to 153.660
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - 74
-     - 153.468 to 163.980
+     - 153.804 to 164.316
    * - ``clk``, ``rst_n``, ``pclk``, ``presetn``
      - 4
-     - 164.124 to 164.556
+     - 164.460 to 164.892
    * - ``apb_*``
      - 81
-     - 164.700 to 176.220
+     - 165.036 to 176.556
    * - ``lm1_*`` (carrier 1, NE)
      - 73
-     - 176.364 to 186.732
+     - 176.700 to 187.068
    * - ``lm3_*`` (carrier 3, SE)
      - 73
-     - 186.876 to 197.244
+     - 187.212 to 197.580
 
 Within a layer-mapper group the order is ``valid``, ``ready``,
 ``symbol_start``, ``symbol_number``, ``slot_parity``, ``slot_end`` and
@@ -126,19 +132,19 @@ Within a layer-mapper group the order is ``valid``, ``ready``,
      - x (um)
    * - Lane of carrier 0 (NW)
      - 81
-     - 136.380 to 147.900
+     - 136.764 to 148.284
    * - Lane of carrier 2 (SW)
      - 81
-     - 148.044 to 159.564
+     - 148.428 to 159.948
    * - ``bp_strobe``, ``bp_strobe_symbol``
      - 5
-     - 159.708 to 160.284
+     - 160.092 to 160.668
    * - Lane of carrier 3 (SE)
      - 81
-     - 160.428 to 171.948
+     - 160.812 to 172.332
    * - Lane of carrier 1 (NE)
      - 81
-     - 172.092 to 183.612
+     - 172.476 to 183.996
 
 A lane holds ``bp_valid[c]``, ``bp_symbol_start[c]`` and then carrier
 ``c``'s bits of ``bp_symbol_number``, ``bp_port``, ``bp_bundle`` and
@@ -146,7 +152,7 @@ A lane holds ``bp_valid[c]``, ``bp_symbol_start[c]`` and then carrier
 
 Inside the block, each partition has its 310 pins on M6 on its spine edge,
 in the half of that edge that faces the die centre. In the partition's own
-frame they run from y 4.112 to 94.672 um, bottom to top in the groups
+frame they run from y 4.112 to 94.864 um, bottom to top in the groups
 ``lm_``, ``wt_``, ``rst_n`` and ``cfg_``, ``beam_strobe`` and ``clk``,
 ``beam_``, ``sts_`` and ``scan_``, every bus in ascending bit order. The
 southern instances are mirrored north to south, so there the same order runs
@@ -168,7 +174,7 @@ rail, so that three straps of a rail lie under each of its pads. The
 abstract's supply pins are the pieces of those straps under the bumps,
 three a bump.
 
-.. list-table:: Bumps (power run record)
+.. list-table:: Bumps (release 2.1 run record)
    :header-rows: 1
 
    * - Rail
@@ -177,11 +183,11 @@ three a bump.
      - Rows, y (um)
    * - ``VDD``
      - 70
-     - 13.779 + 45k, k = 0 to 6
+     - 14.130 + 45k, k = 0 to 6
      - 8.0 + 45n, n = 0 to 9
    * - ``VSS``
      - 63
-     - 36.279 + 45k, k = 0 to 6
+     - 36.630 + 45k, k = 0 to 6
      - 30.5 + 45n, n = 0 to 8
 
 Each supply pin is 1.8 x 16 um on M9, under its bump. The bump pad is 16 um
@@ -203,14 +209,14 @@ bump pins themselves.
      - Source
    * - Static drop of ``VDD`` and ``VSS`` in the partition (share 1%), at
        the top (share 2%) and summed over the levels (limit 3%)
-     - partition 0.231% (``VDD``) and 0.202% (``VSS``), top 0.575% and
-       0.542%, summed 0.805% and 0.745%
-     - release 2.0 sign-off runs (power run record)
+     - partition 0.156% (``VDD``) and 0.739% (``VSS``), top 0.507% and
+       0.510%, summed 0.663% and 1.249%
+     - release 2.1 run record (``make ir-sum``)
    * - Partition and block power on the workload, typical corner
-     - partition 97.46 mW, of which 40.40 mW in the SRAMs (10.00 mW from
+     - partition 97.92 mW, of which 40.40 mW in the SRAMs (10.00 mW from
        the SRAM models and 30.40 mW of the specification's access
-       estimates); block 407.93 mW with its four partitions (estimates)
-     - release 2.0 sign-off runs (power run record)
+       estimates), block 410.10 mW with its four partitions (estimates)
+     - release 2.1 run record (``make power-units``)
 
 The drops are taken with the bumps as ideal sources. The SRAM powers come
 from the platform's SRAM models and are estimates, well above the
@@ -253,7 +259,7 @@ and net delays) and, on the SRAMs, which have a typical view only, 10%. The
 SoC's tree must balance the block's ``clk`` pin against its own registers by
 the clock tree path of the top's timing model:
 
-.. list-table:: Clock insertion inside the block, from the pin to the registers (power run record)
+.. list-table:: Clock insertion inside the block, from the pin to the registers (release 2.1 run record)
    :header-rows: 1
 
    * - Corner
@@ -261,28 +267,30 @@ the clock tree path of the top's timing model:
      - ``pclk``, early to late (ps)
      - ``clk`` pin capacitance (fF)
    * - Slow (SS)
-     - 538.0 to 707.0
-     - 113.9 to 131.0
-     - 13.4
+     - 520.1 to 682.5
+     - 113.6 to 139.2
+     - 13.5
    * - Typical (TT)
-     - 407.0 to 525.4
-     - 85.9 to 103.7
+     - 392.2 to 502.1
+     - 87.1 to 111.6
      - 13.6
    * - Fast (FF)
-     - 330.5 to 421.8
-     - 69.3 to 88.4
+     - 316.5 to 399.2
+     - 72.1 to 95.9
      - 13.9
 
 The figures are the model's values for the rising edge at zero input slew.
-The clock gates of release 2.0 stand inside the partitions, between their
-``clk`` pins and the gated registers and SRAM clock pins, so they are part of
-the insertion above and need nothing from the SoC. Flat timing measures the
-mean clock arrival at the top's own registers and at the partitions'
-registers.
+The partitions' clock gates stand between their ``clk`` pins and the gated
+registers and SRAM clock pins, so they are part of the insertion above and
+need nothing from the SoC. Flat timing measures the mean clock arrival at
+the top's own registers and at the partitions' registers.
 
-At the slow corner flat timing measured a mean clock arrival of 614.7 ps at
-the top's 3,151 own registers of ``clk`` and 588.2 ps at the partitions'
-59,292 registers (release 2.0 sign-off runs, power run record).
+At the slow corner flat timing measured a mean clock arrival of 592.9 ps at
+the top's 3,151 own registers of ``clk`` and 562.9 ps at the partitions'
+59,340 registers (release 2.1 run record). The top balances the
+partitions' clock pins for an insertion of 339.8 ps, 15.7 ps above the
+partition's own mean at the slow corner, so that the partitions' registers
+are clocked early (partition budgets, Clock insertion delay).
 
 Resets
 ------
@@ -416,21 +424,23 @@ with 10 fF.
 
 Sign-off times these budgets at the slow and fast corners. Flat timing of
 both levels times them again, with the port delays counted from the mean
-arrival over the top's own registers as at the top's sign-off (release 2.0
-sign-off runs, power run record).
+arrival over the top's own registers as at the top's sign-off (release 2.1
+run record).
 
-At the top's sign-off the worst input path meets setup by 1.8 ps at the
-slow corner (``lm0_data[50]`` to the input distribution's port register of
-carrier 0), the worst output path by 48.0 ps (a merger output register to
-``bp_data[165]``); hold is met by 7.1 ps at the fast corner (``scan_in[35]``
-to the scan input of an APB register) and by 52.7 ps at the outputs. Flat
-timing gives setup +1.6 ps on the same input path and hold +3.7 ps, the
-latter inside a partition, so no port path is tighter. The input margin is
-small because the input distribution's port registers are clocked early:
-at sign-off the port register of that path sees the clock at 567.9 ps
-against 653.1 ps at the register from which the input delay counts, and
-the hold buffers that the fast corner then needs on those paths take the
-slow corner's room (power run record).
+At the top's sign-off the worst input path meets setup by 4.4 ps at the
+slow corner (``wt_valid`` to a beat register of the weight distribution),
+and the worst output path by 68.9 ps (a merger output register to
+``bp_data[219]``). At the fast corner the inputs meet hold by 10.1 ps
+(``bp_strobe_symbol[2]`` to the merger's strobe register) and the outputs
+by 49.0 ps (an APB register to ``apb_prdata[19]``). Flat timing gives setup
++4.2 ps on the same input path and hold +6.6 ps, the latter on a scan path
+between two of the top's own registers, so no port path is tighter. The
+input margin is small because the weight distribution's beat registers are
+clocked early. At sign-off the beat register of that path sees the clock
+at 560.3 ps against 631.5 ps at the register from which the input delay
+counts, and the three hold buffers that the fast corner then needs on the
+path (100.5 ps at the slow corner) take the slow corner's room (release 2.1
+run record).
 
 Scan
 ----
@@ -450,7 +460,7 @@ the scan input of the next, so a chain inverts at every flop.
    * - ``scan_in[8c+7:8c]``, ``scan_out[8c+7:8c]``
      - 8 in carrier ``c``
      - ``clk``
-     - 1,850 or 1,851 (14,805 flops a partition)
+     - 1,852 or 1,853 (14,817 flops a partition)
    * - ``scan_in[34:32]``, ``scan_out[34:32]``
      - 3 at the top
      - ``clk``
@@ -465,7 +475,7 @@ in scan shift the gated registers are clocked at every edge with the rest.
 The lengths are those of the final netlists. A shift through every chain
 showed each pattern after exactly its length, and every ``scan_out`` then
 held 0 for 64 functional cycles (``make check-scan-carrier check-scan-top``,
-power run record). No ATPG patterns exist for the block.
+release 2.1 run record). No ATPG patterns exist for the block.
 
 Views
 -----
@@ -542,13 +552,15 @@ Every open item of the block stands in ``signoff/pending``.
    * - Item
      - Effect on integration
    * - ``top_global_overflow``
-     - The top's global route ends 124 tracks over its adjusted capacity on
-       123 gcell edges, all with free physical tracks. Detailed routing is
+     - The top's global route ends 172 tracks over its adjusted capacity on
+       165 gcell edges, all with free physical tracks. Detailed routing is
        clean, so this has no effect on the views.
    * - ``mutant_survivors_top``, ``mutant_survivors_carrier``
-     - Three mutants, two of the top and one of the partition, hold an
-       idle enable high (a grid bank's write gate, a weight table's chip
-       enable, a lane's busy gate), which no port, status or register
-       shows. Assertions on the enable rules catch them in an extra bench,
-       which a release does not count (test plan, Clock gates of release
-       2.0).
+     - In release 2.1's release run the partition's mutants 2, 5 and 30 and
+       the top's mutants 0, 6, 21, 92 and 100 survived the design's own
+       bench. Mutants 2 and 6 hold an idle clock-gate enable high (a lane's
+       busy gate, a grid bank's write gate), which no port, status or
+       register shows. The enable-rule assertions catch both in an extra
+       bench, which a release does not count (test plan, Clock gates of
+       release 2.0). The others sit in the read side's tag queue and are
+       taken up in the test plan, Tag queue of release 2.1.
