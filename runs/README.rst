@@ -316,6 +316,60 @@ reached does not give.
      - 124
      - 0
      - 135,932 (die)
+   * - `2026-12-24-release-order.rst`_, hold margin 5 ps
+     - ``rgm_carrier``
+     - Partition with the out-of-order release to GDS, whole sign-off
+     - +18.6 (clk, sign-off)
+     - 0
+     - -0.8 (fast, sign-off)
+     - \-
+     - 0
+     - 30,159 (die)
+   * - `2026-12-24-release-order.rst`_, balanced to the mean
+     - ``llobregat_rgm``
+     - Top to GDS, sign-off slack alone
+     - -5.4 (clk, sign-off)
+     - -27.0
+     - +2.6 (fast, sign-off)
+     - not kept
+     - 0
+     - 136,317 (die)
+   * - `2026-12-24-release-order.rst`_, release 2.1
+     - ``rgm_carrier``
+     - Hold margin 10 ps, whole sign-off with ``--record``
+     - +18.6 (clk, sign-off)
+     - 0
+     - +4.9 (fast, sign-off)
+     - \-
+     - 0
+     - 30,159 (die)
+   * - `2026-12-24-release-order.rst`_, release 2.1
+     - ``llobregat_rgm``
+     - Partitions 15.7 ps early, whole sign-off with ``--record``
+     - +4.4 (clk, sign-off)
+     - 0
+     - +6.6 (fast, sign-off)
+     - 172
+     - 0
+     - 136,317 (die)
+   * - `2026-12-24-release-2.1.rst`_, release 2.1
+     - ``rgm_carrier``
+     - Clean checkout of ``1a303ac`` to GDS, release sign-off
+     - +18.6 (clk, sign-off)
+     - 0
+     - +4.9 (fast, sign-off)
+     - \-
+     - 0
+     - 30,159 (die)
+   * - `2026-12-24-release-2.1.rst`_, release 2.1
+     - ``llobregat_rgm``
+     - Clean checkout of ``1a303ac`` to GDS, release sign-off
+     - +4.4 (clk, sign-off)
+     - 0
+     - +6.6 (fast, sign-off)
+     - 172
+     - 0
+     - 136,317 (die)
 
 .. _2026-12-21-sizing.rst: 2026-12-21-sizing.rst
 .. _2026-12-21-top-placement.rst: 2026-12-21-top-placement.rst
@@ -337,3 +391,5 @@ reached does not give.
 .. _2026-12-23-release-1.1.rst: 2026-12-23-release-1.1.rst
 .. _2026-12-23-power.rst: 2026-12-23-power.rst
 .. _2026-12-23-release-2.0.rst: 2026-12-23-release-2.0.rst
+.. _2026-12-24-release-order.rst: 2026-12-24-release-order.rst
+.. _2026-12-24-release-2.1.rst: 2026-12-24-release-2.1.rst
