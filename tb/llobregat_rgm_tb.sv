@@ -2984,7 +2984,13 @@ module llobregat_rgm_tb;
   // its first bundle and the stale symbol 3, and strobes 6 and 7; then symbol
   // 9 cut the same way and the stale symbol 5, and strobe 9; then symbol 10,
   // the stale symbol 8 and symbol 11, and strobes 10 and 11. A partial bundle
-  // left in the queue would be sent with a later symbol.
+  // left in the queue would be sent with a later symbol. Case 10 runs at 16
+  // PRBs, two full bundles per symbol, with strobes ORDER_STREAM_PERIOD
+  // apart: after an enabling strobe 3, the stale symbol 2 and symbols 4, 5
+  // and 6, and strobes 4 to 6. The second bundle of symbol 2 is taken in
+  // with nothing else waiting. If its region were kept, each symbol would
+  // send its second bundle only after its first had been read, and the
+  // strobe after it would find the carrier still busy.
   // A core reset comes between the cases. Beats and flags are judged as in
   // every run. The status is also read after strobe 2, with the LATE of
   // strobe 1 cleared, and after the first releasing strobe of cases 2 to 4,
@@ -2994,21 +3000,27 @@ module llobregat_rgm_tb;
   localparam int ORDER_SPLIT_N_PRB = 9;     // one full bundle and one of 1 PRB
   localparam int ORDER_SMALL_N_PRB = 5;     // one bundle, placed in P
   localparam int ORDER_LONG_N_PRB = 17;     // two full bundles and one of 1 PRB
+  localparam int ORDER_FULL_N_PRB = 16;     // two full bundles, no partial one
 
   // The source of case 7 pauses after the first bundle of symbol 5, so that
   // the second lands about 400 cycles after the first has been read. Symbol
   // 4 then comes in before strobe 3, and symbol 5 is still sent after it.
   localparam int ORDER_PAUSE = 3400;
   localparam int ORDER_PERIOD = 3044;
+
+  // A 16-PRB symbol sends for 3,072 cycles after L_release. With one full
+  // region it stalls about 750 cycles between its bundles, while the
+  // second bundle is taken in, so the period is set midway between.
+  localparam int ORDER_STREAM_PERIOD = 3500;
   longint order_strobe_at [16];
 
-  // a strobe with this number, ORDER_PERIOD cycles after the last one
-  // unless it enables the carriers
-  task automatic order_strobe(int number, bit enabling = 1'b0);
+  // a strobe with this number, a period after the last one unless it
+  // enables the carriers
+  task automatic order_strobe(int number, bit enabling = 1'b0, int period = ORDER_PERIOD);
     if (!enabling) begin
-      if (cycle + 2 > last_strobe_cycle + ORDER_PERIOD)
+      if (cycle + 2 > last_strobe_cycle + period)
         bench_fault($sformatf("strobe %0d comes %0d cycles after the last one", number, cycle + 2 - last_strobe_cycle));
-      while (cycle + 2 < last_strobe_cycle + ORDER_PERIOD)
+      while (cycle + 2 < last_strobe_cycle + period)
         @(cycle_done);
     end
     manual_number = number;
@@ -3360,6 +3372,35 @@ module llobregat_rgm_tb;
       second += order_released("release_order case 9", number);
     $display("release_order case 9: symbols 3, 5 and 8 discarded in %0d of 12, symbols 6, 7 and 9 to 11 left whole at their strobes in %0d of 20", first, second);
     check_all_status("release_order case 9 end");
+
+    // case 10: the stale symbol 2 ahead of symbols that stream back to back
+    core_reset(4);
+    wait_landed();
+    for (int c = 0; c < CARRIERS; c++)
+      cfg_write(carrier_addr(c, N_PRB_REG), ORDER_FULL_N_PRB);
+    earlier = released_total;
+    order_strobe(3, 1'b1);
+    wait_cycles(46);
+    for (int c = 0; c < CARRIERS; c++) begin
+      add_symbol(c, 2, 1'b0, 1'b0, 96 * ORDER_FULL_N_PRB);
+      for (int number = 4; number <= 6; number++)
+        add_symbol(c, number, 1'b0, 1'b0, 96 * ORDER_FULL_N_PRB);
+    end
+    wait_cycles(ORDER_STREAM_PERIOD - 100);
+    for (int number = 4; number <= 6; number++) begin
+      order_first_bundle_taken("release_order case 10", number);
+      order_strobe(number, 1'b0, ORDER_STREAM_PERIOD);
+      if (number < 6)
+        wait_cycles(ORDER_STREAM_PERIOD - 100);
+    end
+    drain(ORDER_STREAM_PERIOD);
+    order_released_since("release_order case 10", earlier, 3);
+    first = order_discarded("release_order case 10", 2);
+    second = 0;
+    for (int number = 4; number <= 6; number++)
+      second += order_released("release_order case 10", number);
+    $display("release_order case 10: symbol 2 discarded on %0d of 4 carriers, symbols 4 to 6 left whole at their strobes in %0d of 12", first, second);
+    check_all_status("release_order case 10 end");
   endtask
 
   // WATCHDOG
