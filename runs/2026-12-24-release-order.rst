@@ -92,10 +92,11 @@ Bench
      - BENCH PASS, 47,393 cycles, ``L_release`` 34
      - pass, 16.00 cycles per subcarrier in ``workload``
 
-Cases 5 to 9 of ``release_order`` came from the mutant checks below: they
+Cases 5 to 10 of ``release_order`` came from the mutant checks below: they
 drive five waiting tags, strobe numbers that go back while a cut symbol is
-sent, stale two-bundle symbols discarded more than once, and the late bundle
-of a stale symbol behind one to three waiting tags.
+sent, stale two-bundle symbols discarded more than once, the late bundle of
+a stale symbol behind none to three waiting tags, and symbols of two full
+bundles back to back after it.
 
 Layout
 ------
@@ -198,4 +199,4 @@ the two checks passed on them in a run of their own (``--only grid,ir``, 7
 of 7 and 2 of 2) and in the release run (release 2.1 run record).
 
 Mutant checks on this build found survivors in the tag queue, which led to
-cases 5 to 9 of ``release_order`` (test plan, Tag queue of release 2.1).
+cases 5 to 10 of ``release_order`` (test plan, Tag queue of release 2.1).
