@@ -415,7 +415,9 @@ its two pins fall from 7.9 mW to about 0.25 mW, and the sixteen banks of a
 partition from 127 mW to about 4 mW while a symbol is mixed. The table in
 use is read in every cycle of a lane schedule and keeps its 4.0 mW, and the
 other table drops to nearly nothing. These are estimates from the Liberty
-energy alone. A power check on a layout of release 2.0 has not been run.
+energy alone. On the layout of release 2.1 the sign-off power is 97.93 mW
+a partition, of which 40.40 mW in the SRAMs, with the specification's access
+estimates (release 2.1 run record).
 
 Clocks, resets and modes
 ------------------------
