@@ -506,8 +506,10 @@ A symbol ``T`` held by a carrier is compared with the last strobe's ``S``:
   with ``S`` = ``T``.
 - ``T`` equal to or older than ``S`` (``(S - T) mod 16`` from 0 to 7) and not
   released at that strobe: it is discarded and sends nothing on ``bp``. Its
-  beats are taken only as the grid has room (`Flow control`_) while the
-  carrier is still sending another symbol, and after that as they arrive.
+  beats go into the grid like those of a kept symbol, so they are taken only
+  as the grid has room (`Flow control`_), whether or not another symbol is
+  being sent. While newer symbols that the carrier holds fill the grid, the
+  beats wait until one of those symbols is released and read out.
 
 Before the first strobe after a core reset, every carrier is disabled and
 discards its beats.
