@@ -818,6 +818,18 @@ add, we give 1% to the partition, fed at its M6 pins, and 2% to the top.
   the die edge, so over the port spans that rail is fed from its ends
   only. The edge rows under the south and north ports therefore hold no
   cells, except the tap cells.
+- A rail that runs along a macro's halo edge can get no via up to the M5
+  straps over the macro's width, when the halo ends just short of the
+  rail's centre and the core straps stop there. It is then fed sideways
+  along M1 and M2 from the nearest straps beyond the macro. The tables
+  stand at the core's middle height, so where their top edge falls
+  against the rows depends on the outline. In release 2.1 the VSS rail at
+  y = 142.02 um lies 12 nm above the tables' top halo edge and has no via
+  from x = 1.08 to 44.06 um, except in the channel between the tables. Its
+  west end, 21 um from that channel, is the partition's worst VSS point
+  (0.739%, 5.17 mV), against 0.202% in release 2.0. It is within the
+  partition's share. Placing the tables so that their halo edges fall
+  between rails would remove it.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~

@@ -142,4 +142,15 @@ Not run
 - Memory was not sampled.
 - The partition's static ``VSS`` drop rose from 0.202% (release 2.0) to
   0.739% while its ``VDD`` drop fell from 0.231% to 0.156%. Both are within
-  the partition's 1% share, and the cause was not looked into.
+  the partition's 1% share. The cause was found afterwards, with
+  ``signoff run signoff/rgm_carrier.toml --only power,ir`` on the same
+  partition database (2026-12-24, PASS, the same 0.73857% at
+  ``g_lane[2].u_lane.ii_low[20]``, x = 9.153 um, y = 142.02 um). Every pin
+  above 4 mV lies on the ``VSS`` rail at y = 142.02 um, between x = 1.1 and
+  13.8 um. The power-grid step warned for that rail (PDN-0257): it runs
+  12 nm above the top halo edge of the two weight tables and has no via up
+  over their width, so it is fed along M1 and M2 from the channel between
+  the tables, 21 um away. The drop along it falls from 5.17 mV at the west
+  end to 0.64 mV in the channel. Release 2.1's taller outline moved the
+  tables, which stand at the core's middle height, against the rows (design
+  plan, Static IR drop).
