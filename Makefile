@@ -12,6 +12,7 @@ include flow/checks.mk
 include flow/flat.mk
 include flow/partition.mk
 include flow/handoff.mk
+include flow/formal.mk
 
 # A LANES trial builds beside the real level, never over it.
 BUILD = build/$(NAME)$(if $(LANES),.lanes$(LANES))

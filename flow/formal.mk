@@ -1,0 +1,18 @@
+# FORMAL PROOF
+# The tag queue bounds of the partition's read side, by k-induction on the write front and read
+# control (test plan, Tag queue of release 2.1). sby runs from the repository's root, which its
+# file list assumes. Only PASS passes, so a failed, undecided or timed-out proof stops the target.
+FORMAL_DIR = build/formal
+TAG_QUEUE_PROOF = $(FORMAL_DIR)/rgm_tag_queue
+
+.PHONY: formal
+
+formal:
+	@mkdir -p $(FORMAL_DIR)
+	@echo "tag queue proof into $(TAG_QUEUE_PROOF)"
+	@sby -f -d $(TAG_QUEUE_PROOF) formal/rgm_tag_queue.sby > $(TAG_QUEUE_PROOF).log 2>&1; \
+		rc=$$?; status=$$(cut -d ' ' -f 1 $(TAG_QUEUE_PROOF)/status 2> /dev/null); \
+		if [ $$rc -ne 0 ] || [ "$$status" != PASS ]; then \
+			tail -20 $(TAG_QUEUE_PROOF).log; echo "tag queue proof: $${status:-no status}, exit $$rc"; exit 1; \
+		fi
+	@grep -E 'summary: (Elapsed clock|successful)|DONE' $(TAG_QUEUE_PROOF).log
