@@ -5,7 +5,7 @@
 FORMAL_DIR = build/formal
 TAG_QUEUE_PROOF = $(FORMAL_DIR)/rgm_tag_queue
 
-.PHONY: formal
+.PHONY: formal check-late-tag
 
 formal:
 	@mkdir -p $(FORMAL_DIR)
@@ -16,3 +16,14 @@ formal:
 			tail -20 $(TAG_QUEUE_PROOF).log; echo "tag queue proof: $${status:-no status}, exit $$rc"; exit 1; \
 		fi
 	@grep -E 'summary: (Elapsed clock|successful)|DONE' $(TAG_QUEUE_PROOF).log
+
+# LATE TAG
+# A directed case on the same harness, with strobes one symbol period apart, in which a
+# drop-fated marker is written to queue entry 4.
+check-late-tag:
+	@mkdir -p $(FORMAL_DIR)
+	@printf '%s\n' rtl/rgm_write_front.sv rtl/rgm_read_control.sv formal/rgm_tag_queue_check.sv \
+		formal/rgm_tag_queue_late_tb.sv > $(FORMAL_DIR)/late_tag.f
+	@$(run_simulation) rgm_tag_queue_late_tb $(FORMAL_DIR)/late_tag.f $(FORMAL_DIR)/late_tag.log \
+		|| { tail -20 $(FORMAL_DIR)/late_tag.log; exit 1; }
+	@grep -E 'entry [3-4] of|discarded|strobe of|late tag' $(FORMAL_DIR)/late_tag.log
