@@ -67,6 +67,10 @@ for level in rgm_carrier llobregat_rgm; do
         --only lock,design,bench,mutants,coverage --out "build/signoff/$level.ci"
 done
 
+# TAG QUEUE PROOF
+later formal make --no-print-directory formal
+later late-tag make --no-print-directory check-late-tag
+
 # SYNTHESIS
 for level in rgm_carrier llobregat_rgm; do
     step "synth-$level" make --no-print-directory "synth-$level"
