@@ -26,4 +26,4 @@ check-late-tag:
 		formal/rgm_tag_queue_late_tb.sv > $(FORMAL_DIR)/late_tag.f
 	@$(run_simulation) rgm_tag_queue_late_tb $(FORMAL_DIR)/late_tag.f $(FORMAL_DIR)/late_tag.log \
 		|| { tail -20 $(FORMAL_DIR)/late_tag.log; exit 1; }
-	@grep -E 'entry [3-4] of|discarded|strobe of|late tag' $(FORMAL_DIR)/late_tag.log
+	@grep -E 'entry [3-4] of|discarded|released|pairs launched|late tag' $(FORMAL_DIR)/late_tag.log
