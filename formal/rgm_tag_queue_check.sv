@@ -149,6 +149,8 @@ module rgm_tag_queue_check (
   );
 
   // POWER-ON RESET
+  // Assumptions and assertions are clocked, so that a simulation of the harness checks them at
+  // the edge and not while an input changes between edges.
   logic started = 1'b0;
 
   always_ff @(posedge clk) begin
