@@ -562,5 +562,7 @@ Every open item of the block stands in ``signoff/pending``.
        busy gate, a grid bank's write gate), which no port, status or
        register shows. The enable-rule assertions catch both in an extra
        bench, which a release does not count (test plan, Clock gates of
-       release 2.0). The others sit in the read side's tag queue and are
-       taken up in the test plan, Tag queue of release 2.1.
+       release 2.0). The others act on entries 5 to 7 of the read side's
+       tag queue, which a proof shows never hold a tag. For mutant 92, which
+       holds entry 5 valid, that this does no harm rests on reasoning (test
+       plan, Tag queue of release 2.1).
