@@ -68,7 +68,11 @@ for level in rgm_carrier llobregat_rgm; do
 done
 
 # TAG QUEUE PROOF
-later formal make --no-print-directory formal
+# The forced entry proof runs the bounds proof again first, in the same folder, so it waits for the
+# formal step.
+later_in_turn formal formal-entry5 -- \
+    "make --no-print-directory formal" \
+    "make --no-print-directory formal-entry5"
 later late-tag make --no-print-directory check-late-tag
 
 # SYNTHESIS
