@@ -563,6 +563,7 @@ Every open item of the block stands in ``signoff/pending``.
        register shows. The enable-rule assertions catch both in an extra
        bench, which a release does not count (test plan, Clock gates of
        release 2.0). The others act on entries 5 to 7 of the read side's
-       tag queue, which a proof shows never hold a tag. For mutant 92, which
-       holds entry 5 valid, that this does no harm rests on reasoning (test
-       plan, Tag queue of release 2.1).
+       tag queue, which a proof shows never hold a tag. Mutant 92 holds
+       entry 5 valid, and a second proof shows that it changes no output
+       of the read side when the queue starts at all ones or all zeros, as
+       in the mutant check's runs (test plan, Tag queue of release 2.1).
